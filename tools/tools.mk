@@ -1,0 +1,24 @@
+# ============================================================================
+# tools.mk : the team's tools and how each step calls them
+# ============================================================================
+
+# ---- programs ---------------------------------------------------------------
+SYNTH_TOOL   ?= gatesyn
+PNR_TOOL     ?= laypnr
+SIM_TOOL     ?= poppy
+EQUIV_TOOL   ?= eqcheck
+STA_TOOL     ?= sta
+IMAGE_TOOL   ?= openroad
+
+# ---- step commands ----------------------------------------------------------
+# Synthesis runs the Tcl script beside this file
+SYNTH        = $(SYNTH_TOOL)
+# Layout stages run OpenROAD Tcl scripts: $(PNR) script.tcl
+PNR          = $(PNR_TOOL) -exit -no_init -threads $(THREADS)
+# Four-state simulation of a file list: $(SIM_RUN) -f LIST --top TOP --seed N
+SIM_RUN      = $(SIM_TOOL) sim
+# Two-state compiled simulation with Verilator options
+SIM_VERILATE = $(SIM_TOOL) verilate
+EQUIV        = $(EQUIV_TOOL)
+
+THREADS      ?= 8
