@@ -1,0 +1,159 @@
+// ============================================================================
+// rsq_release_arbiter.sv : bank release grant with same-line hold
+// ============================================================================
+module rsq_release_arbiter (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             hold_enable,
+  input  logic [3:0]       present_valid,
+  input  logic [3:0][31:0] present_line,
+  input  logic             release_credit,
+  output logic [3:0]       grant,
+  output logic             last_grant_valid
+);
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  logic [2:0]  credit_count;
+  logic [31:0] last_grant_line;
+  logic [1:0]  round_robin_next;
+  logic        retain_valid;
+  logic [1:0]  retain_bank;
+
+  logic        credit_available;
+
+  assign credit_available = credit_count != 3'd0;
+
+  // --------------------------------------------------------------------------
+  // Priority order, from flops only
+  // --------------------------------------------------------------------------
+  // ahead[j][i] is set when bank j comes before bank i in this cycle's order,
+  // which starts at the retained bank if there is one, else at the round-robin
+  // position.
+  logic [1:0]      order_start;
+  logic [3:0][3:0] ahead;
+
+  assign order_start = retain_valid ? retain_bank : round_robin_next;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        ahead[j][i] = (2'(j) - order_start) < (2'(i) - order_start);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Same-line hold
+  // --------------------------------------------------------------------------
+  logic       hold_active;
+  logic [3:0] held;
+  logic [3:0] eligible;
+
+  assign hold_active = hold_enable && last_grant_valid;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_hold
+    assign held[bank]     = hold_active && (present_line[bank] == last_grant_line);
+    assign eligible[bank] = present_valid[bank] && !held[bank];
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant
+  // --------------------------------------------------------------------------
+  logic [3:0] first_present;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_grant
+    assign grant[bank]         = credit_available && eligible[bank] && !(|(eligible & ahead_column(ahead, 2'(bank))));
+    assign first_present[bank] = present_valid[bank] && !(|(present_valid & ahead_column(ahead, 2'(bank))));
+  end
+
+  function automatic logic [3:0] ahead_column(input logic [3:0][3:0] table_in, input logic [1:0] column);
+    logic [3:0] result;
+    for (int row = 0; row < 4; row++) begin
+      result[row] = table_in[row][column];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0] encode(input logic [3:0] one_hot);
+    logic [1:0] result;
+    result = 2'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      result = result | (2'(bank) & {2{one_hot[bank]}});
+    end
+    return result;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Granted line
+  // --------------------------------------------------------------------------
+  logic [31:0] granted_line;
+
+  always_comb begin
+    granted_line = 32'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      granted_line = granted_line | (present_line[bank] & {32{grant[bank]}});
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // State update
+  // --------------------------------------------------------------------------
+  // A bank that was first in order but held keeps first place for one cycle,
+  // which bounds its wait when other banks keep sending its line.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count     <= 3'd0;
+      last_grant_valid <= 1'b0;
+      round_robin_next <= 2'd0;
+      retain_valid     <= 1'b0;
+      retain_bank      <= 2'd0;
+    end else begin
+      credit_count     <= credit_count + 3'(release_credit) - 3'(|grant);
+      last_grant_valid <= |grant;
+      if (|grant) begin
+        round_robin_next <= encode(grant) + 2'd1;
+      end
+      if (credit_available) begin
+        retain_valid <= |(first_present & held);
+        retain_bank  <= encode(first_present);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_grant_line <= granted_line;
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  // A bank that presents while the probe has credits is granted within
+  // eight such cycles
+  logic [3:0] waiting;
+
+  assign waiting = present_valid & ~grant & {4{credit_available}};
+
+  a_one_grant : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    $onehot0(grant));
+
+  a_grant_needs_credit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    |grant |-> credit_available);
+
+  a_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    credit_count <= 3'd4);
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_wait_bound
+    a_wait_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      !(waiting[bank]
+        && $past(waiting[bank], 1)
+        && $past(waiting[bank], 2)
+        && $past(waiting[bank], 3)
+        && $past(waiting[bank], 4)
+        && $past(waiting[bank], 5)
+        && $past(waiting[bank], 6)
+        && $past(waiting[bank], 7)));
+  end
+
+endmodule
