@@ -1,0 +1,243 @@
+=============
+Design Review
+=============
+
+The architecture was reviewed before any design work by reviewers who had only
+the requirements and the plan. They worked concrete cases through it, and each
+fault they could show is listed below as R1 to R20. A second review of the
+revised plan, the late change included, found S1 to S5. The fixes are part of
+the Specification and the Interface Specification.
+
+Testbench runs are named as rsq_tb +test=NAME. The models are the message model
+and the pipeline model of the Specification, section 13.2, and the case names
+(B1 to B10, M1 to M4) are their counterexamples, each a case of rsq_tb
++test=model_cases. Both models have been run and pass. The run late_change is
+not yet built, and no flow run has been made yet.
+
+The models added three rules that neither review found. The line rule comes
+before the hit rules in P3 (B8, M3). The ALLOC ACK condition is taken in the
+update's write cycle, so that it covers the miss decided in the read cycle
+(B2). alloc_ack_outstanding also covers an ALLOC in its own read and write
+cycles (B1b). They are part of the Specification, sections 4.6 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The wait queue fills with stores to fill-pending lines. The next such
+       store stalls in P3, P1 to P3 fill, the FILL's released stores cannot
+       re-enter P1, and the FILL's ACK never leaves.
+     - serious
+     - P0 issues only while the queue has more free entries than stores in P1
+       to P3. Released stores enter P1 ahead of P0 and keep their entries.
+     - Pipeline model (deadlock, B9). rsq_tb +test=updates with a hot pending
+       line that fills the queue before its FILL.
+   * - R2
+     - Bank 0 presents line A while bank 2 streams line A every second cycle
+       and bank 1 other lines. The same-line hold never lets bank 0 win.
+     - serious
+     - A bank skipped only by the hold gets first priority in the next cycle.
+     - Arbiter assertion (grant within 8 cycles) in rsq_tb +test=hold.
+   * - R3
+     - A FILL releases its waiters while a store to the same line is in P1 to
+       P3. That store either waits for a fill that has passed or overtakes the
+       released stores.
+     - serious
+     - Released stores keep their entries until decided again. Stores queued
+       behind them are released with them, and released stores take P1 first.
+     - Pipeline model (order, B6 to B8) and message model (M3). rsq_tb
+       +test=model_cases and +test=order.
+   * - R4
+     - The window is read a cycle before the bank knows whether an entry will
+       be free. With one or two entries the bank loses a store whose slot and
+       credit are gone, or falls to 333 or 667 stores per kcycle.
+     - serious
+     - The slot is cleared, the head advanced and the credit returned only when
+       the data enters an entry. A refused read is read again.
+     - rsq_tb +test=workload at COMBINE_ENTRIES 1, 2 and 3 with one source
+       streaming into one bank.
+   * - R5
+     - A FILL's ACK that waits for its released stores needs its own probe slot
+       and costs throughput. A second update to the same way can then hold the
+       released store, and the ACK, forever.
+     - serious
+     - A FILL's ACK waits for nothing.
+     - Both models (order, deadlock), in which the L2 sends these freely.
+       rsq_tb +test=updates with FILL then
+       ALLOC and FILL then EVICT on one way and 1 to 4 stores waiting.
+       probes_per_kcycle with updates in +test=workload.
+   * - R6
+     - The release loop of 880 ps misses by about 60 ps once derate,
+       uncertainty and the uncredited clock derate are counted. An arbiter in
+       the east channel is about 490 um from u_bank0.
+     - serious
+     - The arbiter sits between u_bank1 and u_bank2, and paths between
+       partitions are budgeted at 820 ps before derate (loop budgets revised
+       in S4).
+     - Flat timing at placement and on the routed layout, slow corner, every
+       bank.
+   * - R7
+     - The release bus and the ingress bus each need about 700 horizontal
+       tracks, and a strip of 8 um has about 290.
+     - serious
+     - Each bus runs as an M6 band over the banks, with the top's M6 straps
+       spaced wider there (release band widened in S5).
+     - Top-level global route before RTL freeze, with the overflow of both
+       bands.
+   * - R8
+     - A probe 90 um wide at 52% leaves 2,712 um^2 for cells, while its
+       flip-flops alone take about 2,000 um^2.
+     - serious
+     - The probe is 98 um wide and the die about 391 x 196 um, derived again
+       at RTL freeze. The storage count now points to about 104 um.
+     - Utilization of the placed probe (project script).
+   * - R9
+     - After a reset the clk_axi phase depends on where the synchronizer
+       releases. A master on its own clk/2 has the wrong phase half the time
+       and every AXI4-Lite budget fails by a clk period.
+     - serious
+     - The clk_axi_phase output, and AXI4-Lite budgets taken against clk_axi.
+     - rsq_tb +test=axi with a master that follows clk_axi_phase.
+       rsq_tb +test=resets ending on each phase.
+   * - R10
+     - Both resets fall together and the divider stops before the clk_axi
+       registers see their reset, which leaves their outputs random, or X in
+       four-state simulation.
+     - serious
+     - The divider restarts first, the AXI reset lasts two more clk_axi cycles,
+       and the AXI4-Lite outputs are held low from the clk domain while clk_axi
+       is stopped.
+     - Four-state reset simulation. rsq_tb +test=resets with both resets from
+       a random start.
+   * - R11
+     - While a ready is low, a FILL or EVICT applies to a set that a held store
+       has already looked up. The store waits for a passed fill or writes a way
+       after its eviction was ACKed, and a held P1 store loses its read data.
+     - serious
+     - A held P1 store reads its set again. Updates are forwarded to held
+       stores in P1 to P3 (P4 settled in S2).
+     - Pipeline model with both readies free (B3, B4). rsq_tb
+       +test=backpressure.
+   * - R12
+     - The tag macros have no reset, so after a reset or a scan shift the copy
+       gives false hits, ECC and protocol errors, and X in simulation.
+     - serious
+     - A clearing pass of 256 cycles after the core reset, with l2_tu_ready and
+       the probe credits held. The L2 is reset with rst_core_n.
+     - Four-state reset simulation. rsq_tb +test=resets with a store and an
+       update in the first cycle after the pass, from a random start state.
+   * - R13
+     - l2_wu_op[1] is constant in the base revision, so synthesis removes its
+       register and the probe's timing view loses the arc that the late change
+       needs.
+     - minor
+     - The l2_wu_op output registers and their path are kept in the base
+       netlist.
+     - Base netlist and probe timing view inspected for the arc. Late change
+       frozen-pin check.
+   * - R14
+     - At COMBINE_ENTRIES 3 a bank has about 3,350 scan flip-flops, so its two
+       chains exceed the planned 1,500.
+     - minor
+     - The chain limit is 2,200 flip-flops, set by the probe's chains.
+     - Scan shift simulation, which reports each chain's length.
+   * - R15
+     - A store to the same line arrives in the cycle in which its entry is
+       granted. The entry leaves without it and the store is lost in a freed
+       entry.
+     - serious
+     - The release register loads the entry merged with that store.
+     - rsq_tb +test=bursts (2 to 8 stores, grant in each cycle, byte checks).
+   * - R16
+     - No cycle fixes which stores come before an update. A miss still held by
+       mem_ready when an ALLOC's ACK leaves is missed by the L2's read, and a
+       forward with the old tag turns a store to an evicted line into a pending
+       hit.
+     - serious
+     - The update's read cycle is its ordering point, and forwarding uses the
+       update's fields with the tag compared again.
+     - Pipeline model (B2, B3, B5) and message model. rsq_tb
+       +test=backpressure with ALLOC and EVICT landing in each cycle around a
+       held store.
+   * - R17
+     - The credit loop is four cycles long, so three buffer entries give 750
+       stores per kcycle.
+     - serious
+     - The input buffer has four entries and returns a credit on issue into P1.
+     - probes_per_kcycle in rsq_tb +test=workload. Assertion that the arbiter
+       never idles while a bank presents and the buffer has room.
+   * - R18
+     - Source 5 writes data to fill-pending line D, then a flag to valid line
+       F. The flag leaves first.
+     - decision
+     - None. Only per-source order to one line is kept, because hits and misses
+       leave on two ports. The Interface Specification states it.
+     - rsq_tb +test=order.
+   * - R19
+     - Late change. A MERGE is decided while its FILL is applied and reaches
+       the L2 after the fill has landed.
+     - minor
+     - The L2 applies a MERGE that arrives after its fill at once.
+     - rsq_tb +test=late_change (not yet built).
+   * - R20
+     - The platform's SRAM models have the wrong ports, OR each write into the
+       old word and give X without a read, so tag words and reused slots go
+       wrong.
+     - minor
+     - Behavioural models of the project's own behind the wrappers.
+     - Sign-off macros check of model against LEF. rsq_tb +test=workload
+       (every slot reused) and +test=updates (tag words rewritten).
+   * - S1
+     - Late change. A MERGE sent before its way's ALLOC ACK can stand ahead of
+       that ACK on the in-order channel. The L2 holds the MERGE until the fill,
+       which it starts only after the ACK, so both stop.
+     - serious
+     - A MERGE is sent only after the ALLOC ACK has been accepted. Until then
+       the store waits for the FILL as in the base revision, which already
+       brings the ACK-outstanding flag to the hit select.
+     - Both models with the rule off fail as expected (B1, B1b, M1).
+       rsq_tb +test=model_cases and +test=late_change (not yet built).
+   * - S2
+     - Updates were to change held stores up to P4, whose command may already
+       be offered on a port. Changing it breaks the stable payload, and
+       ignoring it breaks the ACK rules.
+     - serious
+     - Updates apply only to stores that have not left P3. P4 stays unchanged
+       and is compared with updates only to delay their ACKs.
+     - Pipeline model, which never changes P4. rsq_tb +test=backpressure with
+       ALLOC and EVICT while P4 is held.
+   * - S3
+     - Every update needs an ACK while l2_wu_ready may be low. Without a bound
+       the ACK storage is unbounded, or l2_tu_ready must wait for l2_wu_ready.
+     - serious
+     - The L2 keeps at most 4 updates unanswered (answered when its ACK is
+       accepted). The probe holds 4 ACKs outside P1 to P4, and l2_tu_ready
+       never depends on l2_wu_ready.
+     - Message model (M2) and pipeline model (B10). rsq_tb +test=updates with
+       four updates unanswered and l2_wu_ready low, and an assertion on the
+       testbench's L2 model.
+   * - S4
+     - The one-cycle release loop had no allowance for clock skew between the
+       banks and the arbiter, and any skew comes straight off its margin.
+     - serious
+     - 40 ps of skew is reserved, with the trunk and bank trees held to it at
+       the loop's registers. The budgets are 130, 390 and 260 ps, and
+       780 x 1.05 + 50 + 40 = 909 ps of 913 ps.
+     - Flat timing at placement and after the clock tree, with the skew at the
+       loop's registers.
+   * - S5
+     - Over u_bank1 to u_bank3 the release band carries the ORed bus and the
+       bank's own outputs, about 1,220 wires or 78 um of M6, which a 50 um band
+       cannot hold.
+     - serious
+     - The north band is about 100 um, with the M6 straps spaced at 10.8 um
+       there and the release pins spread along it. Its effect on IR drop is
+       checked against the top's 1%.
+     - Top-level global route (overflow of the band). Static IR drop of the
+       top.

@@ -1,0 +1,1070 @@
+=============================
+Tazawa-RSQ Specification
+=============================
+
+1 Design
+========
+
+Tazawa-RSQ is the receive resequencer and L2 tag probe of one GPU fabric
+endpoint. It sits between the link layer and one 256 KB L2 slice. It accepts
+one 64-byte remote store per cycle, puts the stores of each of 64 sources back
+into sequence order, merges consecutive stores to one line, and looks each
+merged store up in a copy of the slice's L2 tags. A hit leaves as an in-place
+write-update to the L2 and a miss leaves on the memory-side write port. The L2
+keeps the tag copy current with allocate, fill and evict updates. An AXI4-Lite
+slave carries configuration and event counters.
+
+The block is built in ASAP7 at 1.0625 GHz and is signed off as three levels.
+The hierarchy and the planned sizes are given in the following table.
+
+============== ============ ====================================== ============= ===========================
+Instance       Module       Contents                               Planned cells Macros
+============== ============ ====================================== ============= ===========================
+(top)          rsq_top      Ingress, steering, credit return,      14,000        none
+                            release arbiter and bus, AXI4-Lite
+                            slave, counters, clock divider and
+                            muxes, reset synchronizers
+u_bank0 to 3   rsq_bank     Reorder window, sequence-order         20,000 each   10 fakeregfile_128x64 each
+                            release, combining entries, release
+                            register
+u_probe        rsq_probe    Tag copy, lookup pipeline, tag         20,000        4 fakeram_256x128
+                            updates, wait queue, ACK queue, L2
+                            and memory output stages
+============== ============ ====================================== ============= ===========================
+
+The total is about 114,000 placed cells and 44 macros. Bank u_bankN serves
+sources 16N to 16N+15. The sizing parameter is COMBINE_ENTRIES in rsq_pkg (1 to
+3, planned 2). It is set once after the first synthesis to bring the total
+nearest 114,000 cells. The top instantiates every partition without a
+parameter override.
+
+Two revisions are delivered. The base revision is described throughout. The
+eco revision adds the MERGE command of section 5.6 and differs from the base
+only in the probe's hit select.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clock pins and one generated clock, as listed in the
+following table. The SDC names are fixed by the sign-off limits.
+
+========= ========================================= =========== ================================
+SDC clock Source                                    Period      Registers
+========= ========================================= =========== ================================
+clk       port clk                                  941.176 ps  everything outside the AXI4-Lite
+                                                                slave and register file
+clk_axi   clk divided by two in rsq_top             1882.353 ps AXI4-Lite slave and register file
+scan_clk  port scan_clk, asynchronous to clk        10 ns       every register in shift mode
+========= ========================================= =========== ================================
+
+The divider is a flip-flop (div_q) in the top that toggles at every clk edge
+while it runs. Each clock root is a rsq_clock_mux that selects scan_clk while
+scan_mode is 1. The instance u_clk_core_mux gives clk_core from clk and
+u_clk_axi_mux gives clk_axi from div_q. Each partition has one clock pin, clk,
+and clk_axi stays in the top. Paths between clk and clk_axi are synchronous and
+are timed, not excluded.
+
+The output clk_axi_phase is a clk flip-flop that holds the same value as div_q.
+It is 1 during the clk cycle that starts with a rising edge of clk_axi and is 0
+while the divider is stopped. Its use by an AXI4-Lite master is given in the
+Interface Specification, section 8.4.
+
+2.2 Resets
+----------
+
+The resets rst_core_n and rst_axi_n are asynchronous active-low pins. Each
+passes a two-stage synchronizer on clk_core (u_rst_core_sync, u_rst_axi_sync)
+and is then used synchronously, because the ASAP7 scan flip-flops have no
+asynchronous reset. The synchronized core reset is registered once more in the
+top for each partition (rst_bank_n[0] to rst_bank_n[3], rst_probe_n) and drives
+the partition's rst_n pin. A partition may register rst_n once more at its pin.
+The top's own logic uses the synchronized core reset after one register.
+
+The divider stops, with div_q held at 0, only while both synchronized resets
+are asserted. The clk_axi registers take their reset from the clk domain
+(synchronized rst_axi_n, registered on clk), which is a timed synchronous path.
+After a joint reset the divider restarts first, and a counter in the clk domain
+(axi_reset_hold) keeps the AXI reset asserted for at least two more clk_axi
+cycles. While clk_axi is stopped, a clk flip-flop (axi_outputs_enable) holds
+axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid at 0.
+
+Each reset must be held low for at least 16 clk cycles. The length covers the
+synchronizer (two cycles), the top and partition reset registers (two cycles)
+and two clk_axi edges (four cycles), with the remainder as margin. What each
+reset clears, and what the ports show during and after it, is given in the
+Interface Specification, section 8.
+
+2.3 Modes
+---------
+
+The block has two modes. In func, scan_mode and scan_en are 0. In shift, both
+are 1, and every register and every macro clock pin is clocked by scan_clk.
+Clock gates are rsq_clock_gate instances on ICGx1_ASAP7_75t_R whose test enable
+is scan_en.
+
+3 Interfaces
+============
+
+The ports are grouped by interface. Each interface has its own prefix, die edge
+and port budget, as given in the following table. The budget is the delay
+outside the block, counted from the mean clock arrival at the block's
+registers.
+
+====================== ===== ======================= ==============
+Interface              Edge  Prefix                  Budget
+====================== ===== ======================= ==============
+Link ingress           west  lnk\_                   380 ps
+Link credits           west  lnk\_credit\_           380 ps
+L2 write-update        north l2_wu\_                 420 ps
+L2 tag update          north l2_tu\_                 420 ps
+Memory write           east  mem\_                   500 ps
+AXI4-Lite              south axi\_                   940 ps on clk_axi
+Clock, reset and test  south clk, rst\_, scan\_      none (asynchronous or shift)
+Phase output           south clk_axi_phase           500 ps (planned)
+====================== ===== ======================= ==============
+
+The port lists, handshakes, protocols, ordering rules and registers are given
+in the Interface Specification. The line address is a 32-bit slice-local line
+number whose low 8 bits select the tag set and whose upper 24 bits are the tag.
+Per source, stores to one line reach the L2 or the memory port in sequence
+order. Order across lines is not kept.
+
+4 Units and Pipeline
+====================
+
+4.1 Ingress and Steering
+------------------------
+
+The link inputs are registered in the ingress register beside the west edge.
+The store then goes on one broadcast bus to the south ends of the four banks,
+with a registered valid for bank source[5:4]. The bus carries the local source
+source[3:0], the sequence number, line, mask and data (620 signals) and the four
+bank valids. The bank registers the store in its input register and writes it
+into its window in the same cycle.
+
+4.2 Reorder Bank
+----------------
+
+A window slot is addressed by {local source, seq[2:0]}, which gives the 128 rows
+of each macro. The ten rsq_window_ram instances hold data bytes 8k to 8k+7 in
+macro k (k = 0 to 7), the byte mask in macro 8, and line[31:0] with seq[7:0] in
+the low 40 bits of macro 9. The valid bits (128) and a head sequence number per
+source are flip-flops.
+
+A store is accepted into the window if seq - head[source] (mod 256) is less
+than 8 and the slot's valid bit is 0. Any other store is a sequence error. It
+is dropped, counted, and its credit is returned.
+
+Each cycle the bank picks, round robin over its 16 sources, one source whose
+head slot is valid and reads that slot from all ten macros. The read data
+arrives in the next cycle and enters a combining entry if the entry logic
+accepts it. An entry accepts it when an entry is free, when the store's line
+equals the newest entry's line, or when the oldest entry is granted in that
+cycle and so frees a slot. Only when the data is accepted is the slot's valid
+bit cleared, the head advanced and the credit returned. A refused read is
+cancelled together with the read behind it, and both are read again. To keep
+one store per cycle when all traffic comes from one source, the bank reads
+head+1 speculatively in the cycle after reading head.
+
+An entry holds one line (512 data bits, 64 mask bits and the line address). A
+store to the newest entry's line merges into it byte by byte, its bytes
+replacing the entry's where its mask bit is 1 and the masks being ORed. Any
+other store opens a new entry. With CTRL.COMBINE_EN at 0 every store opens a
+new entry. The oldest entry is presented to the arbiter (present_valid,
+present_line, both from flip-flops) as soon as it holds a store, and keeps
+merging until it is granted. On a grant the entry moves into the release
+register, merged with a same-line store that enters in the grant cycle. The
+release register drives the release outputs for exactly one cycle and drives
+zeros otherwise. The wide data registers of the entries and of the release
+register are clock-gated. A bank sustains one store per cycle at every
+COMBINE_ENTRIES from 1 to 3.
+
+4.3 Release Arbiter and Release Bus
+-----------------------------------
+
+The arbiter (rsq_release_arbiter) sits in the channel between u_bank1 and
+u_bank2. It grants one bank per cycle, round robin among the banks that
+present an entry, while the probe-credit counter is non-zero. The counter
+starts at 0 after reset, counts up with each release_credit pulse from the
+probe and down with each grant. The probe returns its four initial credits
+after its clearing pass.
+
+A bank whose presented line equals the line granted in the previous cycle
+(registers last_grant_line and last_grant_valid) is not granted in this cycle.
+A bank skipped only for that reason gets first priority in the next cycle, so
+its wait is bounded. The hold lets the next store of a burst to one line merge
+into the waiting entry. CTRL.HOLD_EN (reset value 1) enables the hold.
+
+The grant loop runs from the bank's entry flip-flops through the arbiter and
+back into the bank's entries and release register, and it closes in one cycle.
+The release bus is an AND-OR bus. Each bank's release register is zero unless
+granted, and the top ORs the four banks into one bus of 609 signals (valid,
+line, mask and data) that runs east over the north ends of the banks into the
+probe.
+
+The arbiter carries concurrent assertions for its invariants. A presented bank
+is granted within 8 cycles while the probe has credits, no cycle has more than
+one grant, and no grant is given without a credit.
+
+4.4 Probe Pipeline
+------------------
+
+The probe looks up one store per cycle in five stages, as given in the
+following table.
+
+===== ===========================================================================
+Stage Work
+===== ===========================================================================
+P0    Input buffer of 4 entries. An entry returns its credit (release_credit,
+      registered) when it issues into P1.
+P1    Tag read of set line[7:0] from the four tag macros (512 bits).
+P2    SEC-DED check and correction of the 16 tag words, 16 compares (valid,
+      pending, tag equal).
+P3    Hit select and routing to the L2, the wait queue or the memory port.
+P4    Output registers for l2_wu\_ and mem\_, beside their edges.
+===== ===========================================================================
+
+The four credits cover the credit loop (grant, buffer write, issue, registered
+credit), so the arbiter never idles while a bank presents and the buffer has
+room. A store enters P1 from P0, or from the wait queue after a release, in the
+cycle in which it drives its tag read. It may do so only while no tag update or
+clearing pass reads or writes the macros in that cycle, while P1 is free, and,
+for a store from P0, while the wait queue has more free entries than there are
+stores in P1 to P3 (released stores included). Released stores go ahead of P0.
+
+A store that cannot move on from P1 reads its set again in every cycle in which
+the macros are free, and moves into P2 only at an edge that samples its own
+read. A store in P2 or P3 keeps its 16 per-way states (valid, pending, tag
+equal) in registers that tag updates can change, so the macro output is not
+needed after P2.
+
+Tag macro m holds ways 4m to 4m+3, and way w of a macro sits in bits
+[32(w mod 4)+31 : 32(w mod 4)] of the 128-bit word.
+
+4.5 Tag Word and SEC-DED Code
+-----------------------------
+
+A tag word is 32 bits wide. Its fields are given in the following table.
+
+======= ====================================================
+Bits    Field
+======= ====================================================
+[23:0]  tag (line[31:8])
+[24]    valid
+[25]    pending
+[30:26] check bits c0 to c4
+[31]    overall parity p
+======= ====================================================
+
+The code is an extended Hamming (32,26) code. The 26 data bits d0 to d25 are
+word bits [25:0]. They take the Hamming positions 3, 5 to 7, 9 to 15 and 17 to
+31, in that order, and check bit ck takes position 2^k. Check bit ck is the XOR
+of the data bits whose position has bit k set, and p is the XOR of word bits
+[30:0]. The all-zero word is a valid codeword (invalid, not pending).
+
+On a read, the syndrome s is the 5-bit XOR of the stored and recomputed check
+bits, and the parity q is the XOR of all 32 bits. The outcome is given in the
+following table.
+
+===== ===== =================================================================
+q     s     Outcome
+===== ===== =================================================================
+0     0     no error
+1     0     single error in p, corrected
+1     other single error at position s, corrected
+0     other double error, uncorrectable
+===== ===== =================================================================
+
+A corrected word is used for the compare and counted as corrected. A word with
+an uncorrectable error is counted and the way is taken as not matching.
+
+4.6 Hit Select and Wait Queue
+-----------------------------
+
+The decision in P3 takes the first of the following rules that applies.
+
+1. A store whose line has an older store in the wait queue, in any state
+   (waiting, released, or back in P1 to P3 after its release), goes to the wait
+   queue behind it.
+2. A tag match on a valid way that is not pending gives a WRITE with the set
+   and way.
+3. A tag match on a pending way, valid or not, sends the store to the wait
+   queue on that way. In the eco revision a match on a valid, pending way whose
+   alloc_ack_outstanding is 0 gives a MERGE instead (section 5.6).
+4. Any other store is a miss and goes to the memory port.
+
+The line rule must come before the hit rules. Otherwise a store that finds the
+way valid just after a FILL overtakes an older store to the same line that the
+FILL has released but not yet looked up again. An evicted way is invalid and
+pending and keeps its old tag, so a store to the evicted line waits, and after
+the way's FILL it becomes a miss.
+
+The wait queue holds 4 entries, each with the store, its set and way, its
+release state and its age (release order), which the line rule needs. It is
+never the reason for a stall in P1 to P3, because of the issue rule of section
+4.4. A FILL, at its read cycle t, releases every entry that waits on its set
+and way, including the entry written at the end of t by the store that leaves
+P3 in that cycle. An entry queued behind an older store to the same line that
+is released or back in the pipeline is released too, also when it joins after
+the FILL while that older store is still held. Released stores enter P1 ahead of
+P0, one per cycle and oldest first, and keep their entries until their new
+decision, which may queue them again. After a fill they become WRITEs, and after
+the FILL that ends an eviction they become misses.
+
+The base revision already computes alloc_ack_outstanding(set, way). It is 1
+while an ALLOC of that set and way is in its read cycle or write cycle, in the
+ACK queue, or in the l2_wu register and not yet accepted. The signal reaches
+the hit select, and the wait-queue entry records it, so the late change of
+section 5.6 does not add a path into P3. The base netlist also keeps the
+l2_wu_op[1] output register and its path, although that bit is always 0 there.
+
+4.7 Output Stage and Backpressure
+---------------------------------
+
+l2_wu_ready at 0 holds the l2_wu P4 register, and mem_ready at 0 holds the mem
+P4 register. A P3 store that needs a held port holds P3, and the hold passes
+back to P2 and P1. A store held in P1 reads its set again as in section 4.4.
+Tag updates continue during a hold and are forwarded into the held P2 and P3
+stores. The l2_wu register takes an eligible ACK from the head of the ACK queue
+before a WRITE or MERGE from P3. The order is a latency choice, and the models
+pass with either.
+
+4.8 AXI4-Lite Slave and Event Counters
+--------------------------------------
+
+The slave and the register file run on clk_axi. Twelve 48-bit event counters
+count in the clk domain from one-cycle event pulses of the banks, the arbiter
+and the probe. A read of a counter's low word captures its high word into a
+shadow. CTRL reaches the partitions as registered static signals in the clk
+domain. ECC_INJECT arms an XOR mask that the probe applies to the next tag word
+written by an update. The register map is in the Interface Specification,
+section 9.
+
+5 L2 Protocol
+=============
+
+5.1 Tag Updates
+---------------
+
+The L2 keeps the tag copy current with three updates on the tag-update channel.
+An update transferred in cycle h is in the probe's pin register in h+1. It takes
+the tag macros for two cycles. In its read cycle t = h+2 it reads the set, and
+in its write cycle t+1 it writes the macro word back with its own way
+re-encoded, XORed with the ECC_INJECT mask if one is armed. The other three
+words of that macro word are written back as read. Updates have priority over
+lookups and are never stalled by the pipeline. l2_tu_ready is 0 in h+1, so the
+next read cycle is t+2 at the earliest and updates come at most every second
+cycle. Each update is answered by one ACK on the write-update channel, in the
+order of the updates. The expected states, new states and ACK conditions are
+given in the following table.
+
+================ ===================== ========================= ===============================================
+Update           Expected state        New state                 ACK is sent after
+================ ===================== ========================= ===============================================
+ALLOC(set, way,  invalid, not pending  valid, pending, tag       the miss to the line that the P4 memory
+tag)                                                             register holds in the write cycle t+1, if any,
+                                                                 has been accepted by mem_ready
+FILL(set, way)   pending               pending cleared, valid    nothing (the ACK is queued in the update's
+                                       unchanged                 own slot)
+EVICT(set, way)  valid, not pending    invalid, pending, tag     every earlier WRITE to the way has been
+                                       kept                      accepted, which follows from the in-order
+                                                                 l2_wu register
+================ ===================== ========================= ===============================================
+
+A FILL after an ALLOC makes the way valid, and a FILL after an EVICT leaves it
+invalid, which ends the eviction. The L2 reads a line from memory for an ALLOC
+only after its ACK. After an EVICT's ACK it writes the line back and sends the
+FILL for that way once memory has accepted the write-back. It never allocates a
+line that a way of the set holds, including a way under eviction until that
+eviction's FILL. A memory handshake means that memory has ordered the write
+ahead of any later read by the L2.
+
+An update that finds another state, or has the reserved op 3, is a protocol
+error. It is counted, applied as written (the reserved op changes no state)
+and ACKed. An update checks the word of its own way. An error in that word is
+counted like a lookup's, and is overwritten because the new word is built from
+the update's own fields (op and tag).
+
+5.2 Ordering Point and Forwarding
+---------------------------------
+
+The update's read cycle t is its one ordering point. A store that leaves P3 at
+the end of cycle t or earlier is earlier than the update and does not see it,
+because the decision in cycle t uses the state before the update. Every store
+that leaves P3 later sees it. The ALLOC condition of section 5.1 is taken in the
+write cycle so that it covers the miss that leaves P3 at the end of t.
+
+In cycle t the update's state is computed from its own fields, not from macro
+data, and registered at the end of t into the per-way states of every store of
+the same set in P2 and P3 that stays in the pipeline, held stores included. The
+forwarded state is as follows.
+
+1. ALLOC gives the way valid, pending and the update's tag.
+2. FILL clears pending and keeps the store's own valid bit for the way.
+3. EVICT gives the way invalid, pending and the update's tag.
+
+The tag match is computed again against the update's tag, so a forward never
+turns a store to another line into a hit. A store in P1 has no tag data and gets
+no forward. Because no store reads the macros in t or t+1, a store that enters
+P2 after cycle t has read the written word. The forwarding closes in one cycle.
+
+The P4 registers are never changed by an update, because their contents may
+already be offered on a port. An update compares P4 with its own fields only to
+delay its ACK as in the table of section 5.1.
+
+5.3 ACK Queue
+-------------
+
+ACKs wait in a queue of 4 entries outside P1 to P4. The L2 keeps at most 4
+updates unanswered, an update being answered when the L2 accepts its ACK. The
+queue therefore never overflows, and l2_tu_ready never depends on l2_wu_ready.
+An ACK is written into the queue at the end of its update's write cycle t+1 and
+is eligible from t+2 once its condition of section 5.1 holds. A condition met
+by a memory handshake in cycle c makes the ACK eligible from c+1, so there is no
+path from mem_ready to the l2_wu register. A FILL ACK waits for nothing but the
+ACKs ahead of it.
+
+5.4 Clearing Pass
+-----------------
+
+The tag macros have no reset. After rst_core_n ends, the probe writes the
+all-zero codeword to all 256 sets of all four macros, which takes 256 cycles.
+Until the pass is done, l2_tu_ready stays 0 and no release credit is returned.
+The probe then raises init_done and returns its four credits as four
+release_credit pulses, one per cycle. The L2 slice is reset together with
+rst_core_n, so its tags are invalid when the copy is.
+
+5.5 Model Checking
+------------------
+
+The protocol and the probe pipeline were model-checked before the probe RTL
+was written, and both models pass in both revisions. Their decisions are
+written into sections 4.4 to 5.6, and the models, their results and what they
+leave out are described in section 13.2.
+
+5.6 Late Change (eco revision)
+------------------------------
+
+The eco revision sends a store that matches a valid, pending way as a MERGE
+(l2_wu_op 2) with its set and way, without waiting for the FILL. The L2 merges
+the store into the line once the fill lands, and applies at once a MERGE that
+reaches it after the fill has landed.
+
+A MERGE is sent only after the way's ALLOC ACK has been accepted by the L2. A
+MERGE sent earlier can stand ahead of that ACK on the in-order channel while the
+L2 holds it for a fill that starts only after the ACK, and both stop. Until the
+ACK is accepted, alloc_ack_outstanding(set, way) is 1, and the store goes to
+the wait queue and waits for the FILL as in the base revision. It is released
+by the FILL and leaves as a WRITE. Rule 1 of section 4.6 comes first in both
+revisions, so a later store to that line queues behind it and never overtakes
+it as a MERGE. Stores to a way under eviction (invalid and pending) still wait.
+
+The L2 must apply a held MERGE as soon as the fill data lands, whether or not it
+can send the FILL yet. An L2 that applies it only when it sends the FILL stops
+once its 4 unanswered updates include ACKs queued behind the MERGE.
+
+The change reworks only the hit select in P3 (about 60 to 120 gates and three
+flip-flops). The top, the probe's pins and the probe's clock tree stay frozen,
+the new flip-flops join existing clock leaves and scan chains, and at most 400
+existing cells move.
+
+6 Latency and Throughput
+========================
+
+A store released in cycle 0 follows the stages in the following table, so it
+reaches the L2 or memory port in cycle 7 without contention, against the limit
+of 9.
+
+===== ===============================================================
+Cycle Stage
+===== ===============================================================
+0     Bank window read
+1     Read data enters a combining entry
+2     Presented, granted, loaded into the release register
+3     Release bus into the probe input buffer
+4     Tag read (P1)
+5     SEC-DED and compare (P2)
+6     Hit select (P3)
+7     l2_wu_valid or mem_valid (P4)
+===== ===============================================================
+
+From the link, a store accepted at the end of cycle c is in the ingress register
+in c+1, in the bank input register in c+2 (written into the window at its end),
+read in c+3 and presented on its port in c+10.
+
+The link accepts one store per cycle while the sender has credits. Each bank
+releases one store per cycle, the arbiter grants one per cycle and the probe
+looks up one per cycle, less two cycles for each tag update. The testbench's
+workload run measures the throughput over a window of sustained traffic to
+distinct lines without backpressure and prints the lines FIGURE
+stores_per_kcycle and FIGURE probes_per_kcycle. The second counts stores that
+leave the probe (WRITEs and memory writes) per 1000 cycles not taken by tag
+updates. Both must be at least 1000.
+
+7 Timing Budget
+===============
+
+7.1 Basis
+---------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV early
+and late on cells and nets, data and clock. The period of 941.176 ps less 28 ps
+of setup uncertainty leaves 913 ps. Hold uncertainty is 10 ps. The macros have a
+typical view only and carry a 10% derate, so their figures below are estimates.
+The derated macro figures are given in the following table.
+
+=================================== ============ ============
+Macro arc (both macros)             Typical view Derated 10%
+=================================== ============ ============
+Clock to read data                  218 ps       240 ps
+Setup of address, data and enables  50 ps        55 ps
+Hold of address, data and enables   50 ps        55 ps
+=================================== ============ ============
+
+7.2 Paths Between Partitions
+----------------------------
+
+A path between two partitions shares only the top's clock trunk. The clock
+paths after the split are about 500 ps on each side (part of the 260 ps trunk
+and the 300 ps partition tree), and 5% late on the launch side with 5% early on
+the capture side gives about 50 ps of derate that is not credited back. A
+one-cycle path between partitions is therefore budgeted at (913 - 50) / 1.05,
+which gives about 820 ps before derate. Inside one partition the uncommon clock
+path is shorter, and about 20 ps of clock derate is planned.
+
+The planned shares of the one-cycle paths between partitions are given in the
+following table. Partition outputs come from a register near the pin, and
+partition inputs reach their first register near the pin.
+
+================================================ =========== ========== ===========
+Path (before derate)                             Source      Top        Destination
+================================================ =========== ========== ===========
+Ingress register to bank input register          top         650 ps     170 ps
+Bank credit register to credit lane register     130 ps      690 ps     top
+Bank and probe events to the counters            130 ps      690 ps     top
+CTRL and ECC_INJECT registers to a partition     top         670 ps     150 ps
+Bank release register to probe input buffer      130 ps      520 ps     170 ps
+release_credit, init_done, ecc_inject_done       130 ps      690 ps     top
+================================================ =========== ========== ===========
+
+7.3 Release Loop
+----------------
+
+The release loop runs from a bank's entry flip-flops to its pins
+(present_valid, present_line), through the top's wires and the arbiter, and
+back through the grant pin into the bank's entries and release register with
+setup. Its budgets are 130 ps, 390 ps and 260 ps, which is 780 ps before
+derate. Because the loop spans the top and two partitions, 40 ps of clock skew
+is reserved for it. The trunk and the bank trees are held to 40 ps between any
+two registers of the loop (the entry and release registers of the four banks
+and the arbiter's registers). The loop then takes 780 x 1.05 + 50 + 40 = 909
+ps of the 913 ps available, which leaves 4 ps.
+
+The arbiter sits in the channel between u_bank1 and u_bank2. The logic columns
+of u_bank0 and u_bank3 are then about 106 um from it and those of u_bank1 and
+u_bank2 about 35 um, so no bank is more than about 106 um of wire away in each
+direction.
+
+7.4 Ports
+---------
+
+The time left inside the block for a port path is the period less the setup
+uncertainty and the port budget. It is given in the following table, with the
+same time before derate.
+
+========================================== =========== ============== ==============
+Path                                       Port budget Available      Before derate
+========================================== =========== ============== ==============
+Link pin to ingress register               380 ps      533 ps         508 ps
+Credit lane register to link pin           380 ps      533 ps         508 ps
+l2_tu pin to probe pin register            420 ps      493 ps         470 ps
+P4 register to L2 pin                      420 ps      493 ps         470 ps
+l2_wu_ready pin to P1 to P4 enables        420 ps      493 ps         470 ps
+P4 register to memory pin                  500 ps      413 ps         394 ps
+mem_ready pin to P1 to P4 enables          500 ps      413 ps         394 ps
+AXI4-Lite pin to register (clk_axi)        940 ps      914 ps         871 ps
+AXI4-Lite register to pin (clk_axi)        940 ps      914 ps         871 ps
+clk_axi_phase register to pin (planned)    500 ps      413 ps         394 ps
+========================================== =========== ============== ==============
+
+The paths from l2_wu_ready and mem_ready are the hardest of these. Each ready
+decides the hold of its P4 register and, through the hit select, of P3 to P1,
+and so drives the enables of about 3,000 flip-flops in the probe's data column
+through the hold logic and a buffer tree. Port budgets count from the mean
+clock arrival at the registers, so the port registers are balanced to that
+mean within the sign-off port-skew limit.
+
+The AXI4-Lite ready and valid outputs are gated by axi_outputs_enable, and the
+clk_axi registers are reset from axi_reset. Both are clk flip-flops that load
+only at clk edges that are rising edges of clk_axi, or at any clk edge while
+the divider is stopped and clk_axi has no edges. Their paths into the clk_axi
+domain and to the AXI4-Lite outputs are therefore timed as two-cycle paths,
+and the exception carries that reason in the constraints.
+
+7.5 Paths Through the Macros
+----------------------------
+
+These budgets rest on the typical-only macro views and are estimates. They are
+given in the following table, each with the 20 ps of clock derate inside a
+partition.
+
+=============================================== ========================================= ===========
+Path                                            Budget                                    Total
+=============================================== ========================================= ===========
+Tag macro to P2 register                        240 ps macro, 600 ps of SEC-DED, compare, 890 ps
+                                                wire and setup (630 ps derated)
+Window macro to combining entry                 240 ps macro, 622 ps of merge and wire    913 ps
+                                                before derate
+Register to macro input                         798 ps before derate, 55 ps macro setup   913 ps
+Tag macro read to tag macro write (update)      240 ps macro, 570 ps of re-encode and     913 ps
+                                                mask before derate, 55 ps macro setup
+=============================================== ========================================= ===========
+
+7.6 Hold
+--------
+
+Hold is checked at both corners with 10 ps of uncertainty. The macro inputs need
+55 ps of hold after derate (an estimate), so room for a few delay buffers is
+left beside each macro input. Inputs change no earlier than the mean clock
+arrival (minimum delay 0), so hold at a port register needs at most that
+register's skew plus 10 ps.
+
+8 Clock Tree
+============
+
+The clock tree has at most 595 ps of insertion delay to any flip-flop or macro
+clock pin on clk and at most 714 ps on clk_axi, and at most 100 ps of skew,
+all measured flat over the whole hierarchy. The plan is 260 ps for the top's
+trunk to each partition's clock pin and 300 ps inside a partition, which is 560
+ps and leaves 35 ps. The release loop's registers are held to 40 ps of skew
+(section 7.3).
+
+The clock pins sit at the middle of the south edge. The top's trunk runs on M6
+and M7 from the muxes to each partition's clock pin, which is on the south end
+of a bank's logic column and on the south edge of the probe. The macros' clock
+pins are balanced with the registers of their own partition rather than on a
+separate macro tree. The clk_axi tree starts after the divider flip-flop and
+u_clk_axi_mux and is balanced to the mean insertion delay of the top's clk
+registers, so paths between clk and clk_axi see no more than the skew limit.
+scan_clk reaches the same trees through the muxes.
+
+9 Floorplan
+===========
+
+9.1 Outline Derivation
+----------------------
+
+The die is a 2:1 landscape rectangle. Utilization is the area of standard cells
+and macros over the partition's area, on the routed layout without fill. It is
+54% in each bank and 52% in the probe. Partitions are separated by straight
+channels of at most 12 um, and the top's own cells sit in those channels and in
+strips along the die edges.
+
+The partition height follows from the macro columns. Five fakeregfile_128x64
+macros (8.36 x 33.6 um) stack to 168 um and two fakeram_256x128 macros (16.72 x
+84 um) stack to 168 um, and 5 um of full-width rows at each end of a column
+take the pin wiring. This gives 178 um. The strips add 9 um at the north and
+south, so the die is 196 um high, and a 2:1 outline is about 392 um wide.
+
+The partition widths follow from the utilization targets. The macro areas are
+280.9 um^2 for a fakeregfile_128x64 and 1,404.5 um^2 for a fakeram_256x128, and
+the derivation is given in the following table.
+
+======================================= ================= =================
+Figure                                  Bank              Probe
+======================================= ================= =================
+Outline                                 58.7 x 178 um     98 x 178 um
+Area                                    10,449 um^2       17,444 um^2
+Utilization target                      54%               52%
+Cells and macros at the target          5,642 um^2        9,071 um^2
+Macros                                  2,809 um^2 (10)   5,618 um^2 (4)
+Left for standard cells                 2,833 um^2        3,453 um^2
+Mean area a cell at 20,000 cells        0.142 um^2        0.173 um^2
+======================================= ================= =================
+
+The widths across the die are 10 um for the west strip, 4 x 58.7 um for the
+banks, 4 x 12 um for the channels and 98 um for the probe, which is 390.8 um.
+The first estimate of the die is therefore 391 x 196 um (76,636 um^2), of which
+the 44 macros take 16,854 um^2 and the top's channels and strips 17,398 um^2.
+
+9.2 Storage Check
+-----------------
+
+A count of the storage in each partition checks the cell areas above. A scan
+flip-flop (SDFHx1) is 0.365 um^2. A bank at COMBINE_ENTRIES 2 holds about 2,800
+flip-flops (input register 621, two entries and the release register 1,827,
+valid bits and heads 256, error-credit counters 64 and control), about 1,020
+um^2. That leaves about 1,810 um^2 for the other 17,200 cells, or 0.105 um^2
+each, which fits the plan.
+
+The probe holds about 8,400 flip-flops (input buffer 2,436, P1 to P3 1,824, P4
+1,200, wait queue about 2,500, tag state in P2 and the ACK queue about 470),
+about 3,070 um^2. This is more than the review's estimate of 2,000 um^2, and
+with its other cells the probe is expected to need about 104 um rather than 98
+um at 52%. Each 100 um^2 of cells widens a bank by 1.0 um and the probe by 1.1
+um at a height of 178 um.
+
+9.3 Freeze Procedure
+--------------------
+
+The outline is fixed at RTL freeze from the measured area of the first
+synthesis, scaled by the growth seen from synthesis to the routed layout. With
+partition height h, bank cell area Ab and probe cell area Ap, the die width is
+
+  W = 58 + 4 (Ab + 2,809) / (0.54 h) + (Ap + 5,618) / (0.52 h)
+
+and the 2:1 outline requires W = 2 (h + 18). This gives
+2 h^2 - 22 h - K = 0 with K = 4 (Ab + 2,809) / 0.54 + (Ap + 5,618) / 0.52. The
+plan's areas give h = 177.7 um. The probe area of section 9.2 (about 3,970
+um^2) gives h = 179.1 um and a die of about 394 x 197 um. Outlines are snapped
+to the placement grid (0.054 um sites and 0.27 um rows), which moves an edge by
+less than 0.3 um.
+
+9.4 Regions
+-----------
+
+The regions are placed west to east as given in the following table. The
+x and y ranges are those of the first estimate.
+
+============== ================= ================ ==========================================
+Region         x (um)            y (um)           Contents
+============== ================= ================ ==========================================
+West strip     0 to 10           0 to 196         Link pins, ingress register, credit lanes
+u_bank0        10 to 68.7        9 to 187         Two macro columns facing the logic column
+Channel 0      68.7 to 80.7      9 to 187         OR stage, repeaters
+u_bank1        80.7 to 139.4     9 to 187         As u_bank0
+Channel 1      139.4 to 151.4    9 to 187         Release arbiter, OR stage, repeaters
+u_bank2        151.4 to 210.1    9 to 187         As u_bank0
+Channel 2      210.1 to 222.1    9 to 187         OR stage, repeaters
+u_bank3        222.1 to 280.8    9 to 187         As u_bank0
+Channel 3      280.8 to 292.8    9 to 187         Release bus into the probe, repeaters
+u_probe        292.8 to 390.8    9 to 187         Tag macros, ECC and compare, data pipeline
+North strip    10 to 391         187 to 196       L2 pins above the probe, repeaters
+South strip    10 to 391         0 to 9           Clock pins, divider and muxes, reset
+                                                  synchronizers, AXI4-Lite slave, counters
+============== ================= ================ ==========================================
+
+9.5 Banks
+---------
+
+A bank has a macro column of 8.36 um on each side and a logic column of 42 um
+between them. The west column is placed MY and the east column R0, so the
+macros' pins, which lie on one edge on M4, face the logic column. Each column
+holds the macros of its own bytes (macros 0 to 4 on the west and 5 to 9 on the
+east), so each byte slice of the window, the entries and the release register
+sits beside its macro. The five macros of a column are stacked without a
+routing channel between them, and the column is centred with 5 um of rows at
+each end. The logic column is 38% filled on average.
+
+A bank's ingress, credit, event, configuration, clock, reset and scan pins are
+on the south end of its logic column, and its present, grant and release pins
+on the north end.
+
+9.6 Probe
+---------
+
+The probe has two macro columns of two fakeram_256x128 each. The west column is
+placed MY and the east column R0, with a column of about 22 um between them
+for the SEC-DED checks, compares, hit select and update logic. The data
+pipeline (input buffer, P1 to P4 store registers, wait queue and ACK queue)
+takes the remaining 42.6 um toward the east edge. The split gives the data
+column about two thirds of the logic area, in proportion to its share of the
+flip-flops. Only the set index, the tag and the hit result cross the east
+macro column, through the 5 um of rows at its ends.
+
+For the late change, a region of about 10 x 10 um beside the hit select is
+held at lower density from the first placement (planned as a partial placement
+blockage of 50%).
+
+9.7 Channels, Strips and Bands
+------------------------------
+
+Partitions route on M1 to M5 and the top on M1 to M7, so top wires cross a
+partition on M6 (horizontal) and M7 (vertical) only, and repeaters stand in the
+channels and strips. The strips are too narrow for the wide buses, so the
+ingress bus and the release bus run as M6 bands over the banks.
+
+The ingress band (620 signals and four valids) runs over the south ends of the
+banks. It needs 624 tracks, or 40 um at the M6 pitch of 64 nm, and is planned
+at about 50 um.
+
+The release band runs over the north ends of the banks. Over u_bank1 to u_bank3
+it carries both the ORed bus from the west and the bank's own release outputs
+on their way to the OR stage in the next channel, about 1,220 wires with the
+present and grant wires. At the M6 pitch this is 78 um, and the band is planned
+at about 100 um. Inside both bands the top's M6 power straps are spaced at 10.8
+um instead of 5.4 um. A strap pair blocks about 12 tracks, so the 100 um band
+keeps about 1,450 free tracks for 1,220 wires (84%) and the 50 um band about
+725 for 624 (86%). The release pins are spread along the band. The band's effect
+on IR drop is checked against the top's 1% (section 10). A top-level global
+route confirms both bands before RTL freeze.
+
+9.8 Pins
+--------
+
+Die pins are on the edges named in section 3. Their counts are given in the
+following table.
+
+====== ======= ======== ===========================================
+Edge   Inputs  Outputs  Interfaces
+====== ======= ======== ===========================================
+West   623     29       link ingress and credits
+North  40      592      L2 write-update and tag update
+East   1       609      memory write
+South  93      58       AXI4-Lite, clocks, resets, scan, phase
+====== ======= ======== ===========================================
+
+The north pins stand above the probe, 632 pins along 98 um, on M7 at two tracks
+(128 nm) apart. The partition pins of the wide buses are denser. A bank's
+release pins (about 643) have 875 M5 tracks along the logic column's north end
+and its ingress pins (about 635) as many at the south end, which is one pin on
+nearly three tracks of four. The same holds at the probe's north end, which
+takes the release bus and the L2 ports. These pins are therefore spread along
+the bands as M5 pin shapes under the top's M6 wires, each reached by one via,
+rather than on the partition edge alone. The top-level global route checks this
+pin access with the bands.
+
+10 Power Grid and IR Drop
+=========================
+
+The partitions use M1 and M2 rails and M5 straps, with M5 straps over the
+macros' M4 supply pins. The top uses M6 and M7 straps that land on the
+partitions' M5 straps, which are the partitions' supply pins. The planned
+strap pitch is 5.4 um on M5 and M6, and 10.8 um on M6 inside the bands.
+
+The static IR-drop limit of 2% per rail is split as 1% to the top and 1% to each
+partition, because the drops of the levels add. The macro power counted is 1.5
+mW for each fakeregfile_128x64 and 3 mW for each fakeram_256x128, which is 15 mW
+in a bank, 12 mW in the probe and 72 mW in total. The standard cells are counted
+with the activity of the testbench's workload run. The wider M6 pitch inside
+the bands leaves the M7 straps and the partitions' M5 grid to carry the current
+over most of the bank height, so the top's drop over the banks is the figure to
+watch.
+
+11 Scan
+=======
+
+Every register is a scan flip-flop. There are 16 top-level chains, scan_in[15:0]
+and scan_out[15:0]. Bank N uses chains 2N and 2N+1, the probe chains 8 to 11
+and the top chains 12 to 15. The partitions declare their scan ports in RTL, and
+the chains are stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage.
+
+Chains are balanced within each partition. The planned lengths are about 1,400
+flip-flops in a bank (about 1,700 at COMBINE_ENTRIES 3), about 2,100 in the
+probe and about 400 in the top. No chain may exceed 2,200 flip-flops, which is a
+shift of 22 us at 100 MHz.
+
+12 Physical Targets
+===================
+
+The targets that the layout must meet at every level and in both revisions are
+given in the following table.
+
+=============================== ================================================
+Target                          Limit
+=============================== ================================================
+Clock period                    941.176 ps (clk), 1882.353 ps (clk_axi)
+Uncertainty                     28 ps setup, 10 ps hold
+Insertion delay                 595 ps (clk), 714 ps (clk_axi)
+Clock skew                      100 ps flat, 40 ps in the release loop
+Utilization                     54% banks, 52% probe
+Channels                        at most 12 um
+Layers                          M1 to M5 in partitions, M1 to M7 in the top
+Vt mix                          SLVT at most 25% of cells
+Static IR drop                  2% per rail, 1% top and 1% partition
+Global-route overflow           zero in every macro channel
+Late change                     at most 400 existing cells moved
+=============================== ================================================
+
+13 Verification and Sign-Off
+============================
+
+13.1 Status
+-----------
+
+The two protocol models have been run and pass (section 13.2). Nothing has been
+laid out yet. Every floorplan, timing and power figure in this specification is
+planned, and those that rest on the typical-only macro views are estimates.
+Results are recorded in the runs table as runs are made.
+
+13.2 Protocol and Pipeline Models
+---------------------------------
+
+Two Murphi models check the L2 protocol and the probe pipeline for ownership,
+data, order and deadlock. make model builds and runs four passing
+configurations and three broken ones that must fail with the expected error,
+in about three minutes on 8 threads. It runs outside CI. The runs are given in
+the following table.
+
+================================ ======== ================================== ========== =====
+Run                              Revision Result                             States     Time
+================================ ======== ================================== ========== =====
+messages_base                    base     pass                               396,985    7 s
+messages_eco                     eco      pass                               540,733    10 s
+pipeline_base                    base     pass                               1,477,614  45 s
+pipeline_eco                     eco      pass                               1,752,060  56 s
+messages_eco_merge_before_ack    eco      deadlock, as expected              about 10 k < 1 s
+messages_eco_land_with_fill      eco      deadlock, as expected              about 30 k < 1 s
+pipeline_eco_merge_before_ack    eco      block does not drain, as expected  about 800  < 1 s
+================================ ======== ================================== ========== =====
+
+Runs by hand outside make also passed: the message model with 3 stores
+(9,256,549 states, 229 s, too slow for make) and the pipeline model with a wait
+queue of 2 and of 3 with 3 stores. Eleven broken pipeline variants and four
+broken message variants failed as expected.
+
+The message model holds the tag copy (decisions atomic), the L2 slice (one state
+machine per way) and memory, joined by in-order channels. Its size is one set, 2
+ways, 2 lines, 2 bytes a line, 2 stores, 2 unanswered updates and an ACK queue
+of 2. Every message that a state does not expect is an assertion. It also
+checks that one way holds a line, that the copy equals the L2's announced
+state when no update is in flight, that the newest copy of each line holds the
+last store to each byte, that stores to one line are applied in release order,
+and that every state can drain. Its channels are deeper than the block's
+registers, so it allows more decisions ahead of an update than the block can
+make.
+
+The pipeline model runs one clock cycle per rule, with the ready inputs, the
+tag updates, the L2's progress and the store arrivals as free inputs of every
+cycle. Its size is one set, 2 ways, 2 lines, 4 stores, an input buffer of 2, a
+wait queue of 3, an ACK queue of 2 and 2 unanswered updates. A queue of 3 is the
+smallest at which P1 to P3 fill under the issue rule. It checks that no store
+is lost or duplicated, per-line order at the outputs, no WRITE after its way's
+EVICT ACK, no ALLOC ACK ahead of a miss to its line, ACK order, no ACK-queue
+overflow, every update's expected state, no full wait queue at a P3 decision,
+and that the block drains within 64 cycles with both readies at 1 and an L2 that
+only finishes started work. It holds the per-way states for one more register
+stage between the tag read and the decision than the block does, and starts an
+update at its read cycle.
+
+Neither model covers ECC and ECC_INJECT, the clearing pass and resets, the
+reserved op and protocol errors, more than one set (so a forward that ignores
+the set is not checked), 16 ways, queues of their full size of 4, the credit
+loop and the banks, an L2 that allocates a line held by another way, or
+throughput. These are left to the testbench. Each counterexample is a case of
+rsq_tb +test=model_cases. The cases are given in the following table, where o
+is the cycle in which a store would be offered without contention and an
+update at h has its read cycle at h+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Case
+     - Stimulus
+     - Correct outcome
+   * - B1
+     - Eco. S1 to A, ALLOC(way 0, A) at o1-4, S2 to S4 to A right after S1.
+     - S1 waits, the ACK leaves in o1, and after the fill and FILL the stores
+       leave as WRITEs in order (base the same). A MERGE ahead of the ACK
+       deadlocks.
+   * - M1
+     - Eco. S1 to A misses, mem_ready 0 from o1, ALLOC(way 0, A) at o1-3 or
+       later, S2 to A decided after its write cycle.
+     - S2 waits until S1 is taken by memory and the ACK, fill and FILL follow,
+       then leaves as a WRITE.
+   * - M2
+     - Eco. A MERGE whose fill lands later with 4 updates unanswered behind it.
+     - The L2 applies the MERGE when the data lands. An L2 that waits for its
+       FILL deadlocks.
+   * - B2
+     - S1 to A, ALLOC(way 0, A) at o1-3, mem_ready 0 from o1 for 3 cycles.
+     - No ALLOC ACK before the cycle after S1's memory handshake.
+   * - B3
+     - S1 to A, S2 to B at o1+1, ALLOC(way 0, B) at o1-2, mem_ready 0 in o1 and
+       o1+1, 1 in o1+2, 0 from o1+3.
+     - S2, held in P3, takes the forward, waits, and leaves as WRITE(way 0)
+       after the FILL.
+   * - B4
+     - S1, S2, S3 to A at o1, o1+2, o1+3, S4 to B at o1+4, ALLOC(way 0, B) at
+       o1-1, mem_ready 0 in o1, o1+1 and o1+5, l2_wu_ready 0 in o1+4.
+     - S4, held in P1, reads again after the write, waits, and leaves as a
+       WRITE after the FILL.
+   * - B5
+     - S1 to A, ALLOC(way 0, A) at o1-5 and at o1-6, mem_ready 0 from o1.
+     - S1 waits and leaves as a WRITE after the FILL. At o1-6 its read is
+       delayed two cycles.
+   * - B6
+     - Way 0 holds A after its fill. S1 to S4 to A back to back, FILL(way 0) at
+       o1-3 with S1 deciding in P3 in the read cycle.
+     - The FILL releases S1, and all four leave as WRITE(way 0) in release
+       order.
+   * - B7
+     - S1 waits on way 0, S2 to S4 to A queue behind it, then FILL(way 0).
+     - All four leave in order.
+   * - B8
+     - As B6 for S1, S2 to A at o1+2, l2_wu_ready 0 in o1+2.
+     - S2 queues behind S1, and both leave as WRITEs in the order S1, S2.
+   * - B9
+     - S1, S2 to A, ALLOC(way 0, A) at o1-4, 6 or more stores to A, l2_wu_ready
+       0 from o1+1.
+     - P0 stops issuing, nothing stalls in P3, and all stores leave as WRITEs
+       in order once l2_wu_ready returns.
+   * - B10
+     - The L2 model tries a fifth unanswered update.
+     - The testbench's L2 model never does. An assertion checks it.
+   * - M3
+     - S1 to A waits on way 0, the FILL releases it, S2 to A arrives before S1
+       is looked up again.
+     - S2 queues behind S1 and leaves after it.
+   * - M4
+     - A store to A while way 0 holds A valid and pending.
+     - It waits (base) and never leaves as a WRITE before the fill.
+
+13.3 Testbench
+--------------
+
+The self-checking testbench rsq_tb is written from this specification and the
+Interface Specification by someone other than the RTL's author, with a reference
+model. Its runs are given in the following table.
+
+===================== ======================================================================
+Run                   Coverage
+===================== ======================================================================
+workload              Sustained traffic to distinct lines. Prints both throughput figures
+                      and gives the activity for power. Built at COMBINE_ENTRIES 1, 2 and 3.
+resets                Each reset alone in mid-traffic, both together from a random start,
+                      each at the minimum length, and an access in the first cycle after
+                      each reset and after the clearing pass.
+seqerr                Stores outside the window and to full slots, and their credits.
+ecc                   Single and double errors injected through ECC_INJECT.
+updates               ALLOC, FILL and EVICT against stores in flight and waiting, a full
+                      wait queue, FILL then ALLOC and FILL then EVICT on one way, four
+                      unanswered updates.
+backpressure          l2_wu_ready and mem_ready low in every pattern, with updates landing
+                      in each cycle around a held store.
+axi                   Every register, SLVERR, counter clear against an increment, a master
+                      that follows clk_axi_phase.
+bursts                Same-line bursts of 2 to 8 stores with the grant in each cycle,
+                      checked byte by byte.
+hold                  Same-line traffic from two banks with a third streaming, the hold's
+                      bound.
+order                 Per-source order to one line, and the documented reordering across
+                      lines.
+model_cases           One case for each counterexample of the models.
+late_change           The eco revision's MERGE, with the FILL and the ALLOC ACK in each
+                      cycle around it (not yet built).
+===================== ======================================================================
+
+13.4 Flow Runs and Project Scripts
+----------------------------------
+
+The project's own scripts check what the sign-off command does not measure:
+flat timing across the levels (at placement and on the routed layout), insertion
+delay and skew including the release loop's 40 ps, utilization and channel
+widths, pin edges, the SLVT share, global-route overflow in every macro channel
+and in both bands, a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, and the late
+change's limits (cells moved, flip-flops added, frozen pins and clock tree).
+
+13.5 Sign-Off
+-------------
+
+The sign-off command runs at three levels, rsq_bank, rsq_probe and rsq_top, each
+in the revisions base and eco. The design is signed off when one run from a
+clean checkout gives SIGNOFF PASS at every level and the project's scripts
+pass. The eco netlist must be proved equivalent to its RTL.
