@@ -108,7 +108,7 @@ var
   sent_count  : 0..UNANSWERED;
   memory      : array [line_t] of data_t;
 
--- ---- helpers ---------------------------------------------------------------
+-- ---- procedures ------------------------------------------------------------
 function has_byte(mask: mask_t; b: byte_t): boolean;
 begin
   return ((mask >> b) & 1) = 1;
