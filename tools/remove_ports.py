@@ -2,9 +2,7 @@
 # ============================================================================
 # remove_ports.py : turns output ports of a netlist into wires
 # ============================================================================
-"""Copies a flat Verilog netlist with the named output ports made into plain
-wires, so that an equivalence check can leave out outputs that the reference
-lacks. Usage: remove_ports.py IN OUT PORT..."""
+# remove_ports.py IN OUT PORT.. : the reference of the check lacks these outputs
 import re
 import sys
 
