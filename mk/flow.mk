@@ -1,0 +1,127 @@
+# ============================================================================
+# flow.mk : synthesis and placement of each level, stage by stage
+# ============================================================================
+
+REVISION     ?= base
+FLOW_LEVELS  := rsq_bank rsq_probe rsq_top
+# The top is laid out by its own flow once the partitions' views exist.
+PLACE_LEVELS := rsq_bank rsq_probe
+CI_THREADS   := 4
+
+# Make includes of the tool folder beside tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+level_dir = $(BUILD)/$(1)/$(REVISION)
+
+.PHONY: FORCE
+FORCE:
+
+# ---- content sums ----------------------------------------------------------
+# A stage runs again when the content of its inputs changes, not their dates:
+# its sum file is rewritten only when the sum differs, and the stage depends on
+# that file.
+define write_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FLOW_SCRIPTS = flow/platform.tcl flow/load.tcl
+
+# ---- rules of one level ----------------------------------------------------
+# $(1) level; synthesis
+define level_rules
+
+$(call level_dir,$(1))/synth.sum: FORCE
+	$$(call write_sum,$$(sort $$(wildcard rtl/*.sv)) tools/synth.tcl flow/platform.tcl flow/$(1).tcl \
+	    constraints/rsq_budget.sdc constraints/$(1).func.sdc)
+
+$(call level_dir,$(1))/synth.done: $(call level_dir,$(1))/synth.sum
+	@mkdir -p $(call level_dir,$(1))/logs
+	@echo "synthesis   $(1)"
+	@THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(call level_dir,$(1)) \
+	    > $(call level_dir,$(1))/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(call level_dir,$(1))/logs/synth.log; exit 1; }
+	@touch $$@
+
+.PHONY: synth-$(1)
+synth-$(1): $(call level_dir,$(1))/synth.done
+
+endef
+
+# $(1) level; each placement stage from the one before it
+define place_rules
+
+$(call stage_rules,$(1),floorplan,synth.v,synth)
+$(call stage_rules,$(1),macro_place,floorplan.odb,floorplan)
+$(call stage_rules,$(1),pin_place,macro_place.odb,macro_place)
+$(call stage_rules,$(1),pdn,pin_place.odb,pin_place)
+$(call stage_rules,$(1),scan_swap,pdn.odb,pdn)
+$(call stage_rules,$(1),global_place,scan_swap.odb,scan_swap)
+$(call stage_rules,$(1),scan_stitch,global_place.odb,global_place)
+$(call stage_rules,$(1),detail_place,scan_stitch.odb,scan_stitch)
+
+.PHONY: place-$(1)
+place-$(1): detail_place-$(1)
+
+.PHONY: picture-$(1)
+picture-$(1): $(call level_dir,$(1))/detail_place.png
+
+$(call level_dir,$(1))/detail_place.png: $(call level_dir,$(1))/detail_place.done flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) REVISION=$(REVISION) BUILD=$(BUILD) \
+	    $(IMAGE_TOOL) -exit -no_init flow/picture.tcl > $(call level_dir,$(1))/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(call level_dir,$(1))/logs/picture.log; exit 1; }
+	@echo "picture     $$@"
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(call level_dir,$(1))/$$(CHECK_STAGE).done
+	@LEVEL=$(1) REVISION=$(REVISION) BUILD=$(BUILD) STAGE=$$(CHECK_STAGE) \
+	    $(IMAGE_TOOL) -exit -no_init scripts/check_floorplan.tcl
+
+.PHONY: equiv-$(1)
+equiv-$(1): $(call level_dir,$(1))/scan_stitch.done
+	@echo "equivalence $(1)"
+	@$$(EQUIV_CHECK) $(1) $(call level_dir,$(1)) $(call level_dir,$(1))/scan_stitch.v \
+	    > $(call level_dir,$(1))/logs/equiv.log 2>&1 \
+	    || { tail -n 30 $(call level_dir,$(1))/logs/equiv.log; exit 1; }
+	@tail -n 3 $(call level_dir,$(1))/logs/equiv.log
+
+endef
+
+# $(1) level, $(2) stage, $(3) input file, $(4) stage before
+define stage_rules
+
+$(call level_dir,$(1))/$(2).sum: FORCE | $(call level_dir,$(1))/$(4).done
+	$$(call write_sum,flow/$(2).tcl $$(FLOW_SCRIPTS) flow/$(1).tcl constraints/rsq_budget.sdc \
+	    constraints/$(1).func.sdc $(call level_dir,$(1))/$(3))
+
+$(call level_dir,$(1))/$(2).done: $(call level_dir,$(1))/$(2).sum
+	@echo "$(2) $(1)"
+	@LEVEL=$(1) REVISION=$(REVISION) BUILD=$(BUILD) $(PNR) flow/$(2).tcl \
+	    > $(call level_dir,$(1))/logs/$(2).log 2>&1 \
+	    || { tail -n 30 $(call level_dir,$(1))/logs/$(2).log; exit 1; }
+	@touch $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call level_dir,$(1))/$(2).done
+
+endef
+
+CHECK_STAGE ?= scan_stitch
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(PLACE_LEVELS),$(eval $(call place_rules,$(level))))
+
+# ---- continuous integration ------------------------------------------------
+# The bank's flow through global placement and stitching on four threads, then
+# the equivalence of that netlist with the RTL.
+.PHONY: ci-flow
+ci-flow:
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) scan_stitch-rsq_bank
+	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) equiv-rsq_bank
+
+# ---- all levels ------------------------------------------------------------
+.PHONY: synth floorplan place
+synth: $(addprefix synth-,$(FLOW_LEVELS))
+floorplan: $(addprefix floorplan-,$(PLACE_LEVELS))
+place: $(addprefix place-,$(PLACE_LEVELS))
