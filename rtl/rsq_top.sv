@@ -282,24 +282,46 @@ module rsq_top
     .last_grant_valid (last_grant_valid)
   );
 
-  // Each bank drives zeros unless granted, so the bus is a plain OR
+  // Each bank drives zeros unless granted, so the bus is a plain OR. One
+  // two-input stage stands in each channel east of banks 1 to 3, kept as its
+  // own module so that the bus crosses each bank once.
+  logic [BANKS-1:0]              bus_valid;
+  logic [BANKS-1:0][LINE_W-1:0]  bus_line;
+  logic [BANKS-1:0][MASK_W-1:0]  bus_mask;
+  logic [BANKS-1:0][DATA_W-1:0]  bus_data;
+
+  assign bus_valid[0] = bank_release_valid[0];
+  assign bus_line[0]  = bank_release_line[0];
+  assign bus_mask[0]  = bank_release_mask[0];
+  assign bus_data[0]  = bank_release_data[0];
+
+  for (genvar stage = 1; stage < BANKS; stage++) begin : g_release_or
+    (* keep_hierarchy *)
+    rsq_release_or u_release_or (
+      .west_valid (bus_valid[stage-1]),
+      .west_line  (bus_line[stage-1]),
+      .west_mask  (bus_mask[stage-1]),
+      .west_data  (bus_data[stage-1]),
+      .bank_valid (bank_release_valid[stage]),
+      .bank_line  (bank_release_line[stage]),
+      .bank_mask  (bank_release_mask[stage]),
+      .bank_data  (bank_release_data[stage]),
+      .east_valid (bus_valid[stage]),
+      .east_line  (bus_line[stage]),
+      .east_mask  (bus_mask[stage]),
+      .east_data  (bus_data[stage])
+    );
+  end
+
   logic              release_valid;
   logic [LINE_W-1:0] release_line;
   logic [MASK_W-1:0] release_mask;
   logic [DATA_W-1:0] release_data;
 
-  assign release_valid = |bank_release_valid;
-
-  always_comb begin
-    release_line = '0;
-    release_mask = '0;
-    release_data = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      release_line = release_line | bank_release_line[bank];
-      release_mask = release_mask | bank_release_mask[bank];
-      release_data = release_data | bank_release_data[bank];
-    end
-  end
+  assign release_valid = bus_valid[BANKS-1];
+  assign release_line  = bus_line[BANKS-1];
+  assign release_mask  = bus_mask[BANKS-1];
+  assign release_data  = bus_data[BANKS-1];
 
   // ==========================================================================
   // Probe
