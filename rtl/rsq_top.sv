@@ -343,8 +343,8 @@ module rsq_top
     .clk                     (clk_core),
     .rst_n                   (rst_probe_n),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[11:8]),
-    .scan_out                (scan_out[11:8]),
+    .scan_in                 (scan_in[13:8]),
+    .scan_out                (scan_out[13:8]),
     .cfg_ecc_inject          (cfg_ecc_inject),
     .cfg_ecc_inject_valid    (cfg_ecc_inject_valid),
     .ecc_inject_done         (ecc_inject_done),
@@ -561,7 +561,7 @@ module rsq_top
   // bits have no meaning here
   logic unused_inputs;
 
-  assign scan_out[15:12] = 4'b0000;
-  assign unused_inputs   = ^{scan_in[15:12], axi_awprot, axi_arprot};
+  assign scan_out[15:14] = 2'b00;
+  assign unused_inputs   = ^{scan_in[15:14], axi_awprot, axi_arprot};
 
 endmodule
