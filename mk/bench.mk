@@ -1,0 +1,146 @@
+# ============================================================================
+# bench.mk : top-level testbench runs
+# ============================================================================
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_TOP     := rsq_tb
+BENCH_PERIOD  := +period_ns=0.941176
+
+BENCH_RTL     := rtl/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS  := tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv
+BENCH_TB      := tb/rsq_tb_random.sv \
+                 tb/rsq_tb_store.sv \
+                 tb/rsq_tb_pins.sv \
+                 tb/rsq_ref_model.sv \
+                 tb/rsq_tb_link.sv \
+                 tb/rsq_tb_l2.sv \
+                 tb/rsq_tb_ready.sv \
+                 tb/rsq_tb_axi.sv \
+                 tb/rsq_tb_env.sv \
+                 tb/rsq_tb_traffic_tests.sv \
+                 tb/rsq_tb_model_cases.sv \
+                 tb/rsq_tb_update_tests.sv \
+                 tb/rsq_tb_control_tests.sv \
+                 tb/rsq_tb.sv
+BENCH_CELLS   := $(BENCH_DIR)/kit_cells.sv
+
+# One entry a run, plusargs separated by commas
+BENCH_RUNS    := test=workload \
+                 test=random,seed=1 \
+                 test=random,seed=2 \
+                 test=bursts \
+                 test=updates \
+                 test=backpressure \
+                 test=sequence_errors \
+                 test=ecc \
+                 test=axi \
+                 test=reset_core \
+                 test=reset_axi \
+                 test=reset_joint
+
+# The sign-off check builds the bench with plain Verilator, so these runs do too
+BENCH_VERILATOR ?= verilator
+BENCH_FLAGS     := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                   --top-module $(BENCH_TOP) -j $(THREADS)
+
+# ---- behavioural models of the three kit cells in the RTL -------------------
+# The sign-off tool brings its own; these stand in for runs outside it.
+define BENCH_CELL_MODELS
+module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable_latch;
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latch;
+endmodule
+module INVx2_ASAP7_75t_R (input logic A, output logic Y);
+  assign Y = ~A;
+endmodule
+module AO22x2_ASAP7_75t_R (input logic A1, input logic A2, input logic B1, input logic B2, output logic Y);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+endef
+export BENCH_CELL_MODELS
+
+$(BENCH_CELLS):
+	@mkdir -p $(@D)
+	@echo "$$BENCH_CELL_MODELS" > $@
+
+# ---- build ------------------------------------------------------------------------
+$(BENCH_DIR)/base/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_CELLS)
+	@mkdir -p $(@D)
+	$(BENCH_VERILATOR) $(BENCH_FLAGS) -Mdir $(@D)/obj -o ../$(BENCH_TOP) \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+# A run passes when its last line, ahead of the simulator's own closing
+# report, is BENCH PASS and nothing failed before it
+BENCH_JUDGE = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
+              && ! grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' $(1)
+
+.PHONY: bench
+bench: $(BENCH_DIR)/base/$(BENCH_TOP)
+	@mkdir -p $(BENCH_DIR)/logs
+	@passed=0; total=0; start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	    total=$$((total + 1)); \
+	    log=$(BENCH_DIR)/logs/$$run.log; \
+	    args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	    run_start=$$(date +%s.%N); \
+	    timeout 120 $(BENCH_DIR)/base/$(BENCH_TOP) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$run_start" | bc); \
+	    if $(call BENCH_JUDGE,$$log); then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        verdict=FAIL; \
+	    fi; \
+	    printf '%-28s %-4s %6.1f s  %s\n' "$$run" $$verdict $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	printf 'bench: %d of %d runs passed in %.1f s\n' $$passed $$total $$seconds; \
+	test $$passed -eq $$total
+
+# ---- workload at every combining depth -------------------------------------------
+BENCH_COMBINE := 1 2 3
+
+$(BENCH_DIR)/combine%/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(BENCH_CELLS)
+	@mkdir -p $(@D)
+	sed -E 's/(COMBINE_ENTRIES[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' rtl/rsq_pkg.sv > $(@D)/rsq_pkg.sv
+	grep -q 'COMBINE_ENTRIES *= *$*;' $(@D)/rsq_pkg.sv
+	$(BENCH_VERILATOR) $(BENCH_FLAGS) -Mdir $(@D)/obj -o ../$(BENCH_TOP) \
+	    $(@D)/rsq_pkg.sv $(filter-out rtl/rsq_pkg.sv,$(BENCH_RTL)) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+.PHONY: bench-combine
+bench-combine: $(foreach n,$(BENCH_COMBINE),$(BENCH_DIR)/combine$(n)/$(BENCH_TOP))
+	@passed=0; \
+	for n in $(BENCH_COMBINE); do \
+	    log=$(BENCH_DIR)/combine$$n/workload.log; \
+	    timeout 120 $(BENCH_DIR)/combine$$n/$(BENCH_TOP) +test=workload $(BENCH_PERIOD) > $$log 2>&1; \
+	    if $(call BENCH_JUDGE,$$log); then passed=$$((passed + 1)); verdict=pass; else verdict=FAIL; fi; \
+	    printf 'COMBINE_ENTRIES %d  %-4s %s\n' $$n $$verdict "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	printf 'bench-combine: %d of %d depths passed\n' $$passed $(words $(BENCH_COMBINE)); \
+	test $$passed -eq $(words $(BENCH_COMBINE))
+
+# ---- four-state runs: no control output may be unknown after reset -----------
+BENCH_FOUR_STATE_RUNS := test=reset_joint test=axi
+
+.PHONY: bench-four-state
+bench-four-state: $(BENCH_CELLS)
+	@mkdir -p $(BENCH_DIR)/four_state
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/four_state/files.f
+	@passed=0; \
+	for run in $(BENCH_FOUR_STATE_RUNS); do \
+	    log=$(BENCH_DIR)/four_state/$$run.log; \
+	    args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	    timeout 600 $(SIM_RUN) -f $(BENCH_DIR)/four_state/files.f --top $(BENCH_TOP) --seed 1 \
+	        --timescale 1ns/1ps $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then passed=$$((passed + 1)); verdict=pass; else verdict=FAIL; fi; \
+	    printf '%-28s %s\n' "$$run" $$verdict; \
+	done; \
+	printf 'bench-four-state: %d of %d runs passed\n' $$passed $(words $(BENCH_FOUR_STATE_RUNS)); \
+	test $$passed -eq $(words $(BENCH_FOUR_STATE_RUNS))

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_designs.py : writes designs/*.json from the RTL file names
+# ============================================================================
+"""Writes the sign-off design descriptions of the three levels.
+
+Run from the repository root: python3 scripts/gen_designs.py
+The files it writes say that they are generated.
+"""
+import glob
+import json
+import os
+import sys
+
+# ---- file groups ------------------------------------------------------------
+PACKAGE = ["rtl/rsq_pkg.sv"]
+SHARED = ["rtl/rsq_clock_gate.sv", "rtl/rsq_clock_mux.sv", "rtl/rsq_sync.sv"]
+BANK = ["rtl/rsq_window_ram.sv"] + sorted(glob.glob("rtl/rsq_bank*.sv"))
+PROBE = (["rtl/rsq_tag_ram.sv"] + sorted(glob.glob("rtl/rsq_secded*.sv"))
+         + sorted(glob.glob("rtl/rsq_probe*.sv")))
+TOP_ONLY = sorted(set(glob.glob("rtl/*.sv")) - set(PACKAGE + SHARED + BANK + PROBE))
+BENCH = ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeram_256x128.sv",
+         "tb/rsq_tb_random.sv", "tb/rsq_tb_store.sv", "tb/rsq_tb_pins.sv",
+         "tb/rsq_ref_model.sv", "tb/rsq_tb_link.sv", "tb/rsq_tb_l2.sv",
+         "tb/rsq_tb_ready.sv", "tb/rsq_tb_axi.sv", "tb/rsq_tb_env.sv",
+         "tb/rsq_tb_traffic_tests.sv", "tb/rsq_tb_model_cases.sv",
+         "tb/rsq_tb_update_tests.sv", "tb/rsq_tb_control_tests.sv", "tb/rsq_tb.sv"]
+
+PLUSARGS = [
+    "+test=workload",
+    "+test=random +seed=1",
+    "+test=random +seed=2",
+    "+test=bursts",
+    "+test=updates",
+    "+test=backpressure",
+    "+test=sequence_errors",
+    "+test=ecc",
+    "+test=axi",
+    "+test=reset_core",
+    "+test=reset_axi",
+    "+test=reset_joint",
+]
+
+CLOCK = {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}
+SCAN_CLOCK = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+RESET = {"port": "rst_core_n", "active": "low", "sync": False}
+PARTITION_RESET = {"port": "rst_n", "active": "low", "sync": True}
+
+
+def bench(instance, rest):
+    entry = {"top": "rsq_tb", "files": rest + BENCH, "inc": [], "data": [],
+             "seconds": 40, "plusargs": PLUSARGS, "timescale": "1ns/1ps"}
+    if instance:
+        entry["instance"] = instance
+    return entry
+
+
+def design(top, files, reset, bench_entry, macros, more_resets=None, clocks=(CLOCK,)):
+    entry = {
+        "generated": "by scripts/gen_designs.py; do not edit",
+        "top": top,
+        "files": files,
+        "inc": [],
+        "clocks": list(clocks),
+        "reset": reset,
+        "bench": bench_entry,
+        "spec": "doc/interface.rst",
+        "model": "tb/rsq_ref_model.sv",
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {"config": f"flow/{top}.tcl",
+                 "sdc": [f"constraints/{top}.func.sdc"]},
+        "goal": {"figure": None, "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+    if more_resets:
+        entry["more_resets"] = more_resets
+    return entry
+
+
+def main():
+    top_files = PACKAGE + SHARED + BANK + PROBE + TOP_ONLY
+    bank_files = PACKAGE + SHARED + BANK
+    probe_files = PACKAGE + SHARED + PROBE
+    designs = {
+        "rsq_top": design("rsq_top", top_files, RESET, bench(None, []),
+                          ["fakeregfile_128x64", "fakeram_256x128"],
+                          [{"port": "rst_axi_n", "active": "low", "sync": False}],
+                          (CLOCK, SCAN_CLOCK)),
+        "rsq_bank": design("rsq_bank", bank_files, PARTITION_RESET,
+                           bench("dut.u_bank0", PACKAGE + SHARED + PROBE + TOP_ONLY),
+                           ["fakeregfile_128x64"]),
+        "rsq_probe": design("rsq_probe", probe_files, PARTITION_RESET,
+                            bench("dut.u_probe", PACKAGE + SHARED + BANK + TOP_ONLY),
+                            ["fakeram_256x128"]),
+    }
+    os.makedirs("designs", exist_ok=True)
+    for name, entry in designs.items():
+        with open(f"designs/{name}.json", "w") as handle:
+            json.dump(entry, handle, indent=2)
+            handle.write("\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,62 @@
+# ============================================================================
+# rsq_top.toml : sign-off configuration of the Tazawa-RSQ top level
+# ============================================================================
+include = "signoff/rsq_top.limits.toml"
+name    = "rsq_top-$revision"
+design  = "designs/rsq_top.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/rsq_top/$revision/synth.v"
+def   = "build/rsq_top/$revision/final.def"
+gds   = "build/rsq_top/$revision/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rsq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rsq_top.shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ---- port budgets of the partition's own constraints ------------------------
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# ---- scan ---------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
