@@ -124,4 +124,12 @@ module rsq_clock_reset (
     end
   end
 
+  // The constraints give the output enable's paths into clk_axi two clk
+  // cycles; this holds that it changes only at rising edges of clk_axi
+  enable_on_axi_edge : assert property (@(posedge clk_core) disable iff (divider_stop !== 1'b0)
+    $changed(axi_outputs_enable) |-> !$past(axi_phase));
+
+  phase_follows_divider : assert property (@(posedge clk_core) disable iff (divider_stop !== 1'b0)
+    $past(divider_stop) === 1'b0 && $past(div_q) == $past(axi_phase) |-> div_q == axi_phase);
+
 endmodule

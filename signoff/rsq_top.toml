@@ -60,3 +60,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
+
+# ---- hardened partitions --------------------------------------------------------
+# Views are added once the partitions are routed; until then early runs take
+# their ports from the RTL.
+[[macro]]
+name = "rsq_bank"
+
+[[macro]]
+name = "rsq_probe"
