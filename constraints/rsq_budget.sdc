@@ -46,8 +46,11 @@ set share_grant        260.0
 set share_release_out  200.0
 set share_release_in   180.0
 
-# ingress bus: top ingress register to bank input register
-set share_ingress      150.0
+# ingress bus: top ingress register to bank input register, 650 ps in the top
+# and 170 ps in the bank. The bank's valid enables the input registers' clock
+# gates, which are clocked a gate delay and their clock derate ahead of the
+# registers, and the bank's share needs all of it.
+set share_ingress      170.0
 
 # registered outputs read by the top's credit lanes and event counters, which
 # lie a few hundred um away in the west strip and the channels; the bank's

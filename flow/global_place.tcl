@@ -7,23 +7,23 @@ load_stage scan_swap
 global_placement -timing_driven -density $place_density
 
 # ---- room for a late change ------------------------------------------------
-# Where a level names the nets of a unit that a later functional change will
-# rework, a box around the cells on them is held to a lower density and the
-# cells are placed again, so that the change finds free sites beside its logic.
-# Flat synthesis keeps the unit's net names, not its cell names.
-if {[info exists change_nets]} {
+# Where a level names the cells of a unit that a later functional change will
+# rework, a box around them is held to a lower density and the cells are
+# placed again, so that the change finds free sites beside its logic.
+if {[info exists change_cells]} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set sum_x 0.0
     set sum_y 0.0
     set count 0
-    foreach cell [get_cells -of_objects [get_nets $change_nets]] {
-        set box [[$block findInst [get_full_name $cell]] getBBox]
+    foreach inst [$block getInsts] {
+        if {![string match $change_cells [$inst getName]]} continue
+        set box [$inst getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         incr count
     }
-    if {!$count} { error "no cell lies on $change_nets" }
+    if {!$count} { error "no cell matches $change_cells" }
     set core [$block getCoreArea]
     lassign $change_room width height density
     set x0 [expr {max([$core xMin] / double($dbu), $sum_x / $count - $width / 2)}]
@@ -33,7 +33,7 @@ if {[info exists change_nets]} {
     create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density
     global_placement -timing_driven -incremental -density $place_density
     set report [open $build_dir/reports/change_room.rpt w]
-    puts $report [format "%d cells on %s, room %.1f %.1f %.1f %.1f at %s %% density" $count $change_nets $x0 $y0 $x1 $y1 $density]
+    puts $report [format "%d cells of %s, room %.1f %.1f %.1f %.1f at %s %% density" $count $change_cells $x0 $y0 $x1 $y1 $density]
     close $report
 }
 

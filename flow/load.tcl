@@ -24,10 +24,19 @@ proc read_physical_views {} {
     foreach cell $macro_cells { read_lef [macro_lef $cell] }
 }
 
-proc read_timing_views {} {
+# One corner, or several with define_corners; the macros have one view for all.
+proc read_timing_views {{corners SS}} {
     global layout_vts macro_cells
-    foreach file [slow_liberty $layout_vts] { read_liberty $file }
-    foreach cell $macro_cells { read_liberty [macro_liberty $cell] }
+    if {[llength $corners] == 1} {
+        foreach file [corner_liberty $corners $layout_vts] { read_liberty $file }
+        foreach cell $macro_cells { read_liberty [macro_liberty $cell] }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [corner_liberty $corner $layout_vts] { read_liberty -corner $corner $file }
+        foreach cell $macro_cells { read_liberty -corner $corner [macro_liberty $cell] }
+    }
 }
 
 # ---- constraints -----------------------------------------------------------
@@ -135,9 +144,9 @@ proc check_macros {stage} {
 }
 
 # ---- checkpoints -----------------------------------------------------------
-proc load_stage {stage} {
+proc load_stage {stage {corners SS}} {
     global build_dir signal_layers
-    read_timing_views
+    read_timing_views $corners
     read_db $build_dir/$stage.odb
     read_constraints
     set_routing_layers -signal $signal_layers

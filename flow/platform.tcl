@@ -22,21 +22,28 @@ proc cell_lefs {vts} {
     lmap vt $vts { file join $lef_dir asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef }
 }
 
+proc cell_gds {vts} {
+    global platform_dir
+    lmap vt $vts { file join $platform_dir gds asap7sc7p5t_28_[string map {VT ""} $vt]_220121a.gds }
+}
+
 # ---- timing views ----------------------------------------------------------
-# Slow corner (SS, 0.63 V, 100 C); the sequential view first, as it sets the units.
-proc slow_liberty {vts} {
+# Slow corner (SS, 0.63 V, 100 C) and fast corner (FF); the sequential view
+# first, as it sets the units.
+proc corner_liberty {corner vts} {
     global liberty_dir
     set files {}
     foreach vt $vts {
         set tag [string map {VT ""} $vt]
-        lappend files [file join $liberty_dir asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib]
+        lappend files [file join $liberty_dir asap7sc7p5t_SEQ_${tag}VT_${corner}_nldm_220123.lib]
         foreach group {AO OA SIMPLE} {
-            lappend files [file join $liberty_dir asap7sc7p5t_${group}_${tag}VT_SS_nldm_211120.lib.gz]
+            lappend files [file join $liberty_dir asap7sc7p5t_${group}_${tag}VT_${corner}_nldm_211120.lib.gz]
         }
-        lappend files [file join $liberty_dir asap7sc7p5t_INVBUF_${tag}VT_SS_nldm_220122.lib.gz]
+        lappend files [file join $liberty_dir asap7sc7p5t_INVBUF_${tag}VT_${corner}_nldm_220122.lib.gz]
     }
     return $files
 }
+proc slow_liberty {vts} { corner_liberty SS $vts }
 
 # ---- macros ----------------------------------------------------------------
 proc macro_lef {name} { global lef_dir; file join $lef_dir $name.lef }

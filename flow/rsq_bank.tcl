@@ -11,12 +11,17 @@ set layout_vts      {RVT LVT SLVT}
 set sdc_modes       {func shift}
 
 # ---- floorplan -------------------------------------------------------------
-# 58.752 x 177.120 um: 1088 sites by 656 rows, the die equal to the core. Both
-# are multiples of the top's partition grid (0.432 um by 2.16 um).
-set core_sites      1088
-set core_rows       656
+# The height is 656 rows (177.12 um), set by the macro columns. The width
+# brings the placed cells and the macros to the utilization target, in whole
+# steps of the top's partition grid (0.432 um, 8 sites):
+#   width = (placed cell area + macro area) / (target * height)
+# with the cell area measured after detailed placement.
+set core_rows          656
 set target_utilization 54.0
-set utilization_tolerance 4.0
+set placed_cell_area   2114.7
+set macro_area         2808.96
+set core_sites [expr {8 * int(ceil(($placed_cell_area + $macro_area)
+    / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432 - 1e-9))}]
 
 # ---- macros ----------------------------------------------------------------
 # Two columns of five window macros face the logic column. Each slot is named
@@ -41,11 +46,27 @@ set macro_halo_y       0.5
 # ---- pins ------------------------------------------------------------------
 set pin_sides {
     bottom {clk rst_n scan_en scan_in* scan_out* cfg_* in_* credit_* event_*}
-    top    {present_* grant release_*}
 }
 set pin_layers_vertical   {M3 M5}
 set pin_layers_horizontal {M4}
 set pin_corner_keepout    1.0
+
+# The release, present and grant pins are M5 shapes spread over the north of
+# the logic column, under the top's release band, rather than on the edge,
+# where the top's M6 could not reach them all. Each stands on its own M6
+# track, two tracks from the next, so that the top drops onto it from M6 and
+# the bus passing over keeps the track between.
+set band_pins         {present_* grant release_*}
+set band_layer        M5
+set band_pin_size     {0.024 0.128}
+set band_track_step   2
+set band_edge_margin  1.0
+# The top's release band covers the north 100 um of the partitions. Its M6
+# strap pairs (0.672 um wide) stand 21.6 um apart, centred in the band; the
+# offsets below are their centres from the middle of the band.
+set band_depth        100.0
+set band_straps       {-32.4 -10.8 10.8 32.4}
+set band_strap_width  0.672
 
 # ---- power grid ------------------------------------------------------------
 set rail_width      0.018
@@ -57,16 +78,33 @@ set strap_pitch     5.400
 set strap_offset    1.000
 
 # ---- scan ------------------------------------------------------------------
+# One chain for each bit of the scan ports
 set scan_enable_port scan_en
 set scan_in_port    scan_in
 set scan_out_port   scan_out
-set scan_chains     2
 set clock_ports     {clk}
 set scan_max_length 1700
 
 # ---- placement -------------------------------------------------------------
 set place_density   0.62
 set setup_margin    0
-set routing_layers  M1-M5
 set signal_layers   M2-M5
-set max_routing_layer M5
+
+# ---- clock tree ------------------------------------------------------------
+# Hold is repaired at both corners. Clock wires are estimated on M5, which
+# has about a third of the resistance that the platform assumes for them.
+set timing_corners  {SS FF}
+set clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root      BUFx12f_ASAP7_75t_R
+set clock_layer     M5
+set clock_max_skew  25.0
+set clock_macro_buffer BUFx8_ASAP7_75t_R
+set macro_clock_lead 1
+set hold_margin     15.0
+# The scan inputs' hold takes most of the hold cells. The delay cells, barred
+# elsewhere for their size, give the same delay in less area than buffers.
+set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ---- routing ---------------------------------------------------------------
+set clock_layers    M4-M5
+set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

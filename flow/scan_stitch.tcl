@@ -21,6 +21,11 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 
 # ---- chains ----------------------------------------------------------------
+# One chain for each bit of the scan input port
+set scan_chains 0
+while {[$block findBTerm "$scan_in_port\[$scan_chains\]"] ne "NULL"} { incr scan_chains }
+if {!$scan_chains} { error "no port $scan_in_port\[0\]" }
+
 # The flip-flops are cut into equal chains by x. Each chain runs north along
 # its western half and back south along its eastern half, so that both ends
 # lie at the south edge beside the scan pins.

@@ -6,6 +6,7 @@ REVISION     ?= base
 FLOW_LEVELS  := rsq_bank rsq_probe rsq_top
 # The top is laid out by its own flow once the partitions' views exist.
 PLACE_LEVELS := rsq_bank rsq_probe
+ROUTE_LEVELS := rsq_bank
 CI_THREADS   := 4
 
 # Make includes of the tool folder beside tools.mk
@@ -88,12 +89,33 @@ equiv-$(1): $(call level_dir,$(1))/scan_stitch.done
 
 endef
 
-# $(1) level, $(2) stage, $(3) input file, $(4) stage before
+# $(1) level; clock tree, routing, fill and the GDS
+define route_rules
+
+$(call stage_rules,$(1),cts,detail_place.odb,detail_place)
+$(call stage_rules,$(1),route,cts.odb,cts)
+$(call stage_rules,$(1),finish,route.odb,route,flow/stream_gds.py)
+
+.PHONY: route-$(1)
+route-$(1): finish-$(1)
+
+.PHONY: picture-final-$(1)
+picture-final-$(1): $(call level_dir,$(1))/final.png
+
+$(call level_dir,$(1))/final.png: $(call level_dir,$(1))/finish.done flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen LEVEL=$(1) REVISION=$(REVISION) BUILD=$(BUILD) STAGE=final \
+	    $(IMAGE_TOOL) -exit -no_init flow/picture.tcl > $(call level_dir,$(1))/logs/picture_final.log 2>&1 \
+	    || { tail -n 20 $(call level_dir,$(1))/logs/picture_final.log; exit 1; }
+	@echo "picture     $$@"
+
+endef
+
+# $(1) level, $(2) stage, $(3) input file, $(4) stage before, $(5) other scripts
 define stage_rules
 
 $(call level_dir,$(1))/$(2).sum: FORCE | $(call level_dir,$(1))/$(4).done
 	$$(call write_sum,flow/$(2).tcl $$(FLOW_SCRIPTS) flow/$(1).tcl constraints/rsq_budget.sdc \
-	    constraints/$(1).func.sdc $(call level_dir,$(1))/$(3))
+	    constraints/$(1).func.sdc $(call level_dir,$(1))/$(3) $(5))
 
 $(call level_dir,$(1))/$(2).done: $(call level_dir,$(1))/$(2).sum
 	@echo "$(2) $(1)"
@@ -111,6 +133,7 @@ CHECK_STAGE ?= scan_stitch
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(PLACE_LEVELS),$(eval $(call place_rules,$(level))))
+$(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 
 # ---- continuous integration ------------------------------------------------
 # The bank's flow through global placement and stitching on four threads, then
@@ -121,7 +144,8 @@ ci-flow:
 	@$(MAKE) --no-print-directory THREADS=$(CI_THREADS) equiv-rsq_bank
 
 # ---- all levels ------------------------------------------------------------
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place route
 synth: $(addprefix synth-,$(FLOW_LEVELS))
 floorplan: $(addprefix floorplan-,$(PLACE_LEVELS))
 place: $(addprefix place-,$(PLACE_LEVELS))
+route: $(addprefix route-,$(ROUTE_LEVELS))

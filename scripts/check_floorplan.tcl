@@ -14,27 +14,40 @@ proc setting {name default} {
 # Utilization is cells, taps and macros over the core on the routed layout;
 # a placement may lie up to 10 points below it, which the clock tree, hold
 # buffers and repair take later, and never above it.
+# Band pins are pin shapes inside the partition under the top's release band:
+# on the band's layer, within its depth from the north edge and its share of
+# the width, clear of the macros and each on an M6 track of its own.
+# There is one scan chain for each bit of the scan ports.
 set targets {
     rsq_bank {
         utilization 54.0
         sides {
             bottom {clk rst_n scan_en scan_in* scan_out* cfg_* in_* credit_* event_*}
-            top    {present_* grant release_*}
+        }
+        band {
+            pins  {present_* grant release_*}
+            layer M5
+            depth 100.0
+            span  {0.0 1.0}
         }
         columns    {west MY east R0}
-        chains     2
         chain_max  1700
         top_layer  M5
     }
     rsq_probe {
         utilization 52.0
         sides {
-            top    {release_* init_done l2_*}
+            top    {init_done l2_*}
             right  {mem_*}
             bottom {clk rst_n scan_en scan_in* scan_out* cfg_* ecc_* event_*}
         }
+        band {
+            pins  {release_*}
+            layer M5
+            depth 100.0
+            span  {0.0 0.5}
+        }
         columns    {west MY east R0}
-        chains     4
         chain_max  1700
         top_layer  M5
     }
@@ -46,8 +59,8 @@ set targets {
             right  {mem_*}
             bottom {axi_* clk clk_axi_phase scan_* rst_*}
         }
+        band       {}
         columns    {}
-        chains     4
         chain_max  1700
         top_layer  M7
     }
@@ -96,16 +109,21 @@ puts "layout $def"
 set top_layer [lindex [split $signal_layers -] end]
 result settings:layers [expr {$top_layer eq [dict get $target top_layer]}] \
     "signal layers $signal_layers, the target's top layer [dict get $target top_layer]"
-result settings:chains [expr {$scan_chains == [dict get $target chains] && $scan_max_length <= [dict get $target chain_max]}] \
-    "$scan_chains chains of at most $scan_max_length, the target's [dict get $target chains] of [dict get $target chain_max]"
+result settings:chains [expr {$scan_max_length <= [dict get $target chain_max]}] \
+    "chains of at most $scan_max_length, the target's [dict get $target chain_max]"
 if {[dict get $target utilization] ne ""} {
     result settings:utilization [expr {abs($target_utilization - [dict get $target utilization]) < 0.01}] \
         "$target_utilization %, the target's [dict get $target utilization] %"
 }
+# Band pins count as one more side, named band.
+set target_sides [dict get $target sides]
+if {[dict size [dict get $target band]]} { lappend target_sides band [dict get $target band pins] }
+set setting_sides $pin_sides
+if {[info exists band_pins]} { lappend setting_sides band $band_pins }
 set side_faults {}
-foreach {side patterns} $pin_sides {
+foreach {side patterns} $setting_sides {
     foreach pattern $patterns {
-        foreach {wanted wanted_patterns} [dict get $target sides] {
+        foreach {wanted wanted_patterns} $target_sides {
             foreach other $wanted_patterns {
                 if {[string match $other [string trimright $pattern *]] || [string match $pattern [string trimright $other *]]} {
                     if {$wanted ne $side} { lappend side_faults "$pattern on $side, not $wanted" }
@@ -240,7 +258,7 @@ if {[llength $macros]} {
 }
 
 # ---- room for the late change ---------------------------------------------
-if {[info exists change_nets]} {
+if {[info exists change_cells]} {
     set rooms {}
     foreach blockage [$block getBlockages] {
         if {[$blockage getMaxDensity] <= 0} continue
@@ -257,8 +275,33 @@ if {[info exists change_nets]} {
     }
     set room_ok [expr {[llength $rooms] > 0}]
     foreach room $rooms { if {[lindex $room 0] > [lindex $room 1] + 10.0} { set room_ok 0 } }
+
+    # The room lies beside the unit: the centre of its cells is within the
+    # room's own size of it.
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $change_cells [$inst getName]]} continue
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    set distance -1
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] <= 0 || !$count} continue
+        set box [$blockage getBBox]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+        set distance [expr {hypot($dx, $dy) / $dbu}]
+        if {$distance > [lindex $change_room 0]} { set room_ok 0 }
+    }
+    if {!$count} { set room_ok 0 }
     result change_room $room_ok [expr {[llength $rooms] ?
-        [join [lmap room $rooms { format "%.0f %% used of a room held to %.0f %%" {*}$room }] ", "] : "no room kept"}]
+        "[join [lmap room $rooms { format "%.0f %% used of a room held to %.0f %%" {*}$room }] ", "], [format "%.1f um from the centre of %d cells of %s" $distance $count $change_cells]" : "no room kept"}]
 }
 
 # ---- pins ------------------------------------------------------------------
@@ -272,14 +315,65 @@ proc edge_of {box} {
     lindex [lsort -stride 2 -index 1 -integer $gaps] 0
 }
 
+# Whether a pin touches the die edge
+proc on_edge {box} {
+    global die
+    expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax] || [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}
+}
+
+set band [dict get $target band]
+if {[dict size $band]} {
+    set band_layer_name [dict get $band layer]
+    set band_floor [expr {[$die yMax] - round([dict get $band depth] * $dbu)}]
+    lassign [dict get $band span] share_west share_east
+    set band_west [expr {[$die xMin] + $share_west * [$die dx]}]
+    set band_east [expr {[$die xMin] + $share_east * [$die dx]}]
+}
+set m6_pattern {}
+foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] eq "M6"} { set m6_pattern [$grid getGridPatternY 0] }
+}
+lassign $m6_pattern m6_origin m6_count m6_step
+
+proc band_faults {name box} {
+    global band_layer_name band_floor band_west band_east macros keepout_x keepout_y
+    global m6_origin m6_step band_tracks
+    set faults {}
+    set layer [[$box getTechLayer] getName]
+    if {$layer ne $band_layer_name} { lappend faults "$name on $layer, not $band_layer_name" }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMin] < $band_floor} { lappend faults "$name below the band" }
+    if {$x < $band_west || $x > $band_east} { lappend faults "$name outside the band's share of the width" }
+    foreach inst $macros {
+        set other [$inst getBBox]
+        if {[$box xMin] < [$other xMax] + $keepout_x && [$other xMin] - $keepout_x < [$box xMax]
+            && [$box yMin] < [$other yMax] + $keepout_y && [$other yMin] - $keepout_y < [$box yMax]} {
+            lappend faults "$name over [$inst getName]"
+        }
+    }
+    if {$m6_step <= 0 || ($y - $m6_origin) % $m6_step} {
+        lappend faults "$name off the M6 tracks"
+    } else {
+        set track [expr {($y - $m6_origin) / $m6_step}]
+        if {[dict exists $band_tracks $track]} {
+            lappend faults "$name shares an M6 track with [dict get $band_tracks $track]"
+        }
+        dict set band_tracks $track $name
+    }
+    return $faults
+}
+
 set pin_faults {}
 set layer_faults {}
+set band_tracks {}
+set band_count 0
 set top_level [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] ne "SIGNAL"} continue
     set wanted ""
-    foreach {side patterns} [dict get $target sides] {
+    foreach {side patterns} $target_sides {
         foreach pattern $patterns { if {$wanted eq "" && [string match $pattern $name]} { set wanted $side } }
     }
     foreach bpin [$bterm getBPins] {
@@ -287,8 +381,13 @@ foreach bterm [$block getBTerms] {
             set edge [edge_of $box]
             if {$wanted eq ""} {
                 lappend pin_faults "$name has no target edge"
+            } elseif {$wanted eq "band"} {
+                lappend pin_faults {*}[band_faults $name $box]
+                incr band_count
             } elseif {$edge ne $wanted} {
                 lappend pin_faults "$name on the $edge edge, not $wanted"
+            } elseif {![on_edge $box]} {
+                lappend pin_faults "$name stands inside the die, off the $edge edge"
             }
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend layer_faults "pin $name on [[$box getTechLayer] getName]" }
         }
@@ -296,7 +395,8 @@ foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]]} { lappend pin_faults "$name is not placed" }
 }
 result pin_sides [expr {![llength $pin_faults]}] \
-    [expr {[llength $pin_faults] ? "[llength $pin_faults] faults: [join [lrange $pin_faults 0 4] {; }]" : "[llength [$block getBTerms]] pins on their interface's edge"}]
+    [expr {[llength $pin_faults] ? "[llength $pin_faults] faults: [join [lrange $pin_faults 0 4] {; }]" :
+        "[expr {[llength [$block getBTerms]] - $band_count}] pins on their interface's edge, $band_count in the band on tracks of their own"}]
 
 # ---- layers ----------------------------------------------------------------
 foreach net [$block getNets] {
@@ -359,7 +459,10 @@ foreach inst [$block getInsts] {
 set chain_faults {}
 set lengths {}
 set visited 0
-for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+set chain_count 0
+while {[$block findBTerm "$scan_in_port\[$chain_count\]"] ne "NULL"} { incr chain_count }
+if {!$chain_count} { lappend chain_faults "no $scan_in_port\[0\]" }
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in  [$block findBTerm "$scan_in_port\[$chain\]"]
     set out "$scan_out_port\[$chain\]"
     if {$in eq "NULL" || [$in getNet] eq "NULL"} { lappend chain_faults "no $scan_in_port\[$chain\]"; continue }

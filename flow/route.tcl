@@ -1,0 +1,43 @@
+# ============================================================================
+# route.tcl : global route, repair on its wires, detailed route
+# ============================================================================
+source flow/load.tcl
+# The port budgets count from the registers' mean clock arrival once the tree
+# is marked built.
+set ::clock_tree_built 1
+load_stage cts $timing_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_layer
+
+# ---- global route ----------------------------------------------------------
+global_route -guide_file $build_dir/route.guide \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+
+# ---- repair ----------------------------------------------------------------
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set report [open $build_dir/reports/groute.rpt w]
+puts $report [format "%-28s %10.1f ps" "worst setup slack" [sta::worst_slack -max]]
+puts $report [format "%-28s %10.1f ps" "total negative slack" [sta::total_negative_slack -max]]
+puts $report [format "%-28s %10.1f ps" "worst hold slack" [sta::worst_slack -min]]
+close $report
+
+# ---- detailed route --------------------------------------------------------
+detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
+
+connect_supplies
+check_supplies route
+check_macros route
+
+save_stage route
