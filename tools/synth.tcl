@@ -29,6 +29,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A module that a later change reworks stays a module, so that its cells
+# carry the instance name into the layout. Kept with the ports of the text
+# (-in_place), the hit select cost the probe about 50 ps; kept plainly, it may
+# lose unread and constant ports.
+if {[info exists kept_modules]} {
+    foreach module $kept_modules { set_keep_hierarchy $module }
+}
+
 # ---- design ----------------------------------------------------------------
 set packages [glob -nocomplain rtl/*_pkg.sv]
 set options [list -top $top_module -library_dir rtl]
