@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. index.rst : table of layout runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Every layout run that decided something is listed in the following table,
+newest last, with a record beside this file. Timing is at SS (setup) and FF
+(hold) with 5% OCV and 28 ps / 10 ps uncertainty; before the clock tree the
+clocks are ideal. Overflow is the global route's, DRC the router's count.
+
+======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
+Commit  Level       Stage      Cells           WNS (ps)  TNS (ps)   Hold     Overflow  DRC   Area (um2)  Record
+======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
+4d39dd3 rsq_bank    placement  15,521          +15.0     0          n/a      0         n/a   10,406      partition-placement, section 1
+4d39dd3 rsq_probe   placement  26,631          -43.9     -487.6     n/a      n/a       n/a   17,369      partition-placement, section 1
+3977e48 rsq_top     groute     6,693 (own)     n/a       n/a        n/a      36,961    n/a   76,425      top-global-route
+6d9058a rsq_bank    placement  15,562          +25.6     0          n/a      0         n/a   9,182       partition-placement, section 2
+6d9058a rsq_probe   placement  26,846          -8.4      -52.4      n/a      n/a       n/a   19,358      partition-placement, section 2
+6d9058a rsq_bank    route      18,509          +0.9      0          +5.2     0         0     9,182       partition-placement, section 3
+======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
+
+Areas are the partition's core (width x 177.12 um) and, for the top, the die.
+The first synthesis of every level is recorded in 2026-12-25-first-synthesis.rst.
