@@ -8,11 +8,16 @@ fault they could show is listed below as R1 to R20. A second review of the
 revised plan, the late change included, found S1 to S5. The fixes are part of
 the Specification and the Interface Specification.
 
-Testbench runs are named as rsq_tb +test=NAME. The models are the message model
-and the pipeline model of the Specification, section 13.2, and the case names
-(B1 to B10, M1 to M4) are their counterexamples, each a case of rsq_tb
-+test=model_cases. Both models have been run and pass. The run late_change is
-not yet built, and no flow run has been made yet.
+Testbench runs are started as rsq_tb +test=NAME, and make bench runs all twelve
+of them: workload, random (seeds 1 and 2), bursts, updates, backpressure,
+sequence_errors, ecc, axi, reset_core, reset_axi and reset_joint. The
+Specification, section 13.3, gives what each covers. The models are the message
+model and the pipeline model of the Specification, section 13.2, and the case
+names (B1 to B10, M1 to M4) are their counterexamples, which the updates run
+contains. Both models have been run and pass. The eco revision is not built
+yet, so its cases are not yet covered. Of the flow, the first synthesis, the
+placement of the partitions and a first top-level global route have been run,
+and nothing has been routed. A case that no run covers yet says so.
 
 The models added three rules that neither review found. The line rule comes
 before the hit rules in P3 (B8, M3). The ALLOC ACK condition is taken in the
@@ -36,14 +41,17 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - P0 issues only while the queue has more free entries than stores in P1
        to P3. Released stores enter P1 ahead of P0 and keep their entries.
-     - Pipeline model (deadlock, B9). rsq_tb +test=updates with a hot pending
-       line that fills the queue before its FILL.
+     - Pipeline model (deadlock, B9). updates, with case B9 and hot
+       fill-pending lines that fill the queue before their FILL. RTL
+       assertion room_for_new_store in every run.
    * - R2
      - Bank 0 presents line A while bank 2 streams line A every second cycle
        and bank 1 other lines. The same-line hold never lets bank 0 win.
      - serious
      - A bank skipped only by the hold gets first priority in the next cycle.
-     - Arbiter assertion (grant within 8 cycles) in rsq_tb +test=hold.
+     - Arbiter assertion a_wait_bound (grant within 8 cycles) in every run.
+       bursts, with bank 2 streaming line A every second cycle, bank 1 other
+       lines and bank 0 presenting A.
    * - R3
      - A FILL releases its waiters while a store to the same line is in P1 to
        P3. That store either waits for a fill that has passed or overtakes the
@@ -51,8 +59,8 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - Released stores keep their entries until decided again. Stores queued
        behind them are released with them, and released stores take P1 first.
-     - Pipeline model (order, B6 to B8) and message model (M3). rsq_tb
-       +test=model_cases and +test=order.
+     - Pipeline model (order, B6 to B8) and message model (M3). updates,
+       cases B6, B7, B8 and M3.
    * - R4
      - The window is read a cycle before the bank knows whether an entry will
        be free. With one or two entries the bank loses a store whose slot and
@@ -60,8 +68,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - The slot is cleared, the head advanced and the credit returned only when
        the data enters an entry. A refused read is read again.
-     - rsq_tb +test=workload at COMBINE_ENTRIES 1, 2 and 3 with one source
-       streaming into one bank.
+     - workload at COMBINE_ENTRIES 1, 2 and 3 (make bench, make
+       bench-combine), with one bank and one source streaming: 1000 stores per
+       kcycle at every depth (measured).
    * - R5
      - A FILL's ACK that waits for its released stores needs its own probe slot
        and costs throughput. A second update to the same way can then hold the
@@ -69,9 +78,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - A FILL's ACK waits for nothing.
      - Both models (order, deadlock), in which the L2 sends these freely.
-       rsq_tb +test=updates with FILL then
-       ALLOC and FILL then EVICT on one way and 1 to 4 stores waiting.
-       probes_per_kcycle with updates in +test=workload.
+       updates, with FILL then ALLOC and FILL then EVICT on one way and 1 to 4
+       stores waiting. probes_per_kcycle of workload with updates running,
+       1000 (measured).
    * - R6
      - The release loop of 880 ps misses by about 60 ps once derate,
        uncertainty and the uncredited clock derate are counted. An arbiter in
@@ -81,30 +90,35 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        partitions are budgeted at 820 ps before derate (loop budgets revised
        in S4).
      - Flat timing at placement and on the routed layout, slow corner, every
-       bank.
+       bank. No result recorded yet.
    * - R7
      - The release bus and the ingress bus each need about 700 horizontal
        tracks, and a strip of 8 um has about 290.
      - serious
      - Each bus runs as an M6 band over the banks, with the top's M6 straps
-       spaced wider there (release band widened in S5).
-     - Top-level global route before RTL freeze, with the overflow of both
-       bands.
+       spaced wider there (release band widened in S5). The release OR is
+       three stages kept as modules in the channels east of u_bank1 to
+       u_bank3, and the release, present and grant pins are M5 area pins
+       under the band.
+     - Top-level global route with the overflow check of every band, channel
+       and strip. The first run overflowed by 19,102 in the release band
+       (measured), which led to the OR stages and area pins.
    * - R8
      - A probe 90 um wide at 52% leaves 2,712 um^2 for cells, while its
        flip-flops alone take about 2,000 um^2.
      - serious
-     - The probe is 98 um wide and the die about 391 x 196 um, derived again
-       at RTL freeze. The storage count now points to about 104 um.
-     - Utilization of the placed probe (project script).
+     - The probe is sized from its placed cell area at 52%, which gives
+       109.3 um, and the die is derived from the partitions (Specification,
+       section 9.1).
+     - Utilization of the placed probe (floorplan check).
    * - R9
      - After a reset the clk_axi phase depends on where the synchronizer
        releases. A master on its own clk/2 has the wrong phase half the time
        and every AXI4-Lite budget fails by a clk period.
      - serious
      - The clk_axi_phase output, and AXI4-Lite budgets taken against clk_axi.
-     - rsq_tb +test=axi with a master that follows clk_axi_phase.
-       rsq_tb +test=resets ending on each phase.
+     - axi, whose master follows clk_axi_phase. reset_axi and reset_joint,
+       whose resets end on both phases.
    * - R10
      - Both resets fall together and the divider stops before the clk_axi
        registers see their reset, which leaves their outputs random, or X in
@@ -113,8 +127,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - The divider restarts first, the AXI reset lasts two more clk_axi cycles,
        and the AXI4-Lite outputs are held low from the clk domain while clk_axi
        is stopped.
-     - Four-state reset simulation. rsq_tb +test=resets with both resets from
-       a random start.
+     - Four-state runs (make bench-four-state). reset_joint, from states
+       that the traffic leaves. A random start state of every register is not
+       yet covered.
    * - R11
      - While a ready is low, a FILL or EVICT applies to a set that a held store
        has already looked up. The store waits for a passed fill or writes a way
@@ -122,16 +137,17 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - A held P1 store reads its set again. Updates are forwarded to held
        stores in P1 to P3 (P4 settled in S2).
-     - Pipeline model with both readies free (B3, B4). rsq_tb
-       +test=backpressure.
+     - Pipeline model with both readies free (B3, B4). backpressure, with
+       the update sweeps under l2_wu_ready, mem_ready or both held.
    * - R12
      - The tag macros have no reset, so after a reset or a scan shift the copy
        gives false hits, ECC and protocol errors, and X in simulation.
      - serious
      - A clearing pass of 256 cycles after the core reset, with l2_tu_ready and
        the probe credits held. The L2 is reset with rst_core_n.
-     - Four-state reset simulation. rsq_tb +test=resets with a store and an
-       update in the first cycle after the pass, from a random start state.
+     - Four-state runs (make bench-four-state). reset_core and reset_joint,
+       with a store and an ALLOC at the ports as the reset ends. An access
+       after a scan shift is not yet covered.
    * - R13
      - l2_wu_op[1] is constant in the base revision, so synthesis removes its
        register and the probe's timing view loses the arc that the late change
@@ -139,21 +155,24 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - minor
      - The l2_wu_op output registers and their path are kept in the base
        netlist.
-     - Base netlist and probe timing view inspected for the arc. Late change
-       frozen-pin check.
+     - Base netlist and probe timing view inspected for the arc, not yet
+       recorded. The late change's frozen-pin check is not yet written.
    * - R14
      - At COMBINE_ENTRIES 3 a bank has about 3,350 scan flip-flops, so its two
        chains exceed the planned 1,500.
      - minor
-     - The chain limit is 2,200 flip-flops, set by the probe's chains.
-     - Scan shift simulation, which reports each chain's length.
+     - Chains are held to about 1,700 flip-flops. The probe has six chains
+       and the top two, and COMBINE_ENTRIES stays at 2, which gives bank chains
+       of 1,573 (Specification, section 11).
+     - Floorplan check of every level (chains of at most 1,700). The scan
+       shift simulation is not yet written.
    * - R15
      - A store to the same line arrives in the cycle in which its entry is
        granted. The entry leaves without it and the store is lost in a freed
        entry.
      - serious
      - The release register loads the entry merged with that store.
-     - rsq_tb +test=bursts (2 to 8 stores, grant in each cycle, byte checks).
+     - bursts (2 to 8 stores, grant in each cycle, byte checks).
    * - R16
      - No cycle fixes which stores come before an update. A miss still held by
        mem_ready when an ALLOC's ACK leaves is missed by the L2's read, and a
@@ -162,37 +181,39 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - The update's read cycle is its ordering point, and forwarding uses the
        update's fields with the tag compared again.
-     - Pipeline model (B2, B3, B5) and message model. rsq_tb
-       +test=backpressure with ALLOC and EVICT landing in each cycle around a
-       held store.
+     - Pipeline model (B2, B3, B5) and message model. updates, with cases
+       B2, B3 and B5 and the ALLOC and EVICT sweeps. backpressure, with the
+       same sweeps around a held store.
    * - R17
      - The credit loop is four cycles long, so three buffer entries give 750
        stores per kcycle.
      - serious
      - The input buffer has four entries and returns a credit on issue into P1.
-     - probes_per_kcycle in rsq_tb +test=workload. Assertion that the arbiter
-       never idles while a bank presents and the buffer has room.
+     - probes_per_kcycle of workload, 1000 (measured). The assertion that
+       the arbiter never idles while a bank presents and the buffer has room
+       is not yet written.
    * - R18
      - Source 5 writes data to fill-pending line D, then a flag to valid line
        F. The flag leaves first.
      - decision
      - None. Only per-source order to one line is kept, because hits and misses
        leave on two ports. The Interface Specification states it.
-     - rsq_tb +test=order.
+     - bursts, with data to a fill-pending line and then a flag to a valid
+       line from one source.
    * - R19
      - Late change. A MERGE is decided while its FILL is applied and reaches
        the L2 after the fill has landed.
      - minor
      - The L2 applies a MERGE that arrives after its fill at once.
-     - rsq_tb +test=late_change (not yet built).
+     - Not yet covered (eco revision not built).
    * - R20
      - The platform's SRAM models have the wrong ports, OR each write into the
        old word and give X without a read, so tag words and reused slots go
        wrong.
      - minor
      - Behavioural models of the project's own behind the wrappers.
-     - Sign-off macros check of model against LEF. rsq_tb +test=workload
-       (every slot reused) and +test=updates (tag words rewritten).
+     - Sign-off macros check of model against LEF. workload (every slot
+       reused) and updates (tag words rewritten).
    * - S1
      - Late change. A MERGE sent before its way's ALLOC ACK can stand ahead of
        that ACK on the in-order channel. The L2 holds the MERGE until the fill,
@@ -201,8 +222,8 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - A MERGE is sent only after the ALLOC ACK has been accepted. Until then
        the store waits for the FILL as in the base revision, which already
        brings the ACK-outstanding flag to the hit select.
-     - Both models with the rule off fail as expected (B1, B1b, M1).
-       rsq_tb +test=model_cases and +test=late_change (not yet built).
+     - Both models with the rule off fail as expected (B1, B1b, M1). The
+       eco form in the testbench is not yet covered.
    * - S2
      - Updates were to change held stores up to P4, whose command may already
        be offered on a port. Changing it breaks the stable payload, and
@@ -210,8 +231,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - Updates apply only to stores that have not left P3. P4 stays unchanged
        and is compared with updates only to delay their ACKs.
-     - Pipeline model, which never changes P4. rsq_tb +test=backpressure with
-       ALLOC and EVICT while P4 is held.
+     - Pipeline model, which never changes P4. backpressure, with ALLOC and
+       EVICT while P4 is held, and the testbench's check in every run that an
+       offered payload does not change.
    * - S3
      - Every update needs an ACK while l2_wu_ready may be low. Without a bound
        the ACK storage is unbounded, or l2_tu_ready must wait for l2_wu_ready.
@@ -219,9 +241,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - The L2 keeps at most 4 updates unanswered (answered when its ACK is
        accepted). The probe holds 4 ACKs outside P1 to P4, and l2_tu_ready
        never depends on l2_wu_ready.
-     - Message model (M2) and pipeline model (B10). rsq_tb +test=updates with
-       four updates unanswered and l2_wu_ready low, and an assertion on the
-       testbench's L2 model.
+     - Message model (M2) and pipeline model (B10). backpressure, with four
+       updates unanswered behind a held l2_wu_ready. The reference model
+       fails an L2 with a fifth in every run.
    * - S4
      - The one-cycle release loop had no allowance for clock skew between the
        banks and the arbiter, and any skew comes straight off its margin.
@@ -229,8 +251,8 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - 40 ps of skew is reserved, with the trunk and bank trees held to it at
        the loop's registers. The budgets are 130, 390 and 260 ps, and
        780 x 1.05 + 50 + 40 = 909 ps of 913 ps.
-     - Flat timing at placement and after the clock tree, with the skew at the
-       loop's registers.
+     - Flat timing at placement and after the clock tree, with the skew at
+       the loop's registers. No result recorded yet.
    * - S5
      - Over u_bank1 to u_bank3 the release band carries the ORed bus and the
        bank's own outputs, about 1,220 wires or 78 um of M6, which a 50 um band
@@ -239,5 +261,5 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - The north band is about 100 um, with the M6 straps spaced at 10.8 um
        there and the release pins spread along it. Its effect on IR drop is
        checked against the top's 1%.
-     - Top-level global route (overflow of the band). Static IR drop of the
-       top.
+     - Top-level global route (overflow of the band, see R7). Static IR
+       drop of the top, not yet run.

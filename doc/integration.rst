@@ -9,8 +9,8 @@ Tazawa-RSQ is delivered as one hardened block, rsq_top, which holds four
 rsq_bank partitions and one rsq_probe partition. The GPU die carries 96
 instances, one for each 256 KB L2 slice, each between the link layer and its
 slice. The block is delivered in two revisions with the same outline, pins and
-timing arcs (section 10). Nothing has been laid out yet, so the sizes and
-budgets below are planned.
+timing arcs (section 11). Nothing has been routed yet. The budgets below are
+planned, and the outline is derived from the placed partitions.
 
 2 Clocks
 ========
@@ -38,7 +38,7 @@ loads with the sampled value, and enables its AXI4-Lite registers when that
 flip-flop is 1. The phase restarts after every joint reset, so the master must
 follow it continuously rather than align once. The budgets of the AXI4-Lite
 ports (940 ps) count against the clk_axi period of 1882 ps, and clk_axi_phase
-itself is planned with an output budget of 500 ps on clk.
+itself has an output budget of half a clk cycle (470.6 ps) on clk.
 
 4 Resets
 ========
@@ -108,7 +108,7 @@ Link ingress and credits     west    380 ps    clk
 L2 write-update, tag update  north   420 ps    clk
 Memory write                 east    500 ps    clk
 AXI4-Lite                    south   940 ps    clk_axi (clk_axi_phase)
-clk_axi_phase                south   500 ps    clk (planned)
+clk_axi_phase                south   470.6 ps  clk
 ============================ ======= ========= =================================
 
 Every output comes from a register beside its pin, and every input reaches a
@@ -118,15 +118,16 @@ inputs that drive wide logic in the same cycle.
 8 Outline and Pins
 ==================
 
-The first estimate of the outline is 391 x 196 um (2:1, landscape). It is fixed
-at RTL freeze from the measured area, and the storage count of the
-Specification, section 9.2, points to about 394 x 197 um. The pins are placed
-by interface on the edges given in the following table.
+The outline is a 2:1 landscape rectangle of 389.88 x 194.94 um, derived from
+the placed partitions (Specification, section 9.1), against the plan's first
+estimate of 391 x 196 um. It is fixed at RTL freeze, and until then a change in
+a partition's placed area moves it. The pins are placed by interface on the
+edges given in the following table.
 
 ====== ======================================= ===============================
 Edge   Pins                                    Count
 ====== ======================================= ===============================
-West   Link ingress and credits                652
+West   Link ingress and credits, south part    652
 North  L2 write-update and tag update, above   632
        the probe (east end of the edge)
 East   Memory write                            610
@@ -139,8 +140,21 @@ supply pins are the top's M7 straps. Its static IR-drop share is 2% of each
 rail inside the block, split as 1% in the top and 1% in each partition, and the
 chip's own grid is budgeted apart from it.
 
-9 Hand-Off Views
-================
+9 Scan
+======
+
+The block has 16 scan chains, scan_in[15:0] to scan_out[15:0], shifted by
+scan_clk at 100 MHz with scan_mode and scan_en at 1. Chains 0 to 7 belong to the
+banks (two each), chains 8 to 13 to the probe and chains 14 and 15 to the top's
+own registers. Every chain holds at most 1,700 flip-flops, and the longest, a
+bank's, holds about 1,573 (from the first synthesis), a shift of about 16 us.
+No chain ends on a synchronizer's first stage. After a scan shift the registers
+hold shifted data, so both resets must be applied before functional use. The
+chains do not reach the tag and window macros, and the clearing pass of the
+core reset rewrites the tag copy.
+
+10 Hand-Off Views
+==================
 
 Each revision is handed off with the views given in the following table. The
 Makefile builds them from a clean checkout, and none of them is committed.
@@ -160,7 +174,7 @@ SDC                 Constraints of each level for func and shift
 The timing models rest on the typical-only macro views with a 10% derate, so
 their arcs through the macros are estimates.
 
-10 Revisions
+11 Revisions
 ============
 
 The base revision lets a store that hits a fill-pending way wait for its FILL.
@@ -170,7 +184,7 @@ probe's hit select differs. The top, the probe's pins and its clock tree are
 frozen, and the base netlist already carries the l2_wu_op[1] path, so both
 revisions have the same outline, pins and timing arcs.
 
-The eco revision may be used only with an L2 that implements the merge-after-fill
-command, including a MERGE that arrives after its fill has landed and rule 5 of
-section 6. The base
-revision never sends op 2 and works with either L2.
+The eco revision may be used only with an L2 that implements the
+merge-after-fill command, including a MERGE that arrives after its fill has
+landed and rule 5 of section 6. The base revision never sends op 2 and works
+with either L2.

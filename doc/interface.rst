@@ -47,12 +47,14 @@ rst_axi_n      in  1     async      AXI4-Lite reset, active low
 scan_mode      in  1     static     1 selects scan_clk at both clock roots
 scan_en        in  1     shift      Shift enable, also the clock gates' test enable
 scan_in        in  16    shift      Scan chain inputs
-clk_axi_phase  out 1     500 ps     1 in the clk cycle that starts with a rising edge of
+clk_axi_phase  out 1     470.6 ps   1 in the clk cycle that starts with a rising edge of
                                     clk_axi (section 8.4)
 scan_out       out 16    shift      Scan chain outputs
 ============== === ===== ========== =====================================================
 
-In func mode scan_mode and scan_en are 0. In shift mode both are 1.
+In func mode scan_mode and scan_en are 0. In shift mode both are 1. The 16
+chains, their split over the partitions and their lengths are given in the
+Specification, section 11.
 
 2.2 Link Ingress
 ----------------
@@ -332,10 +334,10 @@ store waits for the FILL as in the base revision, and then leaves as a WRITE.
 The L2 may therefore hold a MERGE until its fill lands, because the fill does
 not depend on anything that the MERGE holds back. It must apply a held MERGE as
 soon as the fill data lands, whether or not it can send the FILL yet, because
-ACKs that it needs before it can send more updates may stand behind the
-MERGE. Stores to a way under
-eviction (invalid and pending) wait in both revisions. In the base revision
-l2_wu_op is never 2 and L2_MERGES stays 0.
+ACKs that it needs before it can send more updates may stand behind the MERGE.
+Stores to a way under eviction (invalid and pending) wait in both revisions.
+In the base revision l2_wu_op is never 2 and L2_MERGES stays 0. The eco
+revision is not built yet.
 
 6 L2 Tag-Update Channel
 =======================
@@ -348,22 +350,27 @@ Update      Expected state        New state                Use
 =========== ===================== ======================== ==========================
 ALLOC (0)   invalid, not pending  valid, pending, tag      A line is allocated and its
                                                            fill has not landed
-FILL (1)    pending               pending cleared, valid   The fill has landed, or the
-                                  unchanged                eviction's write-back has
+FILL (1)    pending, stored tag   pending cleared, valid   The fill has landed, or the
+            equal to l2_tu_tag    unchanged, tag           eviction's write-back has
                                                            been accepted by memory
-EVICT (2)   valid, not pending    invalid, pending, tag    The line is being written
-                                  kept                     back
-reserved(3) any                   unchanged                None
+EVICT (2)   valid, not pending,   invalid, pending, tag    The line is being written
+            stored tag equal to                            back
+            l2_tu_tag
+reserved(3) none                  unchanged                None
 =========== ===================== ======================== ==========================
 
-For every op, l2_tu_tag must be the tag of the line in that way, and the block
-builds the way's new word from it without comparing it with the stored tag.
+For every op, l2_tu_tag must be the tag of the line in that way. The block
+builds the way's new word from l2_tu_tag and the op, so a FILL or EVICT whose
+tag differs from the stored one is a protocol error and leaves the way with
+l2_tu_tag. A way whose word has an uncorrectable error counts as invalid and not
+pending for the expected state. An update in a state other than the expected
+one, or with op 3, is a protocol error (section 10.2). It is still applied as
+written and still ACKed.
+
 The L2 reads a line from memory for an ALLOC only after the ALLOC's ACK. After
 an EVICT's ACK it writes the line back, and sends the FILL of that way once
 memory has accepted the write-back. It never allocates a line that a way of the
-set holds, including a way under eviction until that eviction's FILL. An update in a state other than the
-expected one, or with op 3, is a protocol error (section 10.2). It is still
-applied as written and still ACKed.
+set holds, including a way under eviction until that eviction's FILL.
 
 The block accepts at most one update in two cycles. Updates are never held by
 the store traffic or by l2_wu_ready. The L2 may send an update in the first
@@ -399,8 +406,10 @@ lost.
 While the core is in reset, lnk_ready, l2_tu_ready, lnk_credit_valid,
 l2_wu_valid and mem_valid are 0, counters read 0, and STATUS.INIT_DONE reads 0.
 The AXI4-Lite slave keeps working, and CTRL and ECC_INJECT keep their values.
-An armed ECC_INJECT mask stays armed and is used by the first update after the
-clearing pass.
+An armed ECC_INJECT mask stays armed and is used by the first ALLOC, FILL or
+EVICT after the clearing pass. A mask that an update used in the last cycles
+before the core reset may stay armed and be used again after the pass, because
+the probe's report of its use can be lost in the reset.
 
 After the reset, lnk_ready rises first and stores are taken into the windows at
 once. The clearing pass of 256 cycles follows. When it is done, l2_tu_ready
@@ -528,14 +537,15 @@ STATUS.ECC_INJECT_ARMED is 1 while an ECC_INJECT mask is armed.
 --------------
 
 A write to ECC_INJECT loads the mask, and arms it if it is non-zero. The probe
-XORs the armed mask into the tag word that the next tag update writes, in that
-update's own way, and then disarms it. One set bit gives a correctable error
+XORs the armed mask into the tag word that the next ALLOC, FILL or EVICT
+writes, in that update's own way, and then disarms it. A reserved update writes
+no word and leaves the mask armed. One set bit gives a correctable error
 and two set bits an uncorrectable one. ECC_INJECT reads the mask while armed and
 0 otherwise. The timing is as follows.
 
-1. The mask is used by the first update transferred 4 or more cycles after
-   axi_bvalid of the arming write rises. Whether an update within those 4 cycles
-   uses it is free.
+1. The mask is used by the first ALLOC, FILL or EVICT transferred 4 or more
+   cycles after axi_bvalid of the arming write rises. Whether an update within
+   those 4 cycles uses it is free.
 2. A read of STATUS or ECC_INJECT whose AR transfer comes 8 or more cycles after
    the transfer of the update that used the mask returns the disarmed value.
 3. A write of 0 disarms the mask. A write of another value while armed replaces
@@ -591,9 +601,11 @@ never stop the traffic of other stores or sources.
 --------------------
 
 A tag update whose way is not in the expected state of section 6, or whose op
-is 3, is counted in PROTOCOL_ERRORS. It is applied as written (op 3 changes
-nothing) and ACKed. An ALLOC or EVICT on a pending way leaves it pending, so
-stores that wait on it keep waiting until a FILL of that way.
+is 3, is counted in PROTOCOL_ERRORS. It is applied as written and ACKed. An
+update with op 3 writes the set back unchanged, so it changes no state and
+removes no ECC error. An ALLOC or EVICT on a pending way leaves it pending, so
+stores that wait on it keep waiting until a FILL of that way. A FILL or EVICT
+whose tag differs from the stored tag writes its own tag into the way.
 
 10.3 SEC-DED Errors
 -------------------
@@ -608,9 +620,10 @@ word of its own way. The outcome is as follows.
    ECC_UNCORRECTABLE counts the lookup or update once. A store to the line in
    that way then leaves as a miss on the memory port, although the L2 may hold
    the line. The event is the only report of this.
-3. An update overwrites its own way's word with a new codeword built from its
-   fields, which removes an error in that word. The other three words of the
-   same macro word are written back as read, errors included.
+3. An ALLOC, FILL or EVICT overwrites its own way's word with a new codeword
+   built from its fields, which removes an error in that word. The other three
+   words of the same macro word are written back as read, errors included. An
+   update with op 3 writes all four words back as read.
 
 The copy is not scrubbed otherwise. A word with an error counts again at every
 lookup of its set until an update to its way rewrites it.
@@ -684,6 +697,9 @@ testbench must accept both.
      - They are applied in their transfer order, at least two cycles apart.
    * - An ALLOC or EVICT on a pending way
      - Protocol error. It is applied and ACKed, and the way stays pending.
+   * - An update with op 3 while ECC_INJECT is armed
+     - Protocol error. The set is written back unchanged, the update is ACKed,
+       and the mask stays armed for the next ALLOC, FILL or EVICT.
    * - A credit for a released store and one for a dropped store on one lane
      - The released store's credit goes first. The other waits.
    * - A store with seq equal to head+8 in the cycle in which the head advances
@@ -698,8 +714,8 @@ testbench must accept both.
      - Takes effect within 4 cycles of axi_bvalid. Merging of stores within
        that time is free.
    * - Arming ECC_INJECT and a tag update
-     - The first update transferred 4 or more cycles after axi_bvalid uses the
-       mask. An earlier one may or may not.
+     - The first ALLOC, FILL or EVICT transferred 4 or more cycles after
+       axi_bvalid uses the mask. An earlier one may or may not.
    * - A write to ECC_INJECT while its old mask is being used
      - Whether the new mask is used later or dropped is free (section 9.3).
    * - An AXI4-Lite read and write at the same time
@@ -718,9 +734,10 @@ testbench must accept both.
 The partitions are hardened separately, and their ports are budgeted as parts
 of one-cycle paths. The Inside column of the tables below is the time inside
 the partition before derate, from the pin to a register with setup for an input
-and from a register to the pin for an output. The derivation is in the
-Specification, section 7. Every partition port is synchronous to the
-partition's clk, and rst_n is used synchronously.
+and from a register to the pin for an output, as the partition's constraints
+set it. The derivation is in the Specification, section 7. These budgets are
+planned, and no partition has been routed against them yet. Every partition
+port is synchronous to the partition's clk, and rst_n is used synchronously.
 
 12.2 rsq_bank
 -------------
@@ -728,50 +745,54 @@ partition's clk, and rst_n is used synchronously.
 The ports of rsq_bank (u_bank0 to u_bank3) are given in the following table, in
 their order in the module header. Bank N is instantiated without a parameter
 override and serves sources 16N to 16N+15. The ingress, credit, event,
-configuration, clock, reset and scan pins are on the south end of the logic
-column, and the present, grant and release pins on the north end.
+configuration, clock, reset and scan pins are on the south edge. The present,
+grant and release pins are M5 area pins spread over the north 100 um of the
+logic column, under the top's release band (Specification, section 9.7).
 
 =================== === ===== ======= ===============================================
 Port                Dir Width Inside  Meaning
 =================== === ===== ======= ===============================================
 clk                 in  1     clock   Core clock
-rst_n               in  1     150 ps  Reset, active low, registered in the top
+rst_n               in  1     400 ps  Reset, active low, registered in the top
 scan_en             in  1     shift   Scan enable and clock-gate test enable
 scan_in             in  2     shift   Chain inputs, stitched by the flow
 scan_out            out 2     shift   Chain outputs, 0 in RTL
-cfg_combine_enable  in  1     150 ps  CTRL.COMBINE_EN, static
+cfg_combine_enable  in  1     400 ps  CTRL.COMBINE_EN, static
 in_valid            in  1     170 ps  A store for this bank in this cycle
 in_source           in  4     170 ps  Local source
 in_seq              in  8     170 ps  Sequence number
 in_line             in  32    170 ps  Line address
 in_mask             in  64    170 ps  Byte mask
 in_data             in  512   170 ps  Data
-credit_valid        out 1     130 ps  A credit for credit_source in this cycle
-credit_source       out 4     130 ps  Local source of the credit
-event_seq_error     out 1     130 ps  Pulse, one store dropped as a sequence error
-event_combined      out 1     130 ps  Pulse, one store merged into an entry or into
+credit_valid        out 1     300 ps  A credit for credit_source in this cycle
+credit_source       out 4     300 ps  Local source of the credit
+event_seq_error     out 1     300 ps  Pulse, one store dropped as a sequence error
+event_combined      out 1     300 ps  Pulse, one store merged into an entry or into
                                       the release register
 present_valid       out 1     130 ps  The oldest entry holds a store and asks for a
                                       grant, from flip-flops
 present_line        out 32    130 ps  Its line, from flip-flops
 grant               in  1     260 ps  Grant in this cycle, from the arbiter in the
                                       same cycle
-release_valid       out 1     130 ps  Release register valid, one cycle per grant
-release_line        out 32    130 ps  0 when release_valid is 0
-release_mask        out 64    130 ps  0 when release_valid is 0
-release_data        out 512   130 ps  0 when release_valid is 0
+release_valid       out 1     200 ps  Release register valid, one cycle per grant
+release_line        out 32    200 ps  0 when release_valid is 0
+release_mask        out 64    200 ps  0 when release_valid is 0
+release_data        out 512   200 ps  0 when release_valid is 0
 =================== === ===== ======= ===============================================
 
 present_valid, present_line and grant form the release loop, whose top share is
 390 ps and which is held to 40 ps of clock skew. The release outputs are zero
-outside the grant's cycle, so the top ORs the four banks into one bus.
+outside the grant's cycle, so the top ORs the four banks into one bus, in three
+two-input stages in the channels east of u_bank1 to u_bank3.
 
 12.3 rsq_probe
 --------------
 
 The ports of rsq_probe (u_probe) are given in the following table. The L2 and
 memory ports have the same names as the top's and pass straight through the
-top. The release and L2 pins are on the north end of the data column, the
+top. The release pins and release_credit are M5 area pins over the north of
+the logic column between the macro columns, at the probe's north-west, under
+the top's release band. The L2 pins and init_done are on the north edge, the
 memory pins on the east edge, and the clock, reset, scan, configuration and
 event pins on the south edge.
 
@@ -779,51 +800,53 @@ event pins on the south edge.
 Port                     Dir Width Inside  Meaning
 ======================== === ===== ======= ==========================================
 clk                      in  1     clock   Core clock
-rst_n                    in  1     150 ps  Reset, active low, registered in the top
+rst_n                    in  1     400 ps  Reset, active low, registered in the top
 scan_en                  in  1     shift   Scan enable and clock-gate test enable
-scan_in                  in  4     shift   Chain inputs, stitched by the flow
-scan_out                 out 4     shift   Chain outputs, 0 in RTL
-cfg_ecc_inject           in  32    150 ps  ECC_INJECT mask, static while armed
-cfg_ecc_inject_valid     in  1     150 ps  Level, 1 while the mask is armed
-ecc_inject_done          out 1     130 ps  Pulse, the mask was applied to a tag write
-release_valid            in  1     170 ps  The ORed release bus
-release_line             in  32    170 ps
-release_mask             in  64    170 ps
-release_data             in  512   170 ps
-release_credit           out 1     130 ps  Pulse, one input-buffer entry freed
-init_done                out 1     130 ps  1 once the clearing pass is done
-l2_wu_valid              out 1     400 ps  As the top ports, from the P4 register
-l2_wu_op                 out 2     400 ps
-l2_wu_set                out 8     400 ps
-l2_wu_way                out 4     400 ps
-l2_wu_mask               out 64    400 ps
-l2_wu_data               out 512   400 ps
-l2_wu_ready              in  1     400 ps  As the top port
-l2_tu_valid              in  1     400 ps  As the top ports, registered at the pin
-l2_tu_op                 in  2     400 ps
-l2_tu_set                in  8     400 ps
-l2_tu_way                in  4     400 ps
-l2_tu_tag                in  24    400 ps
-l2_tu_ready              out 1     400 ps  As the top port
-mem_valid                out 1     320 ps  As the top ports, from the P4 register
-mem_line                 out 32    320 ps
-mem_mask                 out 64    320 ps
-mem_data                 out 512   320 ps
-mem_ready                in  1     320 ps  As the top port
-event_l2_write           out 1     130 ps  Pulse, a WRITE accepted
-event_l2_merge           out 1     130 ps  Pulse, a MERGE accepted
-event_mem_write          out 1     130 ps  Pulse, a memory write accepted
-event_wait               out 1     130 ps  Pulse, a store entered the wait queue
-event_ecc_corrected      out 1     130 ps  Pulse, a lookup or update found a
+scan_in                  in  6     shift   Chain inputs, stitched by the flow
+scan_out                 out 6     shift   Chain outputs, 0 in RTL
+cfg_ecc_inject           in  32    400 ps  ECC_INJECT mask, static while armed
+cfg_ecc_inject_valid     in  1     400 ps  Level, 1 while the mask is armed
+ecc_inject_done          out 1     300 ps  Pulse, the mask was applied to a tag write
+release_valid            in  1     180 ps  The ORed release bus
+release_line             in  32    180 ps
+release_mask             in  64    180 ps
+release_data             in  512   180 ps
+release_credit           out 1     300 ps  Pulse, one input-buffer entry freed
+init_done                out 1     300 ps  1 once the clearing pass is done
+l2_wu_valid              out 1     430 ps  As the top ports, from the P4 register
+l2_wu_op                 out 2     430 ps
+l2_wu_set                out 8     430 ps
+l2_wu_way                out 4     430 ps
+l2_wu_mask               out 64    430 ps
+l2_wu_data               out 512   430 ps
+l2_wu_ready              in  1     430 ps  As the top port
+l2_tu_valid              in  1     430 ps  As the top ports, registered at the pin
+l2_tu_op                 in  2     430 ps
+l2_tu_set                in  8     430 ps
+l2_tu_way                in  4     430 ps
+l2_tu_tag                in  24    430 ps
+l2_tu_ready              out 1     430 ps  As the top port
+mem_valid                out 1     373 ps  As the top ports, from the P4 register
+mem_line                 out 32    373 ps
+mem_mask                 out 64    373 ps
+mem_data                 out 512   373 ps
+mem_ready                in  1     373 ps  As the top port
+event_l2_write           out 1     300 ps  Pulse, a WRITE accepted
+event_l2_merge           out 1     300 ps  Pulse, a MERGE accepted
+event_mem_write          out 1     300 ps  Pulse, a memory write accepted
+event_wait               out 1     300 ps  Pulse, a store entered the wait queue
+event_ecc_corrected      out 1     300 ps  Pulse, a lookup or update found a
                                            correctable error
-event_ecc_uncorrectable  out 1     130 ps  Pulse, a lookup or update found an
+event_ecc_uncorrectable  out 1     300 ps  Pulse, a lookup or update found an
                                            uncorrectable error
-event_protocol_error     out 1     130 ps  Pulse, a protocol error
-event_tag_update         out 1     130 ps  Pulse, a tag update accepted
+event_protocol_error     out 1     300 ps  Pulse, a protocol error
+event_tag_update         out 1     300 ps  Pulse, a tag update accepted
 ======================== === ===== ======= ==========================================
 
-The budgets of the ports that pass through the top leave about 70 ps of each
-port's time before derate for the top's short wire to the die edge.
+The ports that pass through the top keep the top's port budget at the die pin.
+The top's strip between the probe and the pin takes 40 ps before derate on the
+north edge and 20 ps on the east edge, which leaves the probe 430 ps for the L2
+ports and 373 ps for the memory ports.
 
 12.4 Macro Wrappers
 -------------------

@@ -15,27 +15,37 @@ keeps the tag copy current with allocate, fill and evict updates. An AXI4-Lite
 slave carries configuration and event counters.
 
 The block is built in ASAP7 at 1.0625 GHz and is signed off as three levels.
-The hierarchy and the planned sizes are given in the following table.
+The hierarchy is given in the following table, with the planned cell counts
+and the counts measured by the first synthesis of each level (runs/, first
+synthesis record). Synthesized counts are taken before placement adds its
+buffers, and the top's count excludes the partitions.
 
-============== ============ ====================================== ============= ===========================
-Instance       Module       Contents                               Planned cells Macros
-============== ============ ====================================== ============= ===========================
-(top)          rsq_top      Ingress, steering, credit return,      14,000        none
-                            release arbiter and bus, AXI4-Lite
-                            slave, counters, clock divider and
-                            muxes, reset synchronizers
-u_bank0 to 3   rsq_bank     Reorder window, sequence-order         20,000 each   10 fakeregfile_128x64 each
-                            release, combining entries, release
-                            register
-u_probe        rsq_probe    Tag copy, lookup pipeline, tag         20,000        4 fakeram_256x128
-                            updates, wait queue, ACK queue, L2
-                            and memory output stages
-============== ============ ====================================== ============= ===========================
+============== ============ =============================== ======== =========== ===========================
+Instance       Module       Contents                        Planned  Synthesized Macros
+                                                            cells    cells
+============== ============ =============================== ======== =========== ===========================
+(top)          rsq_top      Ingress, steering, credit       14,000   8,216       none
+                            return, release arbiter and
+                            bus, AXI4-Lite slave, counters,
+                            clock divider and muxes, reset
+                            synchronizers
+u_bank0 to 3   rsq_bank     Reorder window, sequence-order  20,000   11,402      10 fakeregfile_128x64 each
+                            release, combining entries,     each     each
+                            release register
+u_probe        rsq_probe    Tag copy, lookup pipeline, tag  20,000   19,694      4 fakeram_256x128
+                            updates, wait queue, ACK queue,
+                            L2 and memory output stages
+============== ============ =============================== ======== =========== ===========================
 
-The total is about 114,000 placed cells and 44 macros. Bank u_bankN serves
-sources 16N to 16N+15. The sizing parameter is COMBINE_ENTRIES in rsq_pkg (1 to
-3, planned 2). It is set once after the first synthesis to bring the total
-nearest 114,000 cells. The top instantiates every partition without a
+The plan is about 114,000 placed cells and 44 macros. Bank u_bankN serves
+sources 16N to 16N+15. The sizing parameter is COMBINE_ENTRIES in rsq_pkg,
+which the architecture allows from 1 to 3. It was set after the first
+synthesis and stays at 2. The record of that run estimates the placed total at
+about 99,000 cells with two entries and about 105,000 with three. Three entries
+would come nearer the planned size, but they give a bank 3,757 flip-flops, or
+1,879 on each of its two scan chains, which is above the chain limit of section
+11. The block is therefore about 13% below its planned size, and no logic was
+added to reach a size. The top instantiates every partition without a
 parameter override.
 
 Two revisions are delivered. The base revision is described throughout. The
@@ -64,8 +74,10 @@ The divider is a flip-flop (div_q) in the top that toggles at every clk edge
 while it runs. Each clock root is a rsq_clock_mux that selects scan_clk while
 scan_mode is 1. The instance u_clk_core_mux gives clk_core from clk and
 u_clk_axi_mux gives clk_axi from div_q. Each partition has one clock pin, clk,
-and clk_axi stays in the top. Paths between clk and clk_axi are synchronous and
-are timed, not excluded.
+and clk_axi stays in the top. The constraints define clk_axi as a clock
+generated from clk, divided by two, on the output of u_clk_axi_mux. Paths
+between clk and clk_axi are synchronous and are timed. The one exception among
+them is given in section 7.7.
 
 The output clk_axi_phase is a clk flip-flop that holds the same value as div_q.
 It is 1 during the clk cycle that starts with a rising edge of clk_axi and is 0
@@ -84,12 +96,22 @@ the partition's rst_n pin. A partition may register rst_n once more at its pin.
 The top's own logic uses the synchronized core reset after one register.
 
 The divider stops, with div_q held at 0, only while both synchronized resets
-are asserted. The clk_axi registers take their reset from the clk domain
-(synchronized rst_axi_n, registered on clk), which is a timed synchronous path.
-After a joint reset the divider restarts first, and a counter in the clk domain
-(axi_reset_hold) keeps the AXI reset asserted for at least two more clk_axi
-cycles. While clk_axi is stopped, a clk flip-flop (axi_outputs_enable) holds
-axi_awready, axi_wready, axi_bvalid, axi_arready and axi_rvalid at 0.
+are asserted. The clk_axi registers take their reset from a clk register
+(axi_reset) that loads at the clk edges that are falling edges of clk_axi, and
+at every clk edge while the divider is stopped. Its path into the clk_axi
+domain is therefore an ordinary timed path of one clk cycle. A counter in the
+clk domain (axi_reset_hold) keeps the AXI reset asserted for two clk_axi cycles
+after the synchronized rst_axi_n ends, which also covers the restart of the
+divider after a joint reset.
+
+The AXI4-Lite ready and valid outputs (axi_awready, axi_wready, axi_bvalid,
+axi_arready and axi_rvalid) are ANDed with a clk register, axi_outputs_enable.
+It loads only at the clk edges that are rising edges of clk_axi, and at every
+clk edge while the divider is stopped, so it is 0 while clk_axi has no edges.
+It falls one clk_axi cycle before the edge at which the slave is reset, and it
+rises one clk_axi cycle before the slave's first edge out of reset, so the
+outputs never show a handshake that the slave does not take. Its timing
+exception is given in section 7.7.
 
 Each reset must be held low for at least 16 clk cycles. The length covers the
 synchronizer (two cycles), the top and partition reset registers (two cycles)
@@ -123,7 +145,7 @@ L2 tag update          north l2_tu\_                 420 ps
 Memory write           east  mem\_                   500 ps
 AXI4-Lite              south axi\_                   940 ps on clk_axi
 Clock, reset and test  south clk, rst\_, scan\_      none (asynchronous or shift)
-Phase output           south clk_axi_phase           500 ps (planned)
+Phase output           south clk_axi_phase           470.6 ps (half a clk cycle)
 ====================== ===== ======================= ==============
 
 The port lists, handshakes, protocols, ordering rules and registers are given
@@ -200,10 +222,15 @@ into the waiting entry. CTRL.HOLD_EN (reset value 1) enables the hold.
 
 The grant loop runs from the bank's entry flip-flops through the arbiter and
 back into the bank's entries and release register, and it closes in one cycle.
-The release bus is an AND-OR bus. Each bank's release register is zero unless
-granted, and the top ORs the four banks into one bus of 609 signals (valid,
-line, mask and data) that runs east over the north ends of the banks into the
-probe.
+
+The release bus is an AND-OR bus of 609 signals (valid, line, mask and data).
+Each bank's release register is zero unless granted, so the banks are combined
+by plain OR gates. They are built as three two-input stages (rsq_release_or,
+kept as its own module through synthesis), one in each channel east of u_bank1,
+u_bank2 and u_bank3. Each stage takes the bus from the west and the outputs of
+the bank beside it, so the bus runs east over the north ends of the banks,
+crosses each bank once and enters the probe at its north-west. Section 9.6
+gives the band that carries it and section 9.7 its pins.
 
 The arbiter carries concurrent assertions for its invariants. A presented bank
 is granted within 8 cycles while the probe has credits, no cycle has more than
@@ -229,17 +256,20 @@ P4    Output registers for l2_wu\_ and mem\_, beside their edges.
 
 The four credits cover the credit loop (grant, buffer write, issue, registered
 credit), so the arbiter never idles while a bank presents and the buffer has
-room. A store enters P1 from P0, or from the wait queue after a release, in the
-cycle in which it drives its tag read. It may do so only while no tag update or
-clearing pass reads or writes the macros in that cycle, while P1 is free, and,
-for a store from P0, while the wait queue has more free entries than there are
-stores in P1 to P3 (released stores included). Released stores go ahead of P0.
+room. P1 has no register of its own. A store is in P1 in the cycle in which it
+drives its tag read from the head of the input buffer, or from its wait-queue
+entry after a release, and it stays there until it moves into P2. It may read
+only while no tag update or clearing pass reads or writes the macros in that
+cycle, and a store from P0 only while the wait queue has more free entries than
+there are stores in P2 and P3 (released stores included). Released stores go
+ahead of P0.
 
 A store that cannot move on from P1 reads its set again in every cycle in which
 the macros are free, and moves into P2 only at an edge that samples its own
 read. A store in P2 or P3 keeps its 16 per-way states (valid, pending, tag
 equal) in registers that tag updates can change, so the macro output is not
-needed after P2.
+needed after the store's first cycle in P2. The pipeline model of section 13.2
+holds these states for one register stage more than the RTL does.
 
 Tag macro m holds ways 4m to 4m+3, and way w of a macro sits in bits
 [32(w mod 4)+31 : 32(w mod 4)] of the 128-bit word.
@@ -316,10 +346,11 @@ the FILL that ends an eviction they become misses.
 
 The base revision already computes alloc_ack_outstanding(set, way). It is 1
 while an ALLOC of that set and way is in its read cycle or write cycle, in the
-ACK queue, or in the l2_wu register and not yet accepted. The signal reaches
-the hit select, and the wait-queue entry records it, so the late change of
-section 5.6 does not add a path into P3. The base netlist also keeps the
-l2_wu_op[1] output register and its path, although that bit is always 0 there.
+ACK queue, or in the l2_wu register and not yet accepted. The signal reaches the
+hit select (rsq_probe_hit_select), where a keep attribute holds it in the base
+netlist, so the late change of section 5.6 does not add a path into P3. The base
+netlist also keeps the l2_wu_op[1] output register and its path, although that
+bit is always 0 there.
 
 4.7 Output Stage and Backpressure
 ---------------------------------
@@ -337,11 +368,13 @@ pass with either.
 
 The slave and the register file run on clk_axi. Twelve 48-bit event counters
 count in the clk domain from one-cycle event pulses of the banks, the arbiter
-and the probe. A read of a counter's low word captures its high word into a
-shadow. CTRL reaches the partitions as registered static signals in the clk
-domain. ECC_INJECT arms an XOR mask that the probe applies to the next tag word
-written by an update. The register map is in the Interface Specification,
-section 9.
+and the probe. Each pulse is registered once in the top before it is counted,
+and a counter carries between its 16-bit parts through registers. A read adds
+the pending carries, so the value read is exact for the cycle in which it is
+taken. A read of a counter's low word captures its high word into a shadow. CTRL
+reaches the partitions as registered static signals in the clk domain.
+ECC_INJECT arms an XOR mask that the probe applies to the next tag word written
+by an update. The register map is in the Interface Specification, section 9.
 
 5 L2 Protocol
 =============
@@ -350,29 +383,52 @@ section 9.
 ---------------
 
 The L2 keeps the tag copy current with three updates on the tag-update channel.
-An update transferred in cycle h is in the probe's pin register in h+1. It takes
-the tag macros for two cycles. In its read cycle t = h+2 it reads the set, and
-in its write cycle t+1 it writes the macro word back with its own way
-re-encoded, XORed with the ECC_INJECT mask if one is armed. The other three
-words of that macro word are written back as read. Updates have priority over
-lookups and are never stalled by the pipeline. l2_tu_ready is 0 in h+1, so the
-next read cycle is t+2 at the earliest and updates come at most every second
-cycle. Each update is answered by one ACK on the write-update channel, in the
-order of the updates. The expected states, new states and ACK conditions are
-given in the following table.
+An update goes through the cycles given in the following table, counted from
+its handshake in cycle h.
 
-================ ===================== ========================= ===============================================
-Update           Expected state        New state                 ACK is sent after
-================ ===================== ========================= ===============================================
-ALLOC(set, way,  invalid, not pending  valid, pending, tag       the miss to the line that the P4 memory
-tag)                                                             register holds in the write cycle t+1, if any,
-                                                                 has been accepted by mem_ready
-FILL(set, way)   pending               pending cleared, valid    nothing (the ACK is queued in the update's
-                                       unchanged                 own slot)
-EVICT(set, way)  valid, not pending    invalid, pending, tag     every earlier WRITE to the way has been
-                                       kept                      accepted, which follows from the in-order
-                                                                 l2_wu register
-================ ===================== ========================= ===============================================
+========= =================== ===================================================
+Cycle     Step                Work
+========= =================== ===================================================
+h         Handshake           l2_tu_valid and l2_tu_ready both 1
+h+1       Pin register        The update waits in the probe's pin register.
+                              l2_tu_ready is 0.
+h+2 (t)   Read                The macro holding the way reads the set. This is
+                              the update's ordering point (section 5.2).
+h+3 (t+1) Write               The macro word is written back with the update's
+                              way re-encoded
+========= =================== ===================================================
+
+In the write cycle the way's new word is XORed with the ECC_INJECT mask if one
+is armed. The other three words of that macro word are written back as read.
+Updates have priority over lookups and are never stalled by the pipeline.
+l2_tu_ready is 0 in the cycle after each handshake, so the next read cycle is
+t+2 at the earliest and updates come at most every second cycle. Each update is
+answered by one ACK on the write-update channel, in the order of the updates.
+The expected states, new states and ACK conditions are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 21 21 41
+
+   * - Update
+     - Expected state
+     - New state
+     - ACK is sent after
+   * - ALLOC(set, way, tag)
+     - invalid, not pending
+     - valid, pending, tag
+     - the miss to the line that the P4 memory register holds in the write
+       cycle t+1, if any, has been accepted by mem_ready
+   * - FILL(set, way, tag)
+     - pending, stored tag equal to tag
+     - pending cleared, valid unchanged
+     - nothing (the ACK is queued in the update's own slot)
+   * - EVICT(set, way, tag)
+     - valid, not pending, stored tag equal to tag
+     - invalid, pending, tag kept
+     - every earlier WRITE to the way has been accepted, which follows from
+       the in-order l2_wu register
 
 A FILL after an ALLOC makes the way valid, and a FILL after an EVICT leaves it
 invalid, which ends the eviction. The L2 reads a line from memory for an ALLOC
@@ -383,10 +439,14 @@ eviction's FILL. A memory handshake means that memory has ordered the write
 ahead of any later read by the L2.
 
 An update that finds another state, or has the reserved op 3, is a protocol
-error. It is counted, applied as written (the reserved op changes no state)
-and ACKed. An update checks the word of its own way. An error in that word is
-counted like a lookup's, and is overwritten because the new word is built from
-the update's own fields (op and tag).
+error. It is counted, applied as written and ACKed. A reserved update writes
+its macro row back unchanged, does not use an armed ECC_INJECT mask and changes
+no state. An update checks the word of its own way, and a word with an
+uncorrectable error counts as invalid and not pending for the expected state.
+An error in that word is counted like a lookup's. An ALLOC, FILL or EVICT then
+overwrites the word with a codeword built from its own fields (op and tag, and
+for a FILL the old valid bit), which removes the error. A reserved update
+leaves it in place.
 
 5.2 Ordering Point and Forwarding
 ---------------------------------
@@ -493,16 +553,39 @@ Cycle Stage
 
 From the link, a store accepted at the end of cycle c is in the ingress register
 in c+1, in the bank input register in c+2 (written into the window at its end),
-read in c+3 and presented on its port in c+10.
+read in c+3 and presented on its port in c+10. The testbench fails an isolated
+store that takes more than 12 cycles from its link handshake to its port.
 
 The link accepts one store per cycle while the sender has credits. Each bank
 releases one store per cycle, the arbiter grants one per cycle and the probe
 looks up one per cycle, less two cycles for each tag update. The testbench's
-workload run measures the throughput over a window of sustained traffic to
-distinct lines without backpressure and prints the lines FIGURE
-stores_per_kcycle and FIGURE probes_per_kcycle. The second counts stores that
-leave the probe (WRITEs and memory writes) per 1000 cycles not taken by tag
-updates. Both must be at least 1000.
+workload run measures the throughput over a window of 3,000 cycles of
+sustained traffic to distinct lines without backpressure, with tag updates
+running. It prints the lines FIGURE stores_per_kcycle and FIGURE
+probes_per_kcycle. The second counts stores that leave the probe (WRITEs and
+memory writes) per 1000 cycles not taken by tag updates. Both must be at least
+1000. The run then repeats the measurement with traffic from the sources of one
+bank only and from one source only.
+
+The measured figures are given in the following table. They come from the
+workload run at COMBINE_ENTRIES 2 (make bench) and at 1 and 3 (make
+bench-combine), which gave the same figures at every depth.
+
+=============================== ============================ ======== ========
+Figure (FIGURE line)            Meaning                      Limit    Measured
+=============================== ============================ ======== ========
+stores_per_kcycle               Link stores, all sources     1000     1000
+probes_per_kcycle               Probe outputs, cycles free   1000     1000
+                                of tag updates
+one_bank_stores_per_kcycle      Link stores, sources 32 to   1000     1000
+                                47 (bank 2) only
+one_source_stores_per_kcycle    Link stores, source 21 only  1000     1000
+store_latency_cycles            Isolated hit or miss, link   12       10
+                                handshake to port
+=============================== ============================ ======== ========
+
+The sign-off command reports these lines as the figures bench_NAME, for example
+bench_store_latency_cycles.
 
 7 Timing Budget
 ===============
@@ -512,9 +595,12 @@ updates. Both must be at least 1000.
 
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV early
 and late on cells and nets, data and clock. The period of 941.176 ps less 28 ps
-of setup uncertainty leaves 913 ps. Hold uncertainty is 10 ps. The macros have a
-typical view only and carry a 10% derate, so their figures below are estimates.
-The derated macro figures are given in the following table.
+of setup uncertainty leaves 913 ps. Hold uncertainty is 10 ps. Every budget in
+this section is planned, and the constraints of each level carry the partition
+shares and port budgets given here. Nothing has been routed, so no figure of
+this section has been measured. The macros have a typical view only and carry a
+10% derate, so every figure that rests on them is an estimate. The derated
+macro figures are given in the following table.
 
 =================================== ============ ============
 Macro arc (both macros)             Typical view Derated 10%
@@ -535,20 +621,31 @@ one-cycle path between partitions is therefore budgeted at (913 - 50) / 1.05,
 which gives about 820 ps before derate. Inside one partition the uncommon clock
 path is shorter, and about 20 ps of clock derate is planned.
 
-The planned shares of the one-cycle paths between partitions are given in the
-following table. Partition outputs come from a register near the pin, and
-partition inputs reach their first register near the pin.
+The shares of the one-cycle paths between partitions are given in the
+following table, as the constraints of each level set them. Partition outputs
+come from a register, and partition inputs reach a register. The top's share
+is what is left of 820 ps.
 
 ================================================ =========== ========== ===========
 Path (before derate)                             Source      Top        Destination
 ================================================ =========== ========== ===========
 Ingress register to bank input register          top         650 ps     170 ps
-Bank credit register to credit lane register     130 ps      690 ps     top
-Bank and probe events to the counters            130 ps      690 ps     top
-CTRL and ECC_INJECT registers to a partition     top         670 ps     150 ps
-Bank release register to probe input buffer      130 ps      520 ps     170 ps
-release_credit, init_done, ecc_inject_done       130 ps      690 ps     top
+Bank release register to probe input buffer      200 ps      440 ps     180 ps
+Bank credit register to credit lane register     300 ps      520 ps     top
+Bank and probe events to the counters            300 ps      520 ps     top
+release_credit, init_done, ecc_inject_done       300 ps      520 ps     top
+Reset register to a partition's rst_n            top         420 ps     400 ps
+CTRL and ECC_INJECT registers to a partition     top         420 ps     400 ps
 ================================================ =========== ========== ===========
+
+The bank's input share of 170 ps is set by its valid, which enables the clock
+gates of the input registers. Those gates are clocked a gate delay ahead of the
+registers, so the valid needs all of the share. The top's 440 ps on the release
+bus covers the three OR stages of section 4.3 and the wire over the banks.
+Registered partition outputs that feed the credit lanes and the counters may sit
+half way up the partition, beside the logic that loads them, and get 300 ps
+inside it. Reset and configuration leave one top register beside the pin and are
+static or slow, so the partition gets 400 ps for them.
 
 7.3 Release Loop
 ----------------
@@ -587,7 +684,7 @@ P4 register to memory pin                  500 ps      413 ps         394 ps
 mem_ready pin to P1 to P4 enables          500 ps      413 ps         394 ps
 AXI4-Lite pin to register (clk_axi)        940 ps      914 ps         871 ps
 AXI4-Lite register to pin (clk_axi)        940 ps      914 ps         871 ps
-clk_axi_phase register to pin (planned)    500 ps      413 ps         394 ps
+clk_axi_phase register to pin              470.6 ps    442.6 ps       421.5 ps
 ========================================== =========== ============== ==============
 
 The paths from l2_wu_ready and mem_ready are the hardest of these. Each ready
@@ -597,12 +694,8 @@ through the hold logic and a buffer tree. Port budgets count from the mean
 clock arrival at the registers, so the port registers are balanced to that
 mean within the sign-off port-skew limit.
 
-The AXI4-Lite ready and valid outputs are gated by axi_outputs_enable, and the
-clk_axi registers are reset from axi_reset. Both are clk flip-flops that load
-only at clk edges that are rising edges of clk_axi, or at any clk edge while
-the divider is stopped and clk_axi has no edges. Their paths into the clk_axi
-domain and to the AXI4-Lite outputs are therefore timed as two-cycle paths,
-and the exception carries that reason in the constraints.
+clk_axi_phase is read with clk by the AXI4-Lite master, so it gets half of the
+clk period outside the block.
 
 7.5 Paths Through the Macros
 ----------------------------
@@ -632,15 +725,51 @@ left beside each macro input. Inputs change no earlier than the mean clock
 arrival (minimum delay 0), so hold at a port register needs at most that
 register's skew plus 10 ps.
 
+7.7 Timing Exceptions
+---------------------
+
+The constraints hold the timing exceptions given in the following table. Each
+carries its reason in the constraint file. There is no other exception, and no
+path between clk and clk_axi is excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Exception
+     - Modes
+     - Paths and reason
+   * - Multicycle path, setup 2 and hold 1 clk cycles
+     - func
+     - From the register axi_outputs_enable to the clk_axi registers and the
+       AXI4-Lite ready and valid outputs. The register is a clk register whose
+       load is qualified by the phase register, so it changes only at clk
+       edges that are rising edges of clk_axi, and it stays 0 while the
+       divider is stopped. Its paths into clk_axi therefore have a whole
+       clk_axi period, which is two clk cycles.
+   * - Maximum delay of one clock period, no hold check
+     - func, shift
+     - From the ports rst_core_n and rst_axi_n. Both resets are asynchronous
+       and enter two-stage synchronizers, so their paths are bounded to the
+       first stage and have no hold requirement.
+
+The multicycle path rests on the register changing only at rising edges of
+clk_axi. The concurrent assertion enable_on_axi_edge in rsq_clock_reset holds
+exactly that, and it is checked in every testbench run. It was seen to fail
+when the register's load was moved to the other phase of clk_axi, so a change
+that breaks the reason for the exception stops the testbench. The AXI reset
+register (axi_reset) loads at falling edges of clk_axi and needs no exception.
+
 8 Clock Tree
 ============
 
 The clock tree has at most 595 ps of insertion delay to any flip-flop or macro
-clock pin on clk and at most 714 ps on clk_axi, and at most 100 ps of skew,
-all measured flat over the whole hierarchy. The plan is 260 ps for the top's
-trunk to each partition's clock pin and 300 ps inside a partition, which is 560
-ps and leaves 35 ps. The release loop's registers are held to 40 ps of skew
-(section 7.3).
+clock pin on clk and at most 714 ps on clk_axi, and at most 100 ps of skew, all
+measured flat over the whole hierarchy. No clock tree figure has been recorded
+yet, and the figures below are planned. The plan is 260 ps for the top's trunk
+to each partition's clock pin and 300 ps inside a partition, which is 560 ps and
+leaves 35 ps. The release loop's registers are held to 40 ps of skew (section
+7.3).
 
 The clock pins sit at the middle of the south edge. The top's trunk runs on M6
 and M7 from the muxes to each partition's clock pin, which is on the south end
@@ -665,144 +794,169 @@ strips along the die edges.
 
 The partition height follows from the macro columns. Five fakeregfile_128x64
 macros (8.36 x 33.6 um) stack to 168 um and two fakeram_256x128 macros (16.72 x
-84 um) stack to 168 um, and 5 um of full-width rows at each end of a column
-take the pin wiring. This gives 178 um. The strips add 9 um at the north and
-south, so the die is 196 um high, and a 2:1 outline is about 392 um wide.
+84 um) stack to 168 um, and about 4.6 um of full-width rows at each end of a
+column take the pin wiring. This gives 656 rows of 0.27 um, or 177.12 um.
 
-The partition widths follow from the utilization targets. The macro areas are
-280.9 um^2 for a fakeregfile_128x64 and 1,404.5 um^2 for a fakeram_256x128, and
-the derivation is given in the following table.
+Each partition's width is derived in its layout settings so that its cells and
+macros fill the core at the utilization target. The width is (placed cell area
++ macro area) / (target x height), rounded up to a whole number of 0.432 um
+steps (eight sites, the grid on which the top places partition corners). The
+cell area is the one measured after the detailed placement of the partition,
+and a macro is 280.9 um^2 (fakeregfile_128x64) or 1,404.5 um^2
+(fakeram_256x128). The derivation is given in the following table beside the
+plan's first estimate.
 
-======================================= ================= =================
-Figure                                  Bank              Probe
-======================================= ================= =================
-Outline                                 58.7 x 178 um     98 x 178 um
-Area                                    10,449 um^2       17,444 um^2
-Utilization target                      54%               52%
-Cells and macros at the target          5,642 um^2        9,071 um^2
-Macros                                  2,809 um^2 (10)   5,618 um^2 (4)
-Left for standard cells                 2,833 um^2        3,453 um^2
-Mean area a cell at 20,000 cells        0.142 um^2        0.173 um^2
-======================================= ================= =================
+======================================= =================== ===================
+Figure                                  Bank                Probe
+======================================= =================== ===================
+First estimate of the plan              58.7 x 178 um       98 x 178 um
+Placed cell area (measured)             2,114.7 um^2        4,412.2 um^2
+Macros                                  2,809.0 um^2 (10)   5,617.9 um^2 (4)
+Utilization target                      54%                 52%
+Width at the target                     51.48 um            108.90 um
+Outline                                 51.84 x 177.12 um   109.30 x 177.12 um
+======================================= =================== ===================
 
-The widths across the die are 10 um for the west strip, 4 x 58.7 um for the
-banks, 4 x 12 um for the channels and 98 um for the probe, which is 390.8 um.
-The first estimate of the die is therefore 391 x 196 um (76,636 um^2), of which
-the 44 macros take 16,854 um^2 and the top's channels and strips 17,398 um^2.
+The top's floorplan script places the partitions from their outlines. The
+banks stand 63.504 um apart (a bank's width and 12 um, snapped down to the
+0.432 um grid), which leaves channels of 11.664 um, and the probe follows the
+fourth channel. With a west strip of 9.936 um and a south strip of 8.64 um,
+the 2:1 ratio gives a die of 389.88 x 194.94 um (76,003 um^2), with a north
+strip of 9.18 um and an east strip of 16.632 um. The height sets the die, so
+the width left over goes to the east strip. The 44 macros take 16,854 um^2.
+The outline is fixed at RTL freeze from these figures, and a change in a
+partition's placed cell area moves it.
 
 9.2 Storage Check
 -----------------
 
-A count of the storage in each partition checks the cell areas above. A scan
-flip-flop (SDFHx1) is 0.365 um^2. A bank at COMBINE_ENTRIES 2 holds about 2,800
-flip-flops (input register 621, two entries and the release register 1,827,
-valid bits and heads 256, error-credit counters 64 and control), about 1,020
-um^2. That leaves about 1,810 um^2 for the other 17,200 cells, or 0.105 um^2
-each, which fits the plan.
+The register counts of the first synthesis (runs/, first synthesis record) are
+given in the following table beside the storage count of the plan. A scan
+flip-flop (SDFHx1) is 0.365 um^2.
 
-The probe holds about 8,400 flip-flops (input buffer 2,436, P1 to P3 1,824, P4
-1,200, wait queue about 2,500, tag state in P2 and the ACK queue about 470),
-about 3,070 um^2. This is more than the review's estimate of 2,000 um^2, and
-with its other cells the probe is expected to need about 104 um rather than 98
-um at 52%. Each 100 um^2 of cells widens a bank by 1.0 um and the probe by 1.1
-um at a height of 178 um.
+=============================== ============ ============ ============
+Level                           Planned      Measured     Area
+=============================== ============ ============ ============
+rsq_bank, COMBINE_ENTRIES 2     about 2,800  3,146        1,148 um^2
+rsq_probe                       about 8,400  7,657        2,795 um^2
+rsq_top, own registers          none given   1,746        637 um^2
+=============================== ============ ============ ============
 
-9.3 Freeze Procedure
---------------------
+The bank holds about 350 more registers than planned and the probe about 750
+fewer. The placed cell areas of section 9.1 include them. The counts also set
+the scan chains of section 11.
 
-The outline is fixed at RTL freeze from the measured area of the first
-synthesis, scaled by the growth seen from synthesis to the routed layout. With
-partition height h, bank cell area Ab and probe cell area Ap, the die width is
-
-  W = 58 + 4 (Ab + 2,809) / (0.54 h) + (Ap + 5,618) / (0.52 h)
-
-and the 2:1 outline requires W = 2 (h + 18). This gives
-2 h^2 - 22 h - K = 0 with K = 4 (Ab + 2,809) / 0.54 + (Ap + 5,618) / 0.52. The
-plan's areas give h = 177.7 um. The probe area of section 9.2 (about 3,970
-um^2) gives h = 179.1 um and a die of about 394 x 197 um. Outlines are snapped
-to the placement grid (0.054 um sites and 0.27 um rows), which moves an edge by
-less than 0.3 um.
-
-9.4 Regions
+9.3 Regions
 -----------
 
 The regions are placed west to east as given in the following table. The
-x and y ranges are those of the first estimate.
+coordinates are those that the floorplan script derives from the outlines of
+section 9.1. The arbiter and the OR stages stand where the placement script
+puts them, and the other contents of the channels and strips are planned.
 
-============== ================= ================ ==========================================
-Region         x (um)            y (um)           Contents
-============== ================= ================ ==========================================
-West strip     0 to 10           0 to 196         Link pins, ingress register, credit lanes
-u_bank0        10 to 68.7        9 to 187         Two macro columns facing the logic column
-Channel 0      68.7 to 80.7      9 to 187         OR stage, repeaters
-u_bank1        80.7 to 139.4     9 to 187         As u_bank0
-Channel 1      139.4 to 151.4    9 to 187         Release arbiter, OR stage, repeaters
-u_bank2        151.4 to 210.1    9 to 187         As u_bank0
-Channel 2      210.1 to 222.1    9 to 187         OR stage, repeaters
-u_bank3        222.1 to 280.8    9 to 187         As u_bank0
-Channel 3      280.8 to 292.8    9 to 187         Release bus into the probe, repeaters
-u_probe        292.8 to 390.8    9 to 187         Tag macros, ECC and compare, data pipeline
-North strip    10 to 391         187 to 196       L2 pins above the probe, repeaters
-South strip    10 to 391         0 to 9           Clock pins, divider and muxes, reset
-                                                  synchronizers, AXI4-Lite slave, counters
-============== ================= ================ ==========================================
+============== ==================== ================ ==========================================
+Region         x (um)               y (um)           Contents
+============== ==================== ================ ==========================================
+West strip     0 to 9.936           0 to 194.94      Link pins, ingress register, credit lanes
+u_bank0        9.936 to 61.776      8.64 to 185.76   Two macro columns facing the logic column
+Channel 0      61.776 to 73.44      8.64 to 185.76   Repeaters
+u_bank1        73.44 to 125.28      8.64 to 185.76   As u_bank0
+Channel 1      125.28 to 136.944    8.64 to 185.76   Release arbiter (west half), first OR
+                                                     stage, repeaters
+u_bank2        136.944 to 188.784   8.64 to 185.76   As u_bank0
+Channel 2      188.784 to 200.448   8.64 to 185.76   Second OR stage, repeaters
+u_bank3        200.448 to 252.288   8.64 to 185.76   As u_bank0
+Channel 3      252.288 to 263.952   8.64 to 185.76   Third OR stage, repeaters
+u_probe        263.952 to 373.248   8.64 to 185.76   Tag macros, ECC and compare, data pipeline
+East strip     373.248 to 389.88    8.64 to 185.76   Wires from the probe's memory pins to the
+                                                     die edge
+North strip    9.936 to 389.88      185.76 to 194.94 L2 pins above the probe, repeaters
+South strip    9.936 to 389.88      0 to 8.64        Clock pins, divider and muxes, reset
+                                                     synchronizers, AXI4-Lite slave, counters
+============== ==================== ================ ==========================================
 
-9.5 Banks
+9.4 Banks
 ---------
 
-A bank has a macro column of 8.36 um on each side and a logic column of 42 um
-between them. The west column is placed MY and the east column R0, so the
-macros' pins, which lie on one edge on M4, face the logic column. Each column
-holds the macros of its own bytes (macros 0 to 4 on the west and 5 to 9 on the
-east), so each byte slice of the window, the entries and the release register
-sits beside its macro. The five macros of a column are stacked without a
-routing channel between them, and the column is centred with 5 um of rows at
-each end. The logic column is 38% filled on average.
+A bank has a macro column of 8.36 um on each side and a logic column of about
+35 um between them, with a keep-out of 2 um along each macro's pin edge. The
+west column is placed MY and the east column R0, so the macros' pins, which lie
+on one edge on M4, face the logic column. The five macros of a column abut, and
+the column is centred, so about 4.6 um of full rows at the south and north ends
+hold the ingress and release registers.
 
-A bank's ingress, credit, event, configuration, clock, reset and scan pins are
-on the south end of its logic column, and its present, grant and release pins
-on the north end.
+The macros take their places from the data flow, so each byte slice of the
+window, the entries and the release register sits beside its macro. Their
+order is given in the following table, from south to north.
 
-9.6 Probe
+====== =========== ===============================================================
+Column Orientation Macros, south to north
+====== =========== ===============================================================
+West   MY          data 0 (bytes 0 to 7), data 1, mask, data 2, data 3
+East   R0          data 4, data 5, data 6, data 7, line and sequence number
+====== =========== ===============================================================
+
+The mask macro sits in the middle of the west column, because its bits reach
+every byte slice. The line macro sits at the north end of the east column,
+beside the presented line and the release pins.
+
+A bank's clock, reset, scan, configuration, ingress, credit and event pins are
+on its south edge. Its present, grant and release pins are M5 area pins over
+the north part of the logic column (section 9.7).
+
+9.5 Probe
 ---------
 
 The probe has two macro columns of two fakeram_256x128 each. The west column is
-placed MY and the east column R0, with a column of about 22 um between them
-for the SEC-DED checks, compares, hit select and update logic. The data
-pipeline (input buffer, P1 to P4 store registers, wait queue and ACK queue)
-takes the remaining 42.6 um toward the east edge. The split gives the data
-column about two thirds of the logic area, in proportion to its share of the
-flip-flops. Only the set index, the tag and the hit result cross the east
-macro column, through the 5 um of rows at its ends.
+placed MY at the west edge and the east column R0 at 46.656 um from it, which
+leaves a logic column of about 30 um between them for the SEC-DED checks,
+compares, hit select and update logic. The data pipeline (input buffer, P2 to P4
+store registers, wait queue and ACK queue) takes the remaining 45.9 um toward
+the east edge. Only the set index, the tag and the hit result cross the east
+macro column, through the rows at its ends.
 
-For the late change, a region of about 10 x 10 um beside the hit select is
-held at lower density from the first placement (planned as a partial placement
-blockage of 50%).
+The probe's release pins are M5 area pins over the north of the logic column
+between the macro columns, at the probe's north-west (section 9.7). Its L2 pins
+and init_done are on the north edge, its memory pins on the east edge, and its
+clock, reset, scan, configuration and event pins on the south edge.
 
-9.7 Channels, Strips and Bands
+For the late change, synthesis keeps the hit select as its own module
+(rsq_probe_hit_select). After global placement, a box of 10 x 10 um at the
+centre of its cells becomes a partial placement blockage of 50%, so that its
+cells stand among free sites.
+
+9.6 Channels, Strips and Bands
 ------------------------------
 
 Partitions route on M1 to M5 and the top on M1 to M7, so top wires cross a
 partition on M6 (horizontal) and M7 (vertical) only, and repeaters stand in the
 channels and strips. The strips are too narrow for the wide buses, so the
-ingress bus and the release bus run as M6 bands over the banks.
+ingress bus and the release bus run as M6 bands over the partitions.
 
-The ingress band (620 signals and four valids) runs over the south ends of the
-banks. It needs 624 tracks, or 40 um at the M6 pitch of 64 nm, and is planned
-at about 50 um.
+The ingress band (620 signals and four valids) runs over the south 50 um of the
+banks. It needs 624 tracks, or 40 um at the M6 pitch of 64 nm.
 
-The release band runs over the north ends of the banks. Over u_bank1 to u_bank3
-it carries both the ORed bus from the west and the bank's own release outputs
-on their way to the OR stage in the next channel, about 1,220 wires with the
-present and grant wires. At the M6 pitch this is 78 um, and the band is planned
-at about 100 um. Inside both bands the top's M6 power straps are spaced at 10.8
-um instead of 5.4 um. A strap pair blocks about 12 tracks, so the 100 um band
-keeps about 1,450 free tracks for 1,220 wires (84%) and the 50 um band about
-725 for 624 (86%). The release pins are spread along the band. The band's effect
-on IR drop is checked against the top's 1% (section 10). A top-level global
-route confirms both bands before RTL freeze.
+The release band runs over the north 100 um of the banks and the probe. Over
+u_bank1 to u_bank3 it carries both the ORed bus from the west and the bank's own
+release outputs on their way to the OR stage in the next channel, about 1,220
+wires with the present and grant wires, which is 78 um at the M6 pitch.
 
-9.8 Pins
+Inside both bands the top's M6 strap pairs (0.672 um wide) stand 21.6 um apart
+instead of 5.4 um. A strap pair blocks about 12 tracks, so the release band
+keeps about 1,510 free tracks for 1,220 wires (81%) and the ingress band about
+760 for 624 (82%). These track figures are planned. The bands' effect on IR
+drop is checked against the top's 1% (section 10).
+
+The first top-level global route overflowed by 19,102 in the release band
+(measured, top-level global route). Two changes were made for it. The OR gates
+of the bus became the three stages of section 4.3, kept as modules and placed in
+the channels east of u_bank1 to u_bank3, so the bus crosses each bank once. The
+banks' release, present and grant pins and the probe's release pins became M5
+area pins under the band (section 9.7), so the top reaches each of them from M6
+with one via rather than at a partition edge. The global route of the top is
+checked for overflow in every band, channel and strip.
+
+9.7 Pins
 --------
 
 Die pins are on the edges named in section 3. Their counts are given in the
@@ -817,23 +971,31 @@ East   1       609      memory write
 South  93      58       AXI4-Lite, clocks, resets, scan, phase
 ====== ======= ======== ===========================================
 
-The north pins stand above the probe, 632 pins along 98 um, on M7 at two tracks
-(128 nm) apart. The partition pins of the wide buses are denser. A bank's
-release pins (about 643) have 875 M5 tracks along the logic column's north end
-and its ingress pins (about 635) as many at the south end, which is one pin on
-nearly three tracks of four. The same holds at the probe's north end, which
-takes the release bus and the L2 ports. These pins are therefore spread along
-the bands as M5 pin shapes under the top's M6 wires, each reached by one via,
-rather than on the partition edge alone. The top-level global route checks this
-pin access with the bands.
+The link pins stand at the south part of the west edge, beside the ingress band,
+and the L2 pins on the north edge above the probe. The clock pins are at the
+middle of the south edge.
+
+The partition pins of the release bus are denser than any edge can take. A
+bank's release, present and grant pins (643) would need nearly every one of the
+about 650 M5 tracks along the north edge of its logic column, and the top's M6
+could not reach them all there. They are therefore M5 area pins spread over the
+north 100 um of the logic column, under the release band. Each stands on its
+own M6 track, two tracks from the next and clear of the top's strap pairs, so
+that the top drops onto it from M6 with one via and the bus passing over keeps
+the track between. Each pin stands in the half of the logic column beside the
+macro column that holds its bits. The probe's release pins (610, with
+release_credit) are placed the same way over the north of its logic column
+between the macro columns, at its north-west. A bank's ingress pins (about 635)
+stay on its south edge.
 
 10 Power Grid and IR Drop
 =========================
 
-The partitions use M1 and M2 rails and M5 straps, with M5 straps over the
-macros' M4 supply pins. The top uses M6 and M7 straps that land on the
-partitions' M5 straps, which are the partitions' supply pins. The planned
-strap pitch is 5.4 um on M5 and M6, and 10.8 um on M6 inside the bands.
+The partitions use M1 and M2 rails and M5 straps at a pitch of 5.4 um, with M5
+straps over the macros' M4 supply pins. The top uses M1 and M2 rails and M5
+straps at 2.976 um in its channels and strips, M6 straps at 5.4 um (21.6 um
+inside the bands) and M7 straps at 10.8 um. The top's M6 straps land on the
+partitions' M5 straps, which are the partitions' supply pins.
 
 The static IR-drop limit of 2% per rail is split as 1% to the top and 1% to each
 partition, because the drops of the levels add. The macro power counted is 1.5
@@ -842,21 +1004,38 @@ in a bank, 12 mW in the probe and 72 mW in total. The standard cells are counted
 with the activity of the testbench's workload run. The wider M6 pitch inside
 the bands leaves the M7 straps and the partitions' M5 grid to carry the current
 over most of the bank height, so the top's drop over the banks is the figure to
-watch.
+watch. No IR drop has been computed yet.
 
 11 Scan
 =======
 
 Every register is a scan flip-flop. There are 16 top-level chains, scan_in[15:0]
-and scan_out[15:0]. Bank N uses chains 2N and 2N+1, the probe chains 8 to 11
-and the top chains 12 to 15. The partitions declare their scan ports in RTL, and
-the chains are stitched by location after the first global placement. No chain
-ends on a synchronizer's first stage.
+and scan_out[15:0]. The partitions declare their scan ports in RTL, and the
+chains of each level are stitched by location after its first global
+placement. No chain ends on a synchronizer's first stage. Every chain holds at
+most about 1,700 flip-flops, a shift of 17 us at 100 MHz, and the floorplan
+check of each level fails a chain of more than 1,700.
 
-Chains are balanced within each partition. The planned lengths are about 1,400
-flip-flops in a bank (about 1,700 at COMBINE_ENTRIES 3), about 2,100 in the
-probe and about 400 in the top. No chain may exceed 2,200 flip-flops, which is a
-shift of 22 us at 100 MHz.
+The chains are shared out from the flip-flop counts of the first synthesis
+(section 9.2, measured) so that no chain exceeds the limit, as given in the
+following table.
+
+=============== ====== ================ =========== =============
+Level           Chains scan_in bits     Flip-flops  Per chain
+=============== ====== ================ =========== =============
+u_bankN         2      [2N+1:2N]        3,146       1,573
+u_probe         6      [13:8]           7,657       about 1,277
+rsq_top (own)   2      [15:14]          1,746       873
+=============== ====== ================ =========== =============
+
+The plan gave the probe four chains and the top four. With 7,657 flip-flops,
+four chains in the probe would hold about 1,914 each, while the top's own
+1,746 fill two chains to about half the limit, so two of the top's chains went
+to the probe. A bank's two chains hold 1,573 each at COMBINE_ENTRIES 2. At
+COMBINE_ENTRIES 3 a bank has 3,757 flip-flops and its chains would hold 1,879
+each, which is why COMBINE_ENTRIES stays at 2 (section 1). All 16 chains are
+used. The probe could give up one chain, but the four banks would need four
+more at COMBINE_ENTRIES 3. The longest chain shifts in about 16 us.
 
 12 Physical Targets
 ===================
@@ -877,6 +1056,7 @@ Layers                          M1 to M5 in partitions, M1 to M7 in the top
 Vt mix                          SLVT at most 25% of cells
 Static IR drop                  2% per rail, 1% top and 1% partition
 Global-route overflow           zero in every macro channel
+Scan chains                     at most 1,700 flip-flops each
 Late change                     at most 400 existing cells moved
 =============================== ================================================
 
@@ -886,10 +1066,22 @@ Late change                     at most 400 existing cells moved
 13.1 Status
 -----------
 
-The two protocol models have been run and pass (section 13.2). Nothing has been
-laid out yet. Every floorplan, timing and power figure in this specification is
-planned, and those that rest on the typical-only macro views are estimates.
-Results are recorded in the runs table as runs are made.
+Every figure in this specification is marked as planned, as an estimate where
+it rests on the typical-only macro views, or as measured with the run that made
+it. The runs made so far are as follows.
+
+1. The two protocol models (make model), which pass (section 13.2).
+2. The testbench runs of section 13.3, whose throughput and latency figures are
+   given in section 6.
+3. The first synthesis of every level (runs/, first synthesis record), which
+   gave the cell and register counts of sections 1 and 9.2.
+4. The detailed placement of each partition, which gave the placed cell areas
+   from which the outlines of section 9.1 are derived.
+5. The first top-level global route, whose overflow in the release band led to
+   the OR stages and area pins of sections 4.3 and 9.7.
+
+Nothing has been routed yet, so no timing, clock tree, power or IR-drop figure
+has been measured. The runs table in runs/ records results as runs are made.
 
 13.2 Protocol and Pipeline Models
 ---------------------------------
@@ -898,7 +1090,7 @@ Two Murphi models check the L2 protocol and the probe pipeline for ownership,
 data, order and deadlock. make model builds and runs four passing
 configurations and three broken ones that must fail with the expected error,
 in about three minutes on 8 threads. It runs outside CI. The runs are given in
-the following table.
+the following table, with the states and times that make model measured.
 
 ================================ ======== ================================== ========== =====
 Run                              Revision Result                             States     Time
@@ -937,129 +1129,231 @@ is lost or duplicated, per-line order at the outputs, no WRITE after its way's
 EVICT ACK, no ALLOC ACK ahead of a miss to its line, ACK order, no ACK-queue
 overflow, every update's expected state, no full wait queue at a P3 decision,
 and that the block drains within 64 cycles with both readies at 1 and an L2 that
-only finishes started work. It holds the per-way states for one more register
-stage between the tag read and the decision than the block does, and starts an
-update at its read cycle.
+only finishes started work. It starts an update at its read cycle.
+
+The pipeline model holds the per-way states for one state-holding register
+stage more between the tag read and the decision than the RTL does. A copy of
+the model with that stage removed, so that its stages match the RTL, was
+checked by hand outside make model and passes in both revisions. That copy is
+not part of make model, and the results above are those of the model with the
+extra stage.
 
 Neither model covers ECC and ECC_INJECT, the clearing pass and resets, the
 reserved op and protocol errors, more than one set (so a forward that ignores
 the set is not checked), 16 ways, queues of their full size of 4, the credit
 loop and the banks, an L2 that allocates a line held by another way, or
-throughput. These are left to the testbench. Each counterexample is a case of
-rsq_tb +test=model_cases. The cases are given in the following table, where o
-is the cycle in which a store would be offered without contention and an
-update at h has its read cycle at h+2.
+throughput. These are left to the testbench. Each counterexample of the base
+revision is a case of the testbench's updates run, which sweeps the update's
+handshake over o-7 to o+1 around each case with merging and the same-line hold
+switched off. The same cases run alone as rsq_tb +test=model_cases, which is
+not in the run list. The cases are given in the following table, where o is the
+cycle in which a store would be offered without contention and an update at h
+has its read cycle at h+2. The eco revision is not built yet, so its cases are
+not yet covered.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 7 36 36 21
 
    * - Case
      - Stimulus
      - Correct outcome
+     - Testbench
    * - B1
      - Eco. S1 to A, ALLOC(way 0, A) at o1-4, S2 to S4 to A right after S1.
      - S1 waits, the ACK leaves in o1, and after the fill and FILL the stores
        leave as WRITEs in order (base the same). A MERGE ahead of the ACK
        deadlocks.
+     - updates, base form. The eco form is not yet covered.
    * - M1
      - Eco. S1 to A misses, mem_ready 0 from o1, ALLOC(way 0, A) at o1-3 or
        later, S2 to A decided after its write cycle.
      - S2 waits until S1 is taken by memory and the ACK, fill and FILL follow,
        then leaves as a WRITE.
+     - updates, base form. The eco form is not yet covered.
    * - M2
      - Eco. A MERGE whose fill lands later with 4 updates unanswered behind it.
      - The L2 applies the MERGE when the data lands. An L2 that waits for its
        FILL deadlocks.
+     - Not yet covered (eco revision).
    * - B2
      - S1 to A, ALLOC(way 0, A) at o1-3, mem_ready 0 from o1 for 3 cycles.
      - No ALLOC ACK before the cycle after S1's memory handshake.
+     - updates
    * - B3
      - S1 to A, S2 to B at o1+1, ALLOC(way 0, B) at o1-2, mem_ready 0 in o1 and
        o1+1, 1 in o1+2, 0 from o1+3.
      - S2, held in P3, takes the forward, waits, and leaves as WRITE(way 0)
        after the FILL.
+     - updates
    * - B4
      - S1, S2, S3 to A at o1, o1+2, o1+3, S4 to B at o1+4, ALLOC(way 0, B) at
        o1-1, mem_ready 0 in o1, o1+1 and o1+5, l2_wu_ready 0 in o1+4.
      - S4, held in P1, reads again after the write, waits, and leaves as a
        WRITE after the FILL.
+     - updates
    * - B5
      - S1 to A, ALLOC(way 0, A) at o1-5 and at o1-6, mem_ready 0 from o1.
      - S1 waits and leaves as a WRITE after the FILL. At o1-6 its read is
        delayed two cycles.
+     - updates
    * - B6
      - Way 0 holds A after its fill. S1 to S4 to A back to back, FILL(way 0) at
        o1-3 with S1 deciding in P3 in the read cycle.
      - The FILL releases S1, and all four leave as WRITE(way 0) in release
        order.
+     - updates
    * - B7
      - S1 waits on way 0, S2 to S4 to A queue behind it, then FILL(way 0).
      - All four leave in order.
+     - updates, and the hot pending lines of the same run
    * - B8
      - As B6 for S1, S2 to A at o1+2, l2_wu_ready 0 in o1+2.
      - S2 queues behind S1, and both leave as WRITEs in the order S1, S2.
+     - updates
    * - B9
      - S1, S2 to A, ALLOC(way 0, A) at o1-4, 6 or more stores to A, l2_wu_ready
        0 from o1+1.
      - P0 stops issuing, nothing stalls in P3, and all stores leave as WRITEs
        in order once l2_wu_ready returns.
+     - updates
    * - B10
      - The L2 model tries a fifth unanswered update.
      - The testbench's L2 model never does. An assertion checks it.
+     - Every run (reference model check). backpressure holds the L2 at 4
+       unanswered updates.
    * - M3
      - S1 to A waits on way 0, the FILL releases it, S2 to A arrives before S1
        is looked up again.
      - S2 queues behind S1 and leaves after it.
+     - updates
    * - M4
      - A store to A while way 0 holds A valid and pending.
      - It waits (base) and never leaves as a WRITE before the fill.
+     - Every run (reference model check of each WRITE), and B1 in updates
 
 13.3 Testbench
 --------------
 
 The self-checking testbench rsq_tb is written from this specification and the
 Interface Specification by someone other than the RTL's author, with a reference
-model. Its runs are given in the following table.
+model. A run is started as rsq_tb +test=NAME (and +seed=N where it has one),
+and make bench runs the twelve runs of the following table. The workload run is
+also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
 
-===================== ======================================================================
-Run                   Coverage
-===================== ======================================================================
-workload              Sustained traffic to distinct lines. Prints both throughput figures
-                      and gives the activity for power. Built at COMBINE_ENTRIES 1, 2 and 3.
-resets                Each reset alone in mid-traffic, both together from a random start,
-                      each at the minimum length, and an access in the first cycle after
-                      each reset and after the clearing pass.
-seqerr                Stores outside the window and to full slots, and their credits.
-ecc                   Single and double errors injected through ECC_INJECT.
-updates               ALLOC, FILL and EVICT against stores in flight and waiting, a full
-                      wait queue, FILL then ALLOC and FILL then EVICT on one way, four
-                      unanswered updates.
-backpressure          l2_wu_ready and mem_ready low in every pattern, with updates landing
-                      in each cycle around a held store.
-axi                   Every register, SLVERR, counter clear against an increment, a master
-                      that follows clk_axi_phase.
-bursts                Same-line bursts of 2 to 8 stores with the grant in each cycle,
-                      checked byte by byte.
-hold                  Same-line traffic from two banks with a third streaming, the hold's
-                      bound.
-order                 Per-source order to one line, and the documented reordering across
-                      lines.
-model_cases           One case for each counterexample of the models.
-late_change           The eco revision's MERGE, with the FILL and the ALLOC ACK in each
-                      cycle around it (not yet built).
-===================== ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Coverage
+   * - workload
+     - Sustained traffic to distinct lines with tag updates running, which
+       gives the throughput and latency figures of section 6 and the activity
+       for power, then traffic from the sources of one bank and from one
+       source alone.
+   * - random, seeds 1 and 2
+     - Five phases each of random traffic on a few busy sets, with private and
+       shared lines, reordering on the link, bursts, random tag updates and
+       random or bursty l2_wu_ready and mem_ready. CTRL.COMBINE_EN and
+       CTRL.HOLD_EN change between phases, and ID is read beside the traffic.
+   * - bursts
+     - Same-line bursts of 2 to 8 stores, with the probe released so that the
+       grant falls in each cycle of the burst, at one and two cycles apart and
+       against other banks, checked byte by byte, also with merging off.
+       Stores with an all-zero mask. The same-line hold, the first priority of
+       a held bank and the hold switched off. Per-source order to a
+       fill-pending line with the reordering across lines. One line written
+       from all four banks with overlapping masks.
+   * - updates
+     - ALLOC against a miss, EVICT against a hit, FILL against a waiting store,
+       the FILL that ends an eviction, and FILL then ALLOC or FILL then EVICT
+       on one way, each with the update's handshake swept from 3 cycles before
+       to 14 cycles after the store's link handshake. FILL then ALLOC and FILL
+       then EVICT with 1 to 4 stores waiting. WAITS counting. Hot fill-pending
+       lines that fill the wait queue before their FILL. Protocol errors (the
+       reserved op, a FILL of a valid way and of a free way, an EVICT of an
+       invalid way). Every base-revision case of the models (section 13.2).
+   * - backpressure
+     - The update sweeps of the updates run with l2_wu_ready, mem_ready or both
+       held for 10 to 24 cycles around the store. Four updates unanswered
+       behind a held l2_wu_ready. Long stalls of each port and of both, and
+       random and bursty ready patterns, under full traffic and updates.
+   * - sequence_errors
+     - Stores ahead of the window and behind the head from every source, a
+       duplicate of a store held behind a missing one, errors beside full
+       traffic, and error credits behind release credits, lowest source first.
+   * - ecc
+     - A single error written by an ALLOC, single errors in nine bit
+       positions (tag, valid, pending and check bits) found by lookups and
+       removed by an EVICT, and double errors that make the way miss. A zero
+       mask that does not arm, a write of zero that disarms, and a write while
+       armed that replaces the mask.
+   * - axi
+     - Reset values, ignored low address bits, CTRL byte strobes, writes to
+       read-only registers, SLVERR outside the map, every order of AW and W
+       with gaps and response delays, a read beside a write, every counter
+       after traffic and cleared, and a clear against an increment in every
+       cycle. The master follows clk_axi_phase.
+   * - reset_core
+     - Eight core resets of the minimum length in mid-traffic, each with an
+       AXI4-Lite transfer between the clocks in flight and started one cycle
+       later than the last. Reads during the reset, ECC_INJECT armed inside a
+       reset and used after the clearing pass, and a store and an ALLOC
+       waiting at the ports as the reset ends.
+   * - reset_axi
+     - Twelve AXI4-Lite resets of 16 and 17 cycles during traffic, with a
+       transfer in flight, the first read offered as the reset ends, and an
+       armed mask dropped by the reset.
+   * - reset_joint
+     - Ten joint resets of the minimum length from mid-traffic, each one cycle
+       later than the last, with transfers in flight and a mask armed in some.
+       The first read, a store and an ALLOC as the resets end, the AXI4-Lite
+       outputs held low for two clk_axi cycles after the divider restarts, and
+       clk_axi_phase at 0 while the divider is stopped.
+
+Every run checks the stores against the reference model (order per source and
+line, data, the final image of the L2 and memory, and the counters when the
+block is quiet), the handshake rules and reset bounds of the Interface
+Specification, and the RTL's concurrent assertions. The testbench fails an
+isolated store slower than 12 cycles and an L2 with more than four updates
+unanswered.
+
+The following cases are not yet covered by any run.
+
+1. The eco revision: the MERGE command, its cases B1, M1 and M2 in the eco
+   form, and a FILL in each cycle around a MERGE. The eco revision is not
+   built yet.
+2. An access in the first cycle after a scan shift.
+3. The resets from a random start state of every register. The reset runs
+   start from states that the traffic leaves.
+4. A FILL or EVICT whose tag differs from the stored tag (a protocol error).
 
 13.4 Flow Runs and Project Scripts
 ----------------------------------
 
-The project's own scripts check what the sign-off command does not measure:
-flat timing across the levels (at placement and on the routed layout), insertion
-delay and skew including the release loop's 40 ps, utilization and channel
-widths, pin edges, the SLVT share, global-route overflow in every macro channel
-and in both bands, a scan shift simulation through every chain, a four-state
-simulation in which no control output is unknown after reset, and the late
-change's limits (cells moved, flip-flops added, frozen pins and clock tree).
+The project's own scripts check what the sign-off command does not measure.
+Those that exist are given in the following table.
+
+=================================== =====================================================
+Check                               Contents
+=================================== =====================================================
+Floorplan check                     Utilization, keep-outs, pin sides, macro orientation,
+                                    scan chain lengths and routing layers of a placed
+                                    level against its targets (in CI on rsq_bank)
+Flat timing (make flat-timing)      Timing of the placed hierarchy, flat, with the
+                                    partitions' parasitics
+Top global route (make              Overflow in every band, channel and strip of the top
+check-groute-top)
+Four-state runs (make               reset_joint and axi in four-state simulation, failing
+bench-four-state)                   any control output that is unknown after reset
+=================================== =====================================================
+
+Detailed placement also reports the SLVT share of each level. The following
+checks are not yet written: insertion delay and skew measured flat, including
+the release loop's 40 ps, a scan shift simulation through every chain, and the
+late change's limits (cells moved, flip-flops added, frozen pins and clock
+tree).
 
 13.5 Sign-Off
 -------------
