@@ -3,6 +3,7 @@
   "top": "rsq_probe",
   "files": [
     "rtl/rsq_pkg.sv",
+    "rtl/rsq_assertion_enable.sv",
     "rtl/rsq_clock_gate.sv",
     "rtl/rsq_clock_mux.sv",
     "rtl/rsq_sync.sv",
@@ -37,6 +38,7 @@
     "top": "rsq_tb",
     "files": [
       "rtl/rsq_pkg.sv",
+      "rtl/rsq_assertion_enable.sv",
       "rtl/rsq_clock_gate.sv",
       "rtl/rsq_clock_mux.sv",
       "rtl/rsq_sync.sv",

@@ -264,32 +264,41 @@ module rsq_bank_combine
     assign release_data[8*b +: 8] = release_data_q[b / 8][8*(b % 8) +: 8] & {8{release_mask[b]}};
   end
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (!reset_n),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks -------------------------------------------------------------
-  grant_while_presented : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  grant_while_presented : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     grant |-> present_valid_q);
 
-  count_in_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  count_in_range : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     count_q <= COUNT_W'(ENTRIES));
 
-  presented_is_occupied : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  presented_is_occupied : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     present_valid_q == (count_q != '0));
 
-  oldest_one_hot : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  oldest_one_hot : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     $onehot(oldest_hot_q));
 
-  newest_line_copy : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  newest_line_copy : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     (count_q != '0) |-> (newest_line_q == newest_entry_line));
 
-  newest_before_next : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  newest_before_next : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     (count_q != '0) |-> (after_newest_hot == next_hot_q));
 
-  next_after_ring : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  next_after_ring : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     ((count_q == '0) | (count_q == COUNT_W'(ENTRIES))) |-> (next_hot_q == oldest_hot_q));
 
-  release_after_grant : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  release_after_grant : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     release_valid_q |-> $past(grant));
 
-  release_zero_when_idle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  release_zero_when_idle : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     ~release_valid_q |-> (release_mask == '0) & (release_line == '0));
 
 endmodule

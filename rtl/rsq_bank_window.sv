@@ -242,28 +242,37 @@ module rsq_bank_window
     end
   end
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (!reset_n),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks -------------------------------------------------------------
-  committed_in_order : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  committed_in_order : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     read_valid_q & accept |-> read_seq == head[read_source_q] + SEQ_W'(commit_q[read_source_q]));
 
-  accept_needs_read : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  accept_needs_read : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     accept |-> read_valid_q);
 
-  flight_matches_read : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  flight_matches_read : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     read_valid_q == (flight_q != '0));
 
-  credit_from_free : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  credit_from_free : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     credit_valid |-> $past(read_valid_q & accept) | $past(error_send));
 
   for (genvar s = 0; s < LOCAL_SOURCES; s++) begin : g_check
-    commit_of_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    commit_of_head : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
       commit_q[s] |-> window_full[s][0]);
 
-    error_count_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    error_count_bound : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
       error_count[s] <= COUNT_W'(WINDOW));
 
     for (genvar k = 0; k < WINDOW; k++) begin : g_slot
-      slot_marks_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+      slot_marks_agree : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
         slot_full[s][k] == window_full[s][SLOT_W'(k) - head[s][SLOT_W-1:0]]);
     end
   end

@@ -135,17 +135,25 @@ module rsq_release_arbiter (
 
   assign waiting = present_valid & ~grant & {4{credit_available}};
 
-  a_one_grant : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
+  a_one_grant : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     $onehot0(grant));
 
-  a_grant_needs_credit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_grant_needs_credit : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     |grant |-> credit_available);
 
-  a_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_credit_range : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     credit_count <= 3'd4);
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_wait_bound
-    a_wait_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_wait_bound : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
       !(waiting[bank]
         && $past(waiting[bank], 1)
         && $past(waiting[bank], 2)

@@ -14,7 +14,8 @@ import sys
 
 # ---- file groups ------------------------------------------------------------
 PACKAGE = ["rtl/rsq_pkg.sv"]
-SHARED = ["rtl/rsq_clock_gate.sv", "rtl/rsq_clock_mux.sv", "rtl/rsq_sync.sv"]
+SHARED = ["rtl/rsq_assertion_enable.sv", "rtl/rsq_clock_gate.sv", "rtl/rsq_clock_mux.sv",
+          "rtl/rsq_sync.sv"]
 BANK = ["rtl/rsq_window_ram.sv"] + sorted(glob.glob("rtl/rsq_bank*.sv"))
 PROBE = (["rtl/rsq_tag_ram.sv"] + sorted(glob.glob("rtl/rsq_secded*.sv"))
          + sorted(glob.glob("rtl/rsq_probe*.sv")))
