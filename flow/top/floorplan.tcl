@@ -30,8 +30,6 @@ set probe_x [expr {$row_x0 + [llength $bank_instances] * $pitch}]
 
 # The die keeps its aspect ratio: the taller of the two demands wins, and the
 # north strip takes whatever height is left over. Both sides are whole rows.
-set row_height  0.27
-set site_width  0.054
 set need_height [expr {$row_y0 + max($bank_height, $probe_height) + $north_strip}]
 set need_width  [expr {$probe_x + $probe_width + $east_strip_min}]
 set die_height  [expr {max($need_height, $need_width / $aspect_ratio)}]
@@ -57,13 +55,74 @@ foreach name [concat $bank_instances $probe_instance] {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
+# ---- strip rows beside the banks ---------------------------------------------
+# The ingress bus reaches each bank's pins from below and the release bus
+# passes along the banks' north ends, so the strips beside the banks carry
+# wires and hold no cells. Repeaters stand in the channels instead,
+# where they do not pull the buses into the strips.
+set block [ord::get_db_block]
+set spans {}
+foreach name $bank_instances {
+  lassign [instance_box $name] x0 - x1 -
+  if {$clear_channel_ends && [llength $spans]} {
+    lset spans end [expr {round($x1 * $dbu)}]
+  } else {
+    lappend spans [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}]
+  }
+}
+set partition_y0 [expr {round($row_y0 * $dbu)}]
+set partition_y1 [expr {round(($row_y0 + max($bank_height, $probe_height)) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set south [expr {[$box yMax] <= $partition_y0}]
+  set north [expr {[$box yMin] >= $partition_y1}]
+  if {!($south && "south" in $cleared_strips) && !($north && "north" in $cleared_strips)} { continue }
+  set name     [$row getName]
+  set row_site [$row getSite]
+  set orient   [$row getOrient]
+  set spacing  [$row getSpacing]
+  lassign [$row getOrigin] start y
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach {x0 x1} [concat $spans $end $end] {
+    set sites [expr {($x0 - $start) / $spacing}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece $row_site $start $y $orient HORIZONTAL $sites $spacing
+      incr piece
+    }
+    set start $x1
+  }
+}
+
 # ---- rows and taps ----------------------------------------------------------
 # The tap cell also serves as end cap, so every row piece in the 11.7 um
 # channels gets a tap at both ends.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
   -halo_width_x 0.216 -halo_width_y 0.27
 
-# ---- pins by interface edge -------------------------------------------------
+# ---- pins level with the probe's --------------------------------------------
+# The L2 and memory ports pass from the probe's own pins to the die edge, so
+# each die pin stands level with its probe pin and the strip between carries
+# straight wires only.
+set probe_origin [instance_box $probe_instance]
+foreach mterm [$probe getMTerms] {
+  set name [$mterm getName]
+  set north [string match l2_* $name]
+  set east  [string match mem_* $name]
+  if {!$north && !$east} { continue }
+  if {[$block findBTerm $name] eq "NULL"} { continue }
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set x [expr {[lindex $probe_origin 0] + 0.5 * ([$shape xMin] + [$shape xMax]) / $dbu}]
+  set y [expr {[lindex $probe_origin 1] + 0.5 * ([$shape yMin] + [$shape yMax]) / $dbu}]
+  if {$north} {
+    place_pin -pin_name $name -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+  } else {
+    place_pin -pin_name $name -layer $east_pin_layer -location [list $die_width $y] -force_to_die_boundary
+  }
+}
+
+# ---- other pins by interface edge -------------------------------------------
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -72,12 +131,9 @@ proc port_names {patterns} {
   return $names
 }
 
-lassign [instance_box $probe_instance] probe_x0 probe_y0 probe_x1 probe_y1
 set middle [expr {$die_width / 2.0}]
 set link_top [expr {$row_y0 + 1.5 * $ingress_band_height}]
 set_io_pin_constraint -pin_names [port_names {lnk_*}] -region left:0-$link_top
-set_io_pin_constraint -pin_names [port_names {l2_*}] -region top:$probe_x0-$probe_x1
-set_io_pin_constraint -pin_names [port_names {mem_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {clk scan_clk}] \
   -region bottom:[expr {$middle - 3.0}]-[expr {$middle + 3.0}]
 set_io_pin_constraint -pin_names [port_names {rst_* scan_mode scan_en scan_in* scan_out* axi_* clk_axi_phase}] \
@@ -141,7 +197,6 @@ foreach {name box} [concat [channel_boxes] [strip_boxes] [band_boxes]] {
 }
 
 # Supply landings: M5-M6 vias over each partition
-set block [ord::get_db_block]
 foreach name [concat $bank_instances $probe_instance] {
   lassign [instance_box $name] x0 y0 x1 y1
   set landings 0

@@ -111,5 +111,23 @@ foreach {lane y0 y1} $lanes {
 }
 close $report
 
+# ---- timing on the global routes --------------------------------------------
+# Placement estimates the top's wires on M6; the global routes give their
+# real layers and lengths.
+if {[info exists ::env(BANK_LIB)] && [file exists $::env(BANK_LIB)] &&
+    [info exists ::env(PROBE_LIB)] && [file exists $::env(PROBE_LIB)]} {
+  foreach lib [corner_libraries SS] { read_liberty $lib }
+  read_liberty $::env(BANK_LIB)
+  read_liberty $::env(PROBE_LIB)
+  read_sdc $::env(TOP_SDC)
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -global_routing -spef_file $results/groute.spef
+  set report [open $results/groute.rpt a]
+  puts $report ""
+  puts $report [format "worst setup slack %10.1f ps (global routes, partitions' timing views)" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  close $report
+}
+
 write_db  $results/groute.odb
 write_def $results/groute.def

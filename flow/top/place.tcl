@@ -22,18 +22,18 @@ if {$timed} {
   read_sdc $::env(TOP_SDC)
 }
 source $platform_dir/setRC.tcl
+# The top's long wires run on M4 to M7, with less resistance than the kit
+# assumes for signal wires. Estimates on M4 came closest to the timing on
+# the global routes.
+set_wire_rc -signal -layer $estimate_layer
+set_dont_use $dont_use_cells
 
 # ---- regions ----------------------------------------------------------------
-proc matching_cells {patterns} {
+proc cells_under {prefix} {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set inst_name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        lappend members $inst
-        break
-      }
-    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $name]} { lappend members $inst }
   }
   return $members
 }
@@ -65,46 +65,145 @@ proc cone_cells {pins levels} {
 # The release loop closes in one cycle, so the arbiter sits in the channel
 # between u_bank1 and u_bank2, at equal distance from all four banks. Its
 # registers keep their names; its logic is the fan-in of the grant pins.
-set arbiter_cells [lsort -unique [concat [matching_cells $arbiter_pattern] \
+set arbiter_cells [lsort -unique [concat [cells_under $arbiter_prefix] \
   [cone_cells [get_pins u_bank*/grant] 100]]]
 if {[llength $arbiter_cells] == 0} {
   error "no arbiter cells found"
 }
 set channels [channel_boxes]
-fence_cells arbiter [dict get $channels channel_bank1_bank2] $arbiter_cells
+lassign [dict get $channels channel_bank1_bank2] x0 y0 x1 y1
+set split [expr {$x0 + [snap_down [expr {$arbiter_share * ($x1 - $x0)}] $site_width]}]
+set fences [list arbiter [list $x0 $y0 $split $y1] $arbiter_cells]
 
-# The OR gates of the release bus, by the channel that takes them
-if {$release_channel ne ""} {
-  set release_cells [cone_cells [get_pins $probe_instance/release_*] 3]
-  fence_cells release [dict get $channels $release_channel] $release_cells
+# Each OR stage takes the height of the release band in its channel, where
+# all of its inputs and outputs arrive.
+set release_band [dict get [band_boxes] release_band]
+set stage_fences {}
+foreach {prefix channel} $release_stages {
+  set members [cells_under $prefix/]
+  if {[llength $members] == 0} { error "no cells under $prefix" }
+  lassign [dict get $channels $channel] x0 - x1 -
+  if {$channel eq "channel_bank1_bank2"} { set x0 $split }
+  regexp {\[([0-9]+)\]} $prefix -> stage
+  lappend fences release_or$stage [list $x0 [lindex $release_band 1] $x1 [lindex $release_band 3]] $members
+  dict set stage_fences $prefix/ release_or$stage
 }
 
-# ---- global placement -------------------------------------------------------
+foreach {name box members} $fences { fence_cells $name $box $members }
+
+# ---- ingress bus -------------------------------------------------------------
+# Each ingress bit is one net from the west strip to all four banks' pins.
+# While those pins stand on the banks' south edges, repeaters on the net
+# stand where it turns down to them and fill the south strip with the bus,
+# so the bus then keeps one strong driver a bit and no repeaters.
+if {!$ingress_repeaters} {
+  set ingress_nets [lsort -unique [lmap net [get_nets -of_objects [get_pins u_bank*/in_*]] { get_full_name $net }]]
+  foreach name $ingress_nets {
+    set net [get_nets $name]
+    foreach pin [get_pins -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match INV* $master]} {
+        replace_cell $cell $ingress_inverter
+      } elseif {[string match BUF* $master]} {
+        replace_cell $cell $ingress_buffer
+      } else {
+        error "ingress net $name is driven by $master"
+      }
+    }
+    set_dont_touch $net
+  }
+  puts "ingress bus: [llength $ingress_nets] nets without repeaters"
+}
+
+# ---- global placement and repair --------------------------------------------
+set instances_before [llength [$block getInsts]]
 if {$timed} {
-  global_placement -timing_driven -density $place_density -skip_io
+  global_placement -timing_driven -density $place_density
   estimate_parasitics -placement
   repair_design
+  # Logic is sized and buffered but not rebuilt, because rebuilding merges
+  # neighbouring OR stages and sends the release bus across a bank twice.
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 } else {
-  global_placement -density $place_density -skip_io
+  global_placement -density $place_density
+}
+
+# New buffers join no group, and the legalizer would push those that stand
+# inside a fence, or over a partition beside a fenced channel, out of the
+# channel's fenced part, up to a channel's length away. Each joins the group
+# of the fence it stands in, or, where a channel is the nearest free area,
+# of the nearest fence at its height in that channel.
+proc inside {inst box} {
+  lassign [$inst getLocation] ix iy
+  lassign $box x0 y0 x1 y1
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cx [expr {double($ix) / $dbu}]
+  set cy [expr {double($iy) / $dbu}]
+  return [expr {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1}]
+}
+
+proc nearest_fence {inst fences} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] ix iy
+  set cx [expr {double($ix) / $dbu}]
+  set cy [expr {double($iy) / $dbu}]
+  set channel ""
+  set best 1e9
+  foreach {name box} [concat [channel_boxes] [strip_boxes]] {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$cx < $x0 ? $x0 - $cx : ($cx > $x1 ? $cx - $x1 : 0.0)}]
+    set dy [expr {$cy < $y0 ? $y0 - $cy : ($cy > $y1 ? $cy - $y1 : 0.0)}]
+    if {$dx + $dy < $best} {
+      set best [expr {$dx + $dy}]
+      set channel [expr {[string match channel_* $name] ? $box : ""}]
+    }
+  }
+  if {$channel eq ""} { return "" }
+  lassign $channel channel_x0 - channel_x1 -
+  set chosen ""
+  set best 1e9
+  foreach {name box members} $fences {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $channel_x0 - 1e-3 || $x1 > $channel_x1 + 1e-3 || $cy < $y0 || $cy >= $y1} { continue }
+    set distance [expr {$cx < $x0 ? $x0 - $cx : ($cx > $x1 ? $cx - $x1 : 0.0)}]
+    if {$distance < $best} { set best $distance; set chosen $name }
+  }
+  return $chosen
+}
+
+set partition_boxes [lmap name [concat $bank_instances $probe_instance] { instance_box $name }]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} { continue }
+  set group ""
+  foreach {name box members} $fences {
+    if {[inside $inst $box]} { set group $name; break }
+  }
+  if {$group eq ""} {
+    foreach box $partition_boxes {
+      if {[inside $inst $box]} { set group [nearest_fence $inst $fences]; break }
+    }
+  }
+  if {$group ne ""} { [$block findGroup $group] addInst $inst }
 }
 detailed_placement
 check_placement -verbose
+set added [expr {[llength [$block getInsts]] - $instances_before}]
 
 # ---- where the cells went ---------------------------------------------------
-set areas [concat [channel_boxes] [strip_boxes]]
 set report [open $results/place.rpt w]
 puts $report [format "%-22s %8s %12s %12s %8s" region cells "cell um2" "area um2" util]
-foreach {name box} $areas {
+set total_count 0
+set total_area 0.0
+foreach {name box} [concat [channel_boxes] [strip_boxes]] {
   lassign $box x0 y0 x1 y1
   set count 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
-    lassign [$inst getLocation] ix iy
-    set cx [expr {double($ix) / $dbu}]
-    set cy [expr {double($iy) / $dbu}]
-    if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+    if {[inside $inst $box]} {
       incr count
       set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
@@ -112,6 +211,26 @@ foreach {name box} $areas {
   set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
   puts $report [format "%-22s %8d %12.1f %12.1f %7.1f%%" $name $count $area $region_area \
     [expr {100.0 * $area / $region_area}]]
+  incr total_count $count
+  set total_area [expr {$total_area + $area}]
+}
+puts $report [format "%-22s %8d %12.1f" total $total_count $total_area]
+puts $report [format "%-22s %8d" "added by repair" $added]
+
+puts $report ""
+puts $report [format "%-22s %8s %8s" fence cells outside]
+foreach {name box members} $fences {
+  set group [$block findGroup $name]
+  set outside 0
+  foreach inst [$group getInsts] { if {![inside $inst $box]} { incr outside } }
+  puts $report [format "%-22s %8d %8d" $name [llength [$group getInsts]] $outside]
+}
+
+if {$timed} {
+  estimate_parasitics -placement
+  puts $report ""
+  puts $report [format "worst setup slack %10.1f ps (top with the partitions' timing views)" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 close $report
 

@@ -14,6 +14,8 @@ set cell_lefs    [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set site         asap7sc7p5t
+set site_width   0.054
+set row_height   0.27
 set tap_cell     TAPCELL_ASAP7_75t_R
 set lib_dir      $platform_dir/lib/NLDM
 
@@ -34,7 +36,9 @@ proc corner_libraries {corner} {
 # ---- hierarchy --------------------------------------------------------------
 set bank_instances  {u_bank0 u_bank1 u_bank2 u_bank3}
 set probe_instance  u_probe
-set arbiter_pattern {u_release_arbiter*}
+set arbiter_prefix  u_release_arbiter.
+# Share of its channel's width that the arbiter takes, west of the OR stage
+set arbiter_share   0.5
 
 # ---- floorplan figures (um) -------------------------------------------------
 set west_strip      10.0
@@ -48,6 +52,11 @@ set aspect_ratio     2.0
 set x_step           0.432
 set y_step           2.16
 
+# Strips that get no rows beside the banks, and whether the channels' ends
+# in them lose their rows too
+set cleared_strips     {south north}
+set clear_channel_ends 0
+
 # ---- bands (um) -------------------------------------------------------------
 set ingress_band_height  50.0
 set release_band_height 100.0
@@ -59,6 +68,9 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set pin_hor_layers   {M4}
 set pin_ver_layers   {M5}
+# Layers of the die pins that stand level with the probe's own L2 and memory pins
+set north_pin_layer  M3
+set east_pin_layer   M4
 
 # ---- geometry by query ------------------------------------------------------
 proc snap_down {value step} {
@@ -110,9 +122,23 @@ proc band_boxes {} {
 }
 
 # ---- placement --------------------------------------------------------------
-set place_density 0.6
-# Channel for the OR gates of the release bus, or empty to let the placer choose
-set release_channel ""
+set place_density    0.6
+set setup_margin     0.0
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}
+# Wire estimates before routing
+set estimate_layer   M4
+# Repeaters on the ingress bus, and the drivers of the bus without them
+set ingress_repeaters 0
+set ingress_inverter INVx11_ASAP7_75t_R
+set ingress_buffer   BUFx12f_ASAP7_75t_R
+
+# Each OR stage of the release bus stands in the channel east of the bank
+# whose outputs it takes, so that the bus crosses every bank once.
+set release_stages {
+  g_release_or[1].u_release_or channel_bank1_bank2
+  g_release_or[2].u_release_or channel_bank2_bank3
+  g_release_or[3].u_release_or channel_bank3_probe
+}
 
 # ---- global route -----------------------------------------------------------
 # Over the partitions M6 and M7 carry only the top's buses and straps, so they
