@@ -96,7 +96,9 @@
   "model": "tb/rsq_ref_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rsq_bank",
+    "rsq_probe"
   ],
   "platform": "asap7",
   "flow": {

@@ -85,7 +85,7 @@ def main():
     probe_files = PACKAGE + SHARED + PROBE
     designs = {
         "rsq_top": design("rsq_top", top_files, RESET, bench(None, []),
-                          ["fakeregfile_128x64", "fakeram_256x128"],
+                          ["fakeregfile_128x64", "fakeram_256x128", "rsq_bank", "rsq_probe"],
                           [{"port": "rst_axi_n", "active": "low", "sync": False}],
                           (CLOCK, SCAN_CLOCK)),
         "rsq_bank": design("rsq_bank", bank_files, PARTITION_RESET,

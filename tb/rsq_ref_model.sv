@@ -45,6 +45,21 @@ class rsq_ref_model;
     int          cycle;
   } update_t;
 
+  // Tag copy word as the block holds it, and its value before an update
+  typedef struct {
+    bit          valid;
+    bit          pending;
+    logic [23:0] tag;
+    bit          uncorrectable;
+  } copy_word_t;
+
+  typedef struct {
+    int          cycle;
+    logic [7:0]  set;
+    logic [3:0]  way;
+    copy_word_t  previous;
+  } copy_change_t;
+
   // ---- run state -------------------------------------------------------------
   int    cycle;
   int    errors;
@@ -86,6 +101,10 @@ class rsq_ref_model;
   update_t      unanswered [$];
   update_t      ack_events [$];
   int           ack_latency_max;
+
+  // ---- tag copy of the block -----------------------------------------------------
+  copy_word_t   copy_word [256][16];
+  copy_change_t copy_history [$];
 
   // ---- expected final image ----------------------------------------------------
   logic [511:0] golden_data [int unsigned];
@@ -152,6 +171,12 @@ class rsq_ref_model;
       end
     end
     poisoned_line.delete();
+    for (int s = 0; s < 256; s++) begin
+      for (int w = 0; w < 16; w++) begin
+        copy_word[s][w] = '{valid: 1'b0, pending: 1'b0, tag: '0, uncorrectable: 1'b0};
+      end
+    end
+    copy_history.delete();
     unanswered.delete();
     ack_events.delete();
     ack_latency_max = 0;
@@ -590,6 +615,7 @@ class rsq_ref_model;
   function void tag_update(logic [1:0] op, logic [7:0] set, logic [3:0] way, logic [23:0] tag);
     update_t    update;
     way_state_e state;
+    copy_word_t word;
     bit         expected;
     update.op    = op;
     update.set   = set;
@@ -602,36 +628,134 @@ class rsq_ref_model;
     end
     events[TAG_UPDATES]++;
 
-    state    = way_state[set][way];
-    expected = 1'b1;
+    // the expected state is judged on the block's own word, in which an
+    // uncorrectable error reads as invalid and not pending
+    word     = copy_word[set][way];
+    if (word.uncorrectable) begin
+      word.valid   = 1'b0;
+      word.pending = 1'b0;
+    end
+    case (op)
+      TU_ALLOC: expected = !word.valid && !word.pending;
+      TU_FILL:  expected = word.pending && word.tag == tag;
+      TU_EVICT: expected = word.valid && !word.pending && word.tag == tag;
+      default:  expected = 1'b0;
+    endcase
+    if (!expected) begin
+      events[PROTOCOL_ERRORS]++;
+    end
+
+    state = way_state[set][way];
     case (op)
       TU_ALLOC: begin
-        expected = state == WAY_INVALID;
         way_state[set][way] = WAY_ALLOC_SENT;
         way_tag[set][way]   = tag;
         way_bogus[set][way] = 1'b0;
       end
       TU_FILL: begin
-        expected = state != WAY_INVALID && state != WAY_VALID;
         if (state == WAY_ALLOC_SENT || state == WAY_ALLOC_ACKED) begin
           way_state[set][way] = WAY_VALID;
         end else if (state == WAY_EVICT_SENT || state == WAY_EVICT_ACKED) begin
           way_state[set][way] = WAY_INVALID;
           way_bogus[set][way] = 1'b0;
         end
+        way_tag[set][way] = tag;
       end
       TU_EVICT: begin
-        expected = state == WAY_VALID;
-        way_bogus[set][way] = state != WAY_VALID;
+        way_bogus[set][way] = state != WAY_VALID || way_tag[set][way] != tag;
         way_state[set][way] = WAY_EVICT_SENT;
         way_tag[set][way]   = tag;
       end
       default: begin
-        expected = 1'b0;
       end
     endcase
-    if (!expected) begin
-      events[PROTOCOL_ERRORS]++;
+    copy_update(update);
+  endfunction
+
+  // ==========================================================================
+  // Tag copy and the ordering point of each update
+  // ==========================================================================
+
+  // The copy changes as the update is written, whatever state it finds
+  function void copy_update(update_t update);
+    copy_change_t change;
+    copy_word_t   word;
+    change.cycle    = update.cycle;
+    change.set      = update.set;
+    change.way      = update.way;
+    change.previous = copy_word[update.set][update.way];
+    word            = change.previous;
+    case (update.op)
+      TU_ALLOC: word = '{valid: 1'b1, pending: 1'b1, tag: update.tag, uncorrectable: 1'b0};
+      TU_FILL:  word = '{valid: word.valid, pending: 1'b0, tag: update.tag, uncorrectable: 1'b0};
+      TU_EVICT: word = '{valid: 1'b0, pending: 1'b1, tag: update.tag, uncorrectable: 1'b0};
+      default: begin
+      end
+    endcase
+    copy_word[update.set][update.way] = word;
+    copy_history.push_back(change);
+    while (copy_history.size() != 0 && copy_history[0].cycle < cycle - 64) begin
+      void'(copy_history.pop_front());
+    end
+  endfunction
+
+  // The test wrote a double error into the word through ECC_INJECT; the line
+  // then leaves as a miss although the L2 holds it
+  function void mark_uncorrectable(logic [31:0] line, logic [3:0] way);
+    copy_word[line[7:0]][way].uncorrectable = 1'b1;
+    poisoned_line[line] = 1'b1;
+  endfunction
+
+  // The word as a store looked up at the end of the given cycle sees it: an
+  // update transferred in that cycle or earlier is included
+  function copy_word_t copy_seen(logic [7:0] set, logic [3:0] way, int last_update_cycle);
+    copy_word_t word;
+    word = copy_word[set][way];
+    for (int i = copy_history.size() - 1; i >= 0; i--) begin
+      if (copy_history[i].cycle > last_update_cycle && copy_history[i].set == set && copy_history[i].way == way) begin
+        word = copy_history[i].previous;
+      end
+    end
+    return word;
+  endfunction
+
+  // A command first offered in cycle o was decided with every update
+  // transferred up to o-4 and none later
+  function void write_offered(logic [1:0] op, logic [7:0] set, logic [3:0] way);
+    copy_word_t word;
+    if (op != WU_WRITE) begin
+      return;
+    end
+    word = copy_seen(set, way, cycle - 4);
+    if (!word.valid || word.pending || word.uncorrectable) begin
+      fail($sformatf("WRITE to set %0d way %0d offered in cycle %0d, but the way was valid %0d pending %0d uncorrectable %0d at its lookup",
+                     set, way, cycle, word.valid, word.pending, word.uncorrectable));
+    end
+  endfunction
+
+  function void memory_offered(logic [31:0] line);
+    copy_word_t word;
+    for (int w = 0; w < 16; w++) begin
+      word = copy_seen(line[7:0], 4'(w), cycle - 4);
+      if (word.tag == line[31:8] && (word.valid || word.pending) && !word.uncorrectable) begin
+        fail($sformatf("miss to line %08h offered in cycle %0d, but way %0d held it (valid %0d pending %0d) at its lookup",
+                       line, cycle, w, word.valid, word.pending));
+      end
+    end
+  endfunction
+
+  // An ALLOC's ACK follows, by a cycle at least, the acceptance of every
+  // miss to its line offered up to three cycles after the ALLOC
+  function void ack_offered(bit memory_valid, logic [31:0] memory_line, int memory_offer_cycle);
+    update_t update;
+    if (unanswered.size() == 0) begin
+      return;
+    end
+    update = unanswered[0];
+    if (update.op == TU_ALLOC && memory_valid && memory_line == {update.tag, update.set}
+        && memory_offer_cycle <= update.cycle + 3) begin
+      fail($sformatf("ACK of the ALLOC of line %08h (cycle %0d) offered while its miss offered in cycle %0d is not yet taken by memory",
+                     memory_line, update.cycle, memory_offer_cycle));
     end
   endfunction
 

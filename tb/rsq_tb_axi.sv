@@ -13,7 +13,7 @@ class rsq_tb_axi;
     logic [31:0] data;
     logic [3:0]  strobe;
     int          order;          // 0 AW and W together, 1 AW first, 2 W first
-    int          gap;            // clk_axi cycles between AW and W
+    int          gap;            // clk_axi cycles between the two valids, less one
     int          ready_delay;    // clk_axi cycles before BREADY or RREADY
     bit          done;
     bit          aborted;
@@ -40,6 +40,7 @@ class rsq_tb_axi;
   bit           aw_done;
   bit           w_done;
   int           write_rises;
+  int           write_age;
   bit           b_waiting;
   logic [1:0]   b_response;
 
@@ -147,6 +148,7 @@ class rsq_tb_axi;
     b_waiting    = 1'b0;
     r_waiting    = 1'b0;
     write_rises  = 0;
+    write_age    = 0;
     read_rises   = 0;
   endfunction
 
@@ -185,6 +187,7 @@ class rsq_tb_axi;
       aw_done      = 1'b0;
       w_done       = 1'b0;
       write_rises  = 0;
+      write_age    = 0;
       b_waiting    = 1'b0;
       requests[write_id].start_cycle = cycle;
     end
@@ -209,10 +212,11 @@ class rsq_tb_axi;
     pins.axi_arprot  = 3'(rnd.next());
     if (write_active) begin
       request = requests[write_id];
-      if (!aw_done && (request.order != 2 || (w_done && write_rises >= request.gap))) begin
+      // the later channel follows the earlier one's valid, never its ready
+      if (!aw_done && (request.order != 2 || write_age > request.gap)) begin
         pins.axi_awvalid = 1'b1;
       end
-      if (!w_done && (request.order != 1 || (aw_done && write_rises >= request.gap))) begin
+      if (!w_done && (request.order != 1 || write_age > request.gap)) begin
         pins.axi_wvalid = 1'b1;
       end
       if (aw_done && w_done && write_rises >= request.ready_delay) begin
@@ -280,6 +284,7 @@ class rsq_tb_axi;
       end else begin
         write_rises++;
       end
+      write_age++;
     end
 
     // read channel

@@ -78,6 +78,14 @@ class rsq_tb_control_tests;
     env.check_register(rsq_tb_env::CTRL_ADDRESS, 32'h2);
     env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'h3);
 
+    // every other register ignores the strobes
+    env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h8000_0100, 4'b0000);
+    env.check_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h8000_0100);
+    env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h3);
+    env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0, 4'b0100);
+    env.check_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0);
+    env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h1);
+
     // read-only registers ignore writes
     env.write_register(rsq_tb_env::ID_ADDRESS, 32'h0);
     env.write_register(rsq_tb_env::STATUS_ADDRESS, 32'hffff_ffff);
@@ -135,7 +143,7 @@ class rsq_tb_control_tests;
     env.wait_quiet(3000, "traffic before the counter reads");
     env.check_counters("after traffic");
     for (int k = 0; k < rsq_ref_model::COUNTERS; k++) begin
-      env.clear_counter(k);
+      env.clear_counter(k, 4'(k));
     end
     env.check_counters("after clearing every counter");
 
@@ -278,6 +286,7 @@ class rsq_tb_control_tests;
 
       env.check_register(rsq_tb_env::STATUS_ADDRESS, round == 7 ? 32'h2 : 32'h0);
       env.wait_init();
+      env.check_no_waits($sformatf("after core reset %0d", round));
       env.check_register(rsq_tb_env::CTRL_ADDRESS, 32'h2);
       env.wait_quiet(2000, "the first accesses after a core reset");
       if (!first.consumed) begin
@@ -395,6 +404,7 @@ class rsq_tb_control_tests;
       end
       env.wait_init();
       env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h1);
+      env.check_no_waits($sformatf("after joint reset %0d", round));
       env.wait_quiet(2000, "the first accesses after both resets");
       if (!store.consumed) begin
         model.fail("the store sent as both resets ended never left");

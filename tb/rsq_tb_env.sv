@@ -63,6 +63,7 @@ class rsq_tb_env;
   logic [63:0]  write_mask;
   logic [511:0] write_data;
   bit            memory_waiting;
+  int            memory_offer_cycle;
   logic [31:0]  memory_line;
   logic [63:0]  memory_mask;
   logic [511:0] memory_data;
@@ -107,6 +108,7 @@ class rsq_tb_env;
     previous_update_handshake = 1'b0;
     write_waiting      = 1'b0;
     memory_waiting     = 1'b0;
+    memory_offer_cycle = 0;
     link_handshakes    = 0;
     probe_outputs      = 0;
     update_handshakes  = 0;
@@ -166,6 +168,8 @@ class rsq_tb_env;
     if (core_up()) begin
       check_core_outputs();
       handshakes();
+    end else begin
+      check_core_reset_outputs();
     end
     check_axi_outputs();
     axi.sample(pins, cycle, axi_up());
@@ -214,6 +218,15 @@ class rsq_tb_env;
   endfunction
 
   // ---- core ports ---------------------------------------------------------------
+  function void check_core_reset_outputs();
+    logic [7:0] outputs;
+    outputs = {pins.lnk_ready, pins.l2_tu_ready, pins.lnk_credit_valid, pins.l2_wu_valid, pins.mem_valid};
+    if (pins.rst_core_n === 1'b0 && core_low_cycles >= RESET_SETTLE && outputs !== '0) begin
+      model.fail($sformatf("outputs %b (lnk_ready l2_tu_ready lnk_credit_valid l2_wu_valid mem_valid) during the core reset",
+                           outputs));
+    end
+  endfunction
+
   function void check_core_outputs();
     if ($isunknown({pins.lnk_ready, pins.lnk_credit_valid, pins.l2_wu_valid, pins.l2_tu_ready, pins.mem_valid,
                     pins.clk_axi_phase})) begin
@@ -259,6 +272,20 @@ class rsq_tb_env;
                            || pins.mem_data !== memory_data)) begin
       model.fail("mem_valid or its payload changed before mem_ready");
     end
+
+    // lookups against the ordering point of each update
+    if (pins.mem_valid === 1'b1 && !memory_waiting) begin
+      memory_offer_cycle = cycle;
+      model.memory_offered(pins.mem_line);
+    end
+    if (pins.l2_wu_valid === 1'b1 && !write_waiting) begin
+      if (pins.l2_wu_op === rsq_ref_model::WU_ACK) begin
+        model.ack_offered(pins.mem_valid === 1'b1, pins.mem_line, memory_offer_cycle);
+      end else begin
+        model.write_offered(pins.l2_wu_op, pins.l2_wu_set, pins.l2_wu_way);
+      end
+    end
+
     write_waiting  = pins.l2_wu_valid === 1'b1 && pins.l2_wu_ready !== 1'b1;
     write_op       = pins.l2_wu_op;
     write_set      = pins.l2_wu_set;
@@ -511,8 +538,18 @@ class rsq_tb_env;
     end
   endtask
 
-  task automatic clear_counter(int k);
-    write_register(COUNTER_ADDRESS + 12'(8 * k), rnd.next());
+  // No way is pending before the first ALLOC or EVICT after a core reset, so
+  // no store can have waited
+  task automatic check_no_waits(string when);
+    longint value;
+    read_counter(rsq_ref_model::WAITS, value);
+    if (value != 0) begin
+      model.fail($sformatf("counter WAITS is %0d %s, before any way was pending", value, when));
+    end
+  endtask
+
+  task automatic clear_counter(int k, logic [3:0] strobe = 4'hf);
+    write_register(COUNTER_ADDRESS + 12'(8 * k), rnd.next(), strobe);
     model.clear_counter(k);
   endtask
 
@@ -531,6 +568,7 @@ class rsq_tb_env;
     resets_applied++;
     wait_init();
     check_register(STATUS_ADDRESS, 32'h1);
+    check_no_waits("after the first reset");
   endtask
 
   // ALLOC, then FILL after its ACK; returns the way

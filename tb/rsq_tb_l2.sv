@@ -147,6 +147,19 @@ class rsq_tb_l2;
     end
   endfunction
 
+  // An update of the line waits to be sent or is being offered
+  function bit line_in_flight(logic [31:0] line);
+    if (presenting && current.set == line[7:0] && current.tag == line[31:8]) begin
+      return 1'b1;
+    end
+    foreach (to_send[i]) begin
+      if (to_send[i].set == line[7:0] && to_send[i].tag == line[31:8]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function void generate_updates();
     logic [31:0] line;
     int way;
@@ -156,7 +169,13 @@ class rsq_tb_l2;
       return;
     end
     line = pool[rnd.range(0, pool.size() - 1)];
-    way  = model.way_of_line(line);
+
+    // the model learns of an update at its transfer, so a second ALLOC of a
+    // line still on its way would give the line two ways
+    if (line_in_flight(line)) begin
+      return;
+    end
+    way = model.way_of_line(line);
     if (way >= 0) begin
       if (rnd.chance(evict_percent) && model.way_state[line[7:0]][way] == rsq_ref_model::WAY_VALID
           && !busy[line[7:0]][way]) begin

@@ -101,8 +101,11 @@ class rsq_tb_model_cases;
   // ==========================================================================
 
   // B1: ALLOC against stores to its line; the base revision waits, FILL, WRITE
-  task automatic alloc_against_stores(int shift);
+  task automatic alloc_against_stores(int shift, int way = -1);
     begin_case();
+    if (way >= 0) begin
+      way_a = l2.free_way(line_a, way);
+    end
     store_at(line_a, o1);
     for (int i = 1; i <= 3; i++) begin
       store_at(line_a, o1 + i);
@@ -125,8 +128,11 @@ class rsq_tb_model_cases;
   endtask
 
   // B3: ALLOC of B while a store to B waits in P3 for the memory port
-  task automatic alloc_against_held_lookup(int shift);
+  task automatic alloc_against_held_lookup(int shift, int way = -1);
     begin_case();
+    if (way >= 0) begin
+      way_a = l2.free_way(line_a, way);
+    end
     store_at(line_a, o1);
     store_at(line_b, o1 + 1);
     env.memory_ready.low_between(o1, o1 + 1);
@@ -205,6 +211,30 @@ class rsq_tb_model_cases;
     end_case("M3", shift);
   endtask
 
+  // B1 and B3 in every way: the ALLOC's read cycle with a store in P2, and
+  // with a store held in P3, so each way's forward into both is seen
+  task automatic forward_each_way();
+    for (int way = 0; way < 16; way++) begin
+      alloc_against_stores(-4, way);
+      alloc_against_held_lookup(-2, way);
+    end
+  endtask
+
+  // B2 once for each ACK queue entry: reserved updates, answered at once,
+  // move the ALLOC to the next entry
+  task automatic alloc_ack_each_entry();
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int shift = -3; shift <= -2; shift++) begin
+        env.wait_quiet(2000, "ACK queue entry set-up");
+        while (l2.sent_count % 4 != entry) begin
+          l2.send(rsq_ref_model::TU_RESERVED, 8'(next_set + 1), 0, '0);
+          env.wait_quiet(2000, "a reserved update");
+        end
+        alloc_against_held_miss(shift, 4, 1'b0);
+      end
+    end
+  endtask
+
   // B10: the testbench L2 never has more than four updates unanswered, which
   // the reference model asserts on every update
 
@@ -227,6 +257,8 @@ class rsq_tb_model_cases;
       store_behind_release(shift);
     end
     fill_releases_queue();
+    alloc_ack_each_entry();
+    forward_each_way();
     env.wait_quiet(2000, "the model cases");
     env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'h3);
     model.expect_no_merge = 1'b0;

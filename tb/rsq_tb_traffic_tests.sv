@@ -377,6 +377,9 @@ class rsq_tb_traffic_tests;
 
     zero_mask_stores();
     hold_priority();
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_round_robin(bank);
+    end
     cross_line_order();
     same_line_across_banks();
     env.finish();
@@ -388,7 +391,7 @@ class rsq_tb_traffic_tests;
 
   // Bank 2 streams line A every other cycle, bank 1 fills the cycles between,
   // and bank 0 presents one store to A; bank 0 must still be granted soon.
-  task automatic hold_pattern(logic [31:0] line, int offset, int bound);
+  task automatic hold_pattern(logic [31:0] line, int offset, int bound, int update_period = 0);
     rsq_tb_store victim;
     int start;
     int victim_source;
@@ -398,6 +401,14 @@ class rsq_tb_traffic_tests;
     stream_source = 32 + env.rnd.range(0, 15);
     env.wait_quiet(2000, "hold pattern set-up");
     start = env.cycle + 1;
+
+    // reserved updates take the tag macros for two cycles in every period,
+    // so the probe returns its buffer credits in short runs
+    if (update_period != 0) begin
+      for (int i = 0; i < 60 / update_period; i++) begin
+        l2.send(rsq_ref_model::TU_RESERVED, 8'(i), 0, '0, start + i * update_period);
+      end
+    end
     for (int i = 0; i < 48; i++) begin
       if (i == 8 + offset) begin
         env.wait_credit(victim_source);
@@ -452,6 +463,14 @@ class rsq_tb_traffic_tests;
     twin_stream(model.new_line(env.rnd.range(0, 255)));
     model.check_hold = 1'b0;
 
+    // With an update every fourth cycle at most every other cycle has a
+    // credit, so the victim is granted within 16 cycles and then waits behind
+    // at most four buffered stores taken at half rate. The probe bunches the
+    // stores it takes, so outputs of one line may follow each other here.
+    for (int offset = 0; offset < 4; offset++) begin
+      hold_pattern(model.new_line(env.rnd.range(0, 255)), offset, rsq_tb_env::LATENCY_LIMIT + 2 * 8 + 2 * 4, 4);
+    end
+
     // without the hold the same line can leave in consecutive cycles
     set_control(1'b1, 1'b0);
     seen_before = model.consecutive_same_line;
@@ -463,6 +482,69 @@ class rsq_tb_traffic_tests;
       model.fail("with HOLD_EN at 0 no line left in two consecutive cycles, so HOLD_EN has no effect");
     end
     set_control(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Round robin over the sources of a bank
+  // ==========================================================================
+
+  // A window is filled behind a memory stall. Once the stall ends its bank is
+  // the only one presenting, so it is granted in every cycle and none of its
+  // reads is refused. It must not release one source three times in a row
+  // while another of its sources still has stores in the window, and every
+  // source comes round within sixteen releases. Four more are allowed for
+  // the few stores that left before the stall took hold.
+  task automatic bank_round_robin(int bank);
+    rsq_tb_store stores [$];
+    int run;
+    int last [16];
+
+    env.wait_quiet(2000, "round robin set-up");
+    env.memory_ready.set_mode(rsq_tb_ready::READY_NEVER);
+    env.write_ready.set_mode(rsq_tb_ready::READY_NEVER);
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 16 * bank; s < 16 * bank + 16; s++) begin
+        env.wait_credit(s);
+        stores.push_back(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+        link.send(stores[$]);
+      end
+    end
+    while (!link.idle()) begin
+      env.cycles(1);
+    end
+    env.cycles(8);
+    env.memory_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+    env.write_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+    env.wait_quiet(3000, "the round robin backlog");
+
+    stores.sort(store) with (store.output_cycle);
+    for (int s = 0; s < 16; s++) begin
+      last[s] = 0;
+    end
+    foreach (stores[i]) begin
+      int local_source;
+      local_source = stores[i].source % 16;
+      if (i - last[local_source] > 20) begin
+        model.fail($sformatf("bank %0d released %0d other stores before %s", bank, i - last[local_source] - 1,
+                             stores[i].describe()));
+        return;
+      end
+      last[local_source] = i;
+    end
+    run = 1;
+    for (int i = 1; i < stores.size(); i++) begin
+      run = stores[i].source == stores[i - 1].source ? run + 1 : 1;
+      if (run < 3) begin
+        continue;
+      end
+      for (int j = i + 1; j < stores.size(); j++) begin
+        if (stores[j].source != stores[i].source) begin
+          model.fail($sformatf("bank %0d released source %0d %0d times in a row while source %0d had stores waiting",
+                               bank, stores[i].source, run, stores[j].source));
+          return;
+        end
+      end
+    end
   endtask
 
   // ==========================================================================

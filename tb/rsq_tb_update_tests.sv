@@ -16,6 +16,7 @@ class rsq_tb_update_tests;
   rsq_ref_model model;
   rsq_tb_link   link;
   rsq_tb_l2     l2;
+  rsq_tb_axi    axi;
   logic [31:0]  filler_hits [$];
   int           next_set;
   int           cases;
@@ -25,6 +26,7 @@ class rsq_tb_update_tests;
     this.model = env.model;
     this.link  = env.link;
     this.l2    = env.l2;
+    this.axi   = env.axi;
     next_set   = 0;
     cases      = 0;
   endfunction
@@ -81,21 +83,24 @@ class rsq_tb_update_tests;
     int filler_source;
     int send_cycle;
     int stall_end;
+    int first_way;
 
-    set  = pick_set();
-    line = model.new_line(set);
+    // the way moves over all sixteen, so forwarding is seen in each
+    set       = pick_set();
+    line      = model.new_line(set);
+    first_way = l2.free_way(line, (cases * 7) % 16);
     env.wait_quiet(2000, "update case set-up");
     case (scenario)
       EVICT_AGAINST_HIT: begin
-        env.make_resident(line, way);
+        env.make_resident(line, way, first_way);
       end
       FILL_AGAINST_WAIT, FILL_THEN_EVICT: begin
         l2.hold_fills = 1'b1;
-        way = l2.alloc(line);
+        way = l2.alloc(line, 0, first_way);
         hold_next_fill();
       end
       FILL_AGAINST_EVICTED, FILL_THEN_ALLOC: begin
-        env.make_resident(line, way);
+        env.make_resident(line, way, first_way);
         l2.hold_fills = 1'b1;
         void'(l2.evict(line));
         hold_next_fill();
@@ -126,7 +131,7 @@ class rsq_tb_update_tests;
 
     case (scenario)
       ALLOC_AGAINST_MISS: begin
-        void'(l2.alloc(line, send_cycle + offset));
+        void'(l2.alloc(line, send_cycle + offset, first_way));
       end
       EVICT_AGAINST_HIT: begin
         void'(l2.evict(line, send_cycle + offset));
@@ -291,6 +296,82 @@ class rsq_tb_update_tests;
   endtask
 
   // ==========================================================================
+  // One store left in the wait queue, in entry 0 to 3, while others stream
+  // ==========================================================================
+
+  // With three entries free the issue rule still admits a store in every
+  // cycle (two stores in P2 and P3), so a stream of misses leaves one a cycle
+  task automatic stream_beside_waiting(int occupied);
+    localparam int STREAM = 24;
+    logic [31:0] pending [$];
+    rsq_tb_store waiting [$];
+    rsq_tb_store stream [$];
+    int start;
+    int first;
+    int last;
+
+    env.wait_quiet(2000, "wait queue stream set-up");
+    l2.hold_fills = 1'b1;
+    for (int i = 0; i <= occupied; i++) begin
+      pending.push_back(model.new_line(pick_set()));
+      void'(l2.alloc(pending[i]));
+    end
+    start = env.cycle;
+    while (l2.held_fills.size() <= occupied) begin
+      env.cycles(1);
+      if (env.cycle - start > 500) begin
+        model.fail("ALLOCs not answered within 500 cycles");
+        env.finish_run("tag update hang");
+      end
+    end
+
+    // entries 0 to occupied, one store each, then all but the last released
+    for (int i = 0; i <= occupied; i++) begin
+      env.wait_credit(16 * (i % 4) + 2);
+      waiting.push_back(link.make_random(16 * (i % 4) + 2, pending[i]));
+      link.send(waiting[i]);
+      env.cycles(16);
+    end
+    for (int i = 0; i < occupied; i++) begin
+      l2.send(rsq_ref_model::TU_FILL, l2.held_fills[i].set, l2.held_fills[i].way, l2.held_fills[i].tag);
+      env.wait_consumed(waiting[i]);
+    end
+    env.cycles(8);
+
+    for (int i = 0; i < STREAM; i++) begin
+      int source;
+      source = 16 * (i % 4) + 4 + (i / 4) % 8;
+      env.wait_credit(source);
+    end
+    start = env.cycle + 2;
+    for (int i = 0; i < STREAM; i++) begin
+      int source;
+      source = 16 * (i % 4) + 4 + (i / 4) % 8;
+      stream.push_back(link.make_random(source, model.new_line(env.rnd.range(0, 255))));
+      link.send(stream[i], start + i);
+    end
+    foreach (stream[i]) begin
+      env.wait_consumed(stream[i]);
+    end
+    first = stream[0].output_cycle;
+    last  = first;
+    foreach (stream[i]) begin
+      first = stream[i].output_cycle < first ? stream[i].output_cycle : first;
+      last  = stream[i].output_cycle > last ? stream[i].output_cycle : last;
+    end
+    if (last - first > STREAM + 1) begin
+      model.fail($sformatf("%0d misses sent one a cycle left over %0d cycles while wait queue entry %0d held a store",
+                           STREAM, last - first + 1, occupied));
+    end
+
+    l2.send(rsq_ref_model::TU_FILL, l2.held_fills[occupied].set, l2.held_fills[occupied].way,
+            l2.held_fills[occupied].tag);
+    l2.held_fills.delete();
+    l2.hold_fills = 1'b0;
+    env.wait_quiet(2000, "the stream beside a waiting store");
+  endtask
+
+  // ==========================================================================
   // Updates in unexpected states and the reserved opcode
   // ==========================================================================
   task automatic protocol_errors();
@@ -340,6 +421,51 @@ class rsq_tb_update_tests;
     if (!store.to_memory) begin
       model.fail("a store to the tag of an ended eviction did not go to memory");
     end
+
+    // an EVICT whose tag differs from the stored one writes its own tag, so
+    // the old line misses and the new one waits for the FILL
+    line    = model.new_line(pick_set());
+    phantom = model.new_line(line[7:0]);
+    env.make_resident(line, way);
+    l2.hold_fills = 1'b1;
+    l2.send(rsq_ref_model::TU_EVICT, line[7:0], way, phantom[31:8]);
+    hold_next_fill();
+    env.wait_credit(9);
+    store = link.make_random(9, line);
+    link.send(store);
+    env.wait_consumed(store);
+    if (!store.to_memory) begin
+      model.fail("a store to a line whose way an EVICT gave another tag did not go to memory");
+    end
+    env.wait_credit(41);
+    store = link.make_random(41, phantom);
+    link.send(store);
+    env.cycles(40);
+    if (store.consumed) begin
+      model.fail("a store to the tag written by a mismatched EVICT left before the FILL");
+    end
+    l2.hold_fills = 1'b0;
+    l2.release_fills();
+    env.wait_quiet(2000, "the FILL after a mismatched EVICT");
+
+    // a FILL whose tag differs ends the eviction with its own tag
+    line    = model.new_line(pick_set());
+    phantom = model.new_line(line[7:0]);
+    env.make_resident(line, way);
+    l2.hold_fills = 1'b1;
+    void'(l2.evict(line));
+    hold_next_fill();
+    l2.held_fills.delete();
+    l2.hold_fills = 1'b0;
+    l2.send(rsq_ref_model::TU_FILL, line[7:0], way, phantom[31:8]);
+    env.wait_quiet(2000, "a mismatched FILL");
+    env.wait_credit(25);
+    store = link.make_random(25, line);
+    link.send(store);
+    env.wait_consumed(store);
+    if (!store.to_memory) begin
+      model.fail("a store to a line whose eviction a mismatched FILL ended did not go to memory");
+    end
   endtask
 
   // ==========================================================================
@@ -371,6 +497,9 @@ class rsq_tb_update_tests;
     wait_count(3);
     hot_pending_line(1);
     hot_pending_line(2);
+    for (int occupied = 0; occupied < 4; occupied++) begin
+      stream_beside_waiting(occupied);
+    end
     protocol_errors();
     model_cases.run_all();
     env.finish();
@@ -488,6 +617,82 @@ class rsq_tb_update_tests;
     end
   endtask
 
+  // Every decoder sees a single error at every bit position: a FILL writes
+  // the error into its way, a store to the line must still hit, and the
+  // EVICT that follows reads the word through the update's own decoder. A
+  // double error in every way must make its line miss.
+  task automatic ecc_every_position();
+    localparam int BATCH = 4;
+    logic [31:0] lines [BATCH];
+    int          ways [BATCH];
+    rsq_tb_store stores [BATCH];
+    int start;
+
+    axi.randomize_timing = 1'b0;
+    for (int first = 0; first < 16 * 33; first += BATCH) begin
+      env.wait_quiet(2000, "ECC position sweep set-up");
+      l2.hold_fills = 1'b1;
+      for (int k = 0; k < BATCH; k++) begin
+        lines[k] = model.new_line((first + k) % 256);
+        ways[k]  = l2.free_way(lines[k], (first + k) / 33);
+        void'(l2.alloc(lines[k], 0, ways[k]));
+      end
+      start = env.cycle;
+      while (l2.held_fills.size() < BATCH) begin
+        env.cycles(1);
+        if (env.cycle - start > 500) begin
+          model.fail("ALLOCs not answered within 500 cycles");
+          env.finish_run("tag update hang");
+        end
+      end
+
+      // one mask for each FILL, armed only after the last one was used
+      for (int k = 0; k < BATCH; k++) begin
+        int position;
+        position = (first + k) % 33;
+        env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS,
+                           position == 32 ? (32'h1 << k) | (32'h1 << (k + 20)) : 32'h1 << position);
+        l2.send(rsq_ref_model::TU_FILL, l2.held_fills[k].set, l2.held_fills[k].way, l2.held_fills[k].tag,
+                env.cycle + 4);
+        start = env.cycle;
+        while (l2.sent_count == 0 || l2.last_accept_cycle < start) begin
+          env.cycles(1);
+        end
+        env.cycles(12);
+        if (position == 32) begin
+          model.mark_uncorrectable(lines[k], 4'(ways[k]));
+        end
+      end
+      l2.held_fills.delete();
+      l2.hold_fills = 1'b0;
+
+      for (int k = 0; k < BATCH; k++) begin
+        int source;
+        source = 16 * k + ((first / BATCH) % 16);
+        env.wait_credit(source);
+        stores[k] = link.make_random(source, lines[k]);
+        link.send(stores[k]);
+        if ((first + k) % 33 == 32) begin
+          model.events[rsq_ref_model::ECC_UNCORRECTABLE] += 2;
+        end else begin
+          model.events[rsq_ref_model::ECC_CORRECTED] += 2;
+        end
+      end
+      foreach (stores[k]) begin
+        env.wait_consumed(stores[k]);
+        if (stores[k].consumed && stores[k].to_memory != ((first + k) % 33 == 32)) begin
+          model.fail($sformatf("%s with an injected error in way %0d went to the %s port", stores[k].describe(),
+                               ways[k], stores[k].to_memory ? "memory" : "L2"));
+        end
+      end
+      for (int k = 0; k < BATCH; k++) begin
+        void'(l2.evict(lines[k]));
+      end
+    end
+    env.wait_quiet(2000, "the ECC position sweep");
+    axi.randomize_timing = 1'b1;
+  endtask
+
   task automatic ecc();
     int hit_latency;
     int miss_latency;
@@ -546,21 +751,71 @@ class rsq_tb_update_tests;
       l2.release_fills();
       env.wait_quiet(2000, "a FILL with an injected double error");
       check_disarmed();
-      model.poisoned_line[line] = 1'b1;
+      model.mark_uncorrectable(line, 4'(way));
       probe_set(line, 2, 1'b0);
       model.events[rsq_ref_model::ECC_UNCORRECTABLE] += 2;
+
+      // the EVICT finds the word invalid, a protocol error, and rewrites it
+      env.make_absent(line);
+      model.events[rsq_ref_model::ECC_UNCORRECTABLE] += 1;
       env.check_counters($sformatf("after a double error in bits %0d and %0d", first, second));
     end
 
-    // a zero mask does not arm, and a write while armed is ignored
+    // a zero mask does not arm, and a write of zero disarms
     env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0);
     check_disarmed();
     arm_injection(32'h0000_0400);
-    env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0000_0003);
-    env.check_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0000_0400);
-    env.make_resident(model.new_line(pick_set()), way);
-    model.events[rsq_ref_model::ECC_CORRECTED] += 1;
+    env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0);
     check_disarmed();
+    line = model.new_line(pick_set());
+    env.make_resident(line, way);
+    probe_set(line, 1, 1'b1);
+    env.check_counters("after a mask disarmed by a write of zero");
+
+    // a write while armed replaces the mask: the double error is never
+    // written, the single error that replaced it is
+    env.wait_quiet(2000, "ECC set-up");
+    line = model.new_line(pick_set());
+    l2.hold_fills = 1'b1;
+    way = l2.alloc(line);
+    hold_next_fill();
+    arm_injection(32'h0000_0003);
+    arm_injection(32'h0000_2000);
+    l2.hold_fills = 1'b0;
+    l2.release_fills();
+    env.wait_quiet(2000, "a FILL after the mask was replaced");
+    check_disarmed();
+    probe_set(line, 2, 1'b1);
+    model.events[rsq_ref_model::ECC_CORRECTED] += 2;
+    env.make_absent(line);
+    model.events[rsq_ref_model::ECC_CORRECTED] += 1;
+    env.check_counters("after a replaced mask");
+
+    // a reserved update neither uses the mask nor removes an error, but
+    // checks its own word like any update
+    env.wait_quiet(2000, "ECC set-up");
+    line = model.new_line(pick_set());
+    l2.hold_fills = 1'b1;
+    way = l2.alloc(line);
+    hold_next_fill();
+    arm_injection(32'h0000_0800);
+    l2.send(rsq_ref_model::TU_RESERVED, line[7:0], way, line[31:8]);
+    env.cycles(30);
+    env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h3);
+    env.check_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0000_0800);
+    l2.hold_fills = 1'b0;
+    l2.release_fills();
+    env.wait_quiet(2000, "a FILL after a reserved update");
+    check_disarmed();
+    l2.send(rsq_ref_model::TU_RESERVED, line[7:0], way, line[31:8]);
+    env.wait_quiet(2000, "a reserved update of a word with an error");
+    model.events[rsq_ref_model::ECC_CORRECTED] += 1;
+    probe_set(line, 1, 1'b1);
+    model.events[rsq_ref_model::ECC_CORRECTED] += 1;
+    env.make_absent(line);
+    model.events[rsq_ref_model::ECC_CORRECTED] += 1;
+    env.check_counters("after reserved updates");
+    ecc_every_position();
     env.finish();
   endtask
 
@@ -592,6 +847,26 @@ class rsq_tb_update_tests;
     env.wait_quiet(2000, "window errors");
     env.check_counters("after window errors");
 
+    // errors to every slot of every source, ahead of the window and behind
+    // the head, then valid stores through every slot
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < 64; s++) begin
+        int head;
+        env.wait_credit(s, 2);
+        head = link.next_index[s];
+        link.send(link.make_error(s, 8'(head + 8 + round), model.new_line(env.rnd.range(0, 255))));
+        link.send(link.make_error(s, 8'(head - 1 - round), model.new_line(env.rnd.range(0, 255))));
+      end
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int s = 0; s < 64; s++) begin
+        env.wait_credit(s);
+        link.send(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+      end
+    end
+    env.wait_quiet(3000, "errors to every slot");
+    env.check_counters("after errors to every slot");
+
     // a duplicate of a store held in its slot behind a missing one
     for (int round = 0; round < 8; round++) begin
       source = env.rnd.range(0, 63);
@@ -604,6 +879,44 @@ class rsq_tb_update_tests;
       link.send(link.make_error(source, 8'(held.seq + 8), held.line), env.cycle + 2 + round);
       link.send(held, env.cycle + 6 + 2 * round);
       env.wait_quiet(2000, "a duplicate slot");
+    end
+
+    // the same at every slot of every source, all sources at once; odd
+    // rounds send each kind of store for all sources before the next kind
+    for (int round = 0; round < 8; round++) begin
+      rsq_tb_store missing [64];
+      rsq_tb_store waiting [64];
+      for (int s = 0; s < 64; s++) begin
+        while ((link.next_index[s] + 1) % 8 != round) begin
+          env.wait_credit(s);
+          link.send(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+        end
+      end
+      for (int s = 0; s < 64; s++) begin
+        env.wait_credit(s, 4);
+        missing[s] = link.make_random(s, model.new_line(env.rnd.range(0, 255)));
+        waiting[s] = link.make_random(s, model.new_line(env.rnd.range(0, 255)));
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int s = 0; s < 64; s++) begin
+          if (round % 2 == 0 || kind == 0) begin
+            link.send(waiting[s]);
+          end
+          if (round % 2 == 0 || kind == 1) begin
+            link.send(link.make_error(s, waiting[s].seq, waiting[s].line));
+          end
+          if (round % 2 == 0 || kind == 2) begin
+            link.send(link.make_error(s, 8'(missing[s].seq + 8), missing[s].line));
+          end
+        end
+        if (round % 2 == 0) begin
+          break;
+        end
+      end
+      for (int s = 0; s < 64; s++) begin
+        link.send(missing[s]);
+      end
+      env.wait_quiet(3000, "duplicates at one slot of every source");
     end
     env.check_counters("after duplicate slots");
 
@@ -645,7 +958,129 @@ class rsq_tb_update_tests;
     env.wait_quiet(2000, "error credits behind release credits");
     error_sources.delete();
     model.check_error_credits(error_sources);
+    slot_reuse();
+    error_credit_limit();
     env.finish();
+  endtask
+
+  // The head's slot taken again by the store eight ahead while the store
+  // after the head is still missing, at every slot of every source
+  task automatic slot_reuse();
+    for (int round = 0; round < 8; round++) begin
+      rsq_tb_store missing [64];
+      rsq_tb_store stores [64][$];
+      env.wait_quiet(2000, "slot reuse set-up");
+      for (int s = 0; s < 64; s++) begin
+        while (link.next_index[s] % 8 != round) begin
+          env.wait_credit(s);
+          link.send(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+        end
+      end
+      for (int s = 0; s < 64; s++) begin
+        env.wait_credit(s, 8);
+        for (int i = 0; i < 8; i++) begin
+          stores[s].push_back(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+        end
+        missing[s] = stores[s][1];
+        link.send(stores[s][0]);
+        for (int i = 2; i < 8; i++) begin
+          link.send(stores[s][i]);
+        end
+      end
+      for (int s = 0; s < 64; s++) begin
+        env.wait_credit(s);
+        link.send(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+      end
+      for (int s = 0; s < 64; s++) begin
+        link.send(missing[s]);
+      end
+    end
+    env.wait_quiet(3000, "slot reuse");
+  endtask
+
+  // Errors of four neighbouring sources of a bank wait while the other twelve
+  // hold a backlog, so the bank releases a store in every cycle. Their
+  // credits then leave lowest source first, and a sender that dropped more
+  // than eight stores of one source gets eight credits back, not more.
+  task automatic error_credit_limit();
+    int errors [4];
+    int earlier [4];
+    int victims [4];
+    int victim_list [$];
+    int received;
+    int start;
+
+    for (int group = 0; group < 16; group++) begin
+      int bank;
+      bank = group / 4;
+      for (int j = 0; j < 4; j++) begin
+        victims[j] = 16 * bank + 4 * (group % 4) + j;
+        errors[j]  = (j + group) % 2 == 0 ? 10 : 3;
+      end
+      env.wait_quiet(2000, "error credit set-up");
+      env.memory_ready.set_mode(rsq_tb_ready::READY_NEVER);
+      env.write_ready.set_mode(rsq_tb_ready::READY_NEVER);
+      for (int i = 0; i < 8; i++) begin
+        for (int s = 16 * bank; s < 16 * bank + 16; s++) begin
+          if ((s % 16) / 4 != group % 4) begin
+            env.wait_credit(s);
+            link.send(link.make_random(s, model.new_line(env.rnd.range(0, 255))));
+          end
+        end
+      end
+      while (!link.idle()) begin
+        env.cycles(1);
+      end
+      env.memory_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+      env.write_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+      env.cycles(24);
+
+      // the backlog keeps the bank releasing while the errors arrive
+      victim_list.delete();
+      foreach (victims[j]) begin
+        victim_list.push_back(victims[j]);
+        earlier[j] = model.credits_received[victims[j]];
+      end
+      model.check_error_credits(victim_list);
+      for (int i = 0; i < 10; i++) begin
+        foreach (victims[j]) begin
+          if (i < errors[j]) begin
+            link.send(link.make_error(victims[j], 8'(link.next_index[victims[j]] + 8 + i), 32'h0));
+          end
+        end
+      end
+      while (!link.idle()) begin
+        env.cycles(1);
+      end
+
+      // the sender learns of its lost credits, those of the last errors
+      foreach (victims[j]) begin
+        for (int i = 8; i < errors[j]; i++) begin
+          void'(model.error_accept_cycles[victims[j]].pop_back());
+          model.credit_owed[victims[j]]--;
+          link.credits[victims[j]]++;
+        end
+      end
+
+      start = env.cycle;
+      while (model.pending_stores() != 0) begin
+        env.cycles(1);
+        if (env.cycle - start > 2000) begin
+          model.fail("the backlog did not drain within 2000 cycles");
+          env.finish_run("deadlock");
+        end
+      end
+      env.wait_quiet(2000, "error credits after a backlog");
+      foreach (victims[j]) begin
+        received = model.credits_received[victims[j]] - earlier[j];
+        if (received != (errors[j] < 8 ? errors[j] : 8)) begin
+          model.fail($sformatf("%0d credits returned for %0d stores of source %0d dropped while its bank released in every cycle",
+                               received, errors[j], victims[j]));
+        end
+      end
+      victim_list.delete();
+      model.check_error_credits(victim_list);
+    end
   endtask
 
 endclass
