@@ -171,8 +171,10 @@ module rsq_probe_update
   // A reserved update writes its row back unchanged
   always_comb begin
     write_row = read_row;
-    if (word_written) begin
-      write_row[32*update_way[1:0] +: 32] = new_word;
+    for (int position = 0; position < 4; position++) begin
+      if (word_written && update_way[1:0] == 2'(position)) begin
+        write_row[32*position +: 32] = new_word;
+      end
     end
   end
 
