@@ -39,10 +39,11 @@ signoff_step() {
   tail -n 1 "$out.txt" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# ---- function: lock, design, bench ------------------------------------------
+# ---- function: lock, design, bench, coverage, mutants ------------------------
 for level in rsq_bank rsq_probe rsq_top; do
   step "signoff-function-$level" signoff_step "$log_dir/function-$level" \
-    "signoff/$level.toml" --only lock,design,bench --out "$log_dir/signoff-$level"
+    "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 12 \
+    --out "$log_dir/signoff-$level"
 done
 
 # ---- flow through global placement and scan stitch, equivalence -------------
