@@ -26,8 +26,13 @@ foreach inst [macro_instances] {
 # its pin. A gate with a buffer behind it is clocked about 100 ps ahead of
 # its registers, which that port budget cannot give, so the gates are copied
 # down to the leaves and drive their registers themselves.
+# Where a level sets clock_cluster_diameter, no cluster of registers under
+# one leaf buffer spans more than that, so that none reaches across a macro
+# column and takes its clock wire round the column's end.
+set cluster_limit {}
+if {[info exists clock_cluster_diameter]} { set cluster_limit [list -sink_clustering_max_diameter $clock_cluster_diameter] }
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -no_inverters \
-    -max_skew $clock_max_skew -clone_clock_gates
+    -max_skew $clock_max_skew -clone_clock_gates {*}$cluster_limit
 
 # ---- macros on the tree ----------------------------------------------------
 # A leaf is a net that a tree buffer drives and that reaches register clock

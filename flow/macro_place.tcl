@@ -67,7 +67,10 @@ foreach {side orientation slots} $macro_columns {
 
     set heights [lmap name $names { expr {double([[[$block findInst $name] getMaster] getHeight]) / $dbu} }]
     set width [expr {double([[[$block findInst [lindex $names 0]] getMaster] getWidth]) / $dbu}]
-    set column_height [tcl::mathop::+ {*}$heights]
+    # Where a level sets macro_gap_y, the macros of a column stand that far
+    # apart, so that pins at their ends can be reached.
+    set gap [expr {[info exists macro_gap_y] ? $macro_gap_y : 0.0}]
+    set column_height [expr {[tcl::mathop::+ {*}$heights] + $gap * ([llength $heights] - 1)}]
     set y [expr {$core_y0 + [snap [expr {($core_y1 - $core_y0 - $column_height) / 2}] $macro_step_y]}]
     if {$side eq "west"} {
         set x $core_x0
@@ -81,7 +84,20 @@ foreach {side orientation slots} $macro_columns {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
         [$block findInst $name] setPlacementStatus FIRM
         lappend placed $name
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $gap}]
+
+        # The gap is closed to wires below the straps over the macros' width
+        # but for the pin edge, as it is too narrow to carry a bus across.
+        if {$gap > 0 && $name ne [lindex $names end]} {
+            set box [[$block findInst $name] getBBox]
+            set pin_edge [expr {round(0.2 * $dbu)}]
+            set x0 [expr {$orientation eq "MY" ? [$box xMin] : [$box xMin] + $pin_edge}]
+            set x1 [expr {$orientation eq "MY" ? [$box xMax] - $pin_edge : [$box xMax]}]
+            foreach layer {M1 M2 M3 M4} {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                    $x0 [$box yMax] $x1 [expr {[$box yMax] + round($gap * $dbu)}]
+            }
+        }
     }
 }
 

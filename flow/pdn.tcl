@@ -12,8 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+# Where a level sets strap_edge_margin, no strap pair comes nearer the east
+# edge than that.
+set strap_count {}
+if {[info exists strap_edge_margin]} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_width [expr {double([$core dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set reach [expr {$core_width - $strap_edge_margin - $strap_offset - 1.5 * $strap_width - $strap_spacing}]
+    set strap_count [list -number_of_straps [expr {int(floor($reach / $strap_pitch)) + 1}]]
+}
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset $strap_offset
+    -pitch $strap_pitch -offset $strap_offset {*}$strap_count
 add_pdn_connect -grid core -layers [list M1 M2]
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 

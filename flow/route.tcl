@@ -36,6 +36,16 @@ close $report
 # ---- detailed route --------------------------------------------------------
 detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
 
+# Where a level sets routed_margins (setup, hold), timing is repaired once
+# more on the extracted wires, and the changed nets are routed again.
+if {[info exists routed_margins]} {
+    lassign $routed_margins routed_setup routed_hold
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_routed_timing -rounds 6 -setup_margin $routed_setup -hold_margin $routed_hold \
+        -route_args [list -output_drc $build_dir/reports/route.drc]
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
 connect_supplies
 check_supplies route
 check_macros route

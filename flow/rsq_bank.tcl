@@ -12,15 +12,16 @@ set sdc_modes       {func shift}
 
 # ---- floorplan -------------------------------------------------------------
 # The height is 656 rows (177.12 um), set by the macro columns. The width
-# brings the placed cells and the macros to the utilization target, in whole
+# brings the routed cells and the macros to the utilization target, in whole
 # steps of the top's partition grid (0.432 um, 8 sites):
-#   width = (placed cell area + macro area) / (target * height)
-# with the cell area measured after detailed placement.
+#   width = (routed cell area + macro area) / (target * height)
+# with the cell area, clock tree and hold cells included, measured on the
+# routed layout without fill.
 set core_rows          656
 set target_utilization 54.0
-set placed_cell_area   2114.7
+set routed_cell_area   2399.8
 set macro_area         2808.96
-set core_sites [expr {8 * int(ceil(($placed_cell_area + $macro_area)
+set core_sites [expr {8 * int(ceil(($routed_cell_area + $macro_area)
     / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432 - 1e-9))}]
 
 # ---- macros ----------------------------------------------------------------
@@ -45,7 +46,7 @@ set macro_halo_y       0.5
 
 # ---- pins ------------------------------------------------------------------
 set pin_sides {
-    bottom {clk rst_n scan_en scan_in* scan_out* cfg_* in_* credit_* event_*}
+    bottom {clk rst_n scan_en scan_in* scan_out* cfg_* credit_* event_*}
 }
 set pin_layers_vertical   {M3 M5}
 set pin_layers_horizontal {M4}
@@ -68,6 +69,17 @@ set band_depth        100.0
 set band_straps       {-32.4 -10.8 10.8 32.4}
 set band_strap_width  0.672
 
+# The ingress pins stand the same way under the top's ingress band, which
+# covers the south 50 um of the banks with two strap pairs 21.6 um apart.
+# The band holds about 720 free M6 tracks for the 621 pins, so the pins are
+# spread evenly over all of them (step 0) rather than packed from the edge:
+# the global route counts 85% of the tracks over a partition, and a packed
+# bus would leave some bits no track there and send them round the band.
+set ingress_band_pins       {in_*}
+set ingress_band_track_step 0
+set ingress_band_depth      50.0
+set ingress_band_straps     {-10.8 10.8}
+
 # ---- power grid ------------------------------------------------------------
 set rail_width      0.018
 set rail_pitch      0.540
@@ -87,7 +99,10 @@ set scan_max_length 1700
 
 # ---- placement -------------------------------------------------------------
 set place_density   0.62
-set setup_margin    0
+# Setup repair keeps 10 ps in hand, because the hold cells inserted after it
+# and the extraction of the detailed routes take up to about 6 ps back on
+# the port paths.
+set setup_margin    10.0
 set signal_layers   M2-M5
 
 # ---- clock tree ------------------------------------------------------------

@@ -9,18 +9,23 @@ set blackboxes      {}
 set synth_vts       {RVT LVT}
 set layout_vts      {RVT LVT SLVT}
 set sdc_modes       {func shift}
+# The compares stay one module, so that their 50 results are all that cross
+# the east macro column on the way to the data pipeline.
+set kept_modules    {rsq_probe_lookup}
 
 # ---- floorplan -------------------------------------------------------------
 # The height is 656 rows (177.12 um), set by the macro columns. The width
-# brings the placed cells and the macros to the utilization target, in whole
-# steps of the top's partition grid (0.432 um, 8 sites):
-#   width = (placed cell area + macro area) / (target * height)
-# with the cell area measured after detailed placement.
+# brings the cells and the macros to the utilization target, in whole steps
+# of the top's partition grid (0.432 um, 8 sites):
+#   width = (cell area + macro area) / (target * height)
+# with the cell area measured on the routed layout, since the clock tree and
+# the hold cells, mostly on the scan inputs, add about a fifth to the placed
+# cells' area.
 set core_rows          656
 set target_utilization 52.0
-set placed_cell_area   4412.2
+set routed_cell_area   5164.7
 set macro_area         5617.92
-set core_sites [expr {8 * int(ceil(($placed_cell_area + $macro_area)
+set core_sites [expr {8 * int(ceil(($routed_cell_area + $macro_area)
     / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432 - 1e-9))}]
 
 # ---- macros ----------------------------------------------------------------
@@ -38,6 +43,9 @@ set macro_pin          {}
 set macro_east_x       46.656
 set macro_halo_x       2.0
 set macro_halo_y       0.5
+# The tag macros have read-data and clock pins within 0.1 um of their ends,
+# which the router cannot reach where two macros abut.
+set macro_gap_y        0.480
 
 # ---- pins ------------------------------------------------------------------
 # The L2 pins are on the north edge and the memory port on the east edge.
@@ -46,16 +54,27 @@ set pin_sides {
     right  {mem_*}
     bottom {clk rst_n scan_en scan_in* scan_out* cfg_* ecc_* event_*}
 }
+# Each port stands in front of the logic column that serves it: the
+# write-update port, the events and the scan chains, which start in the
+# data column, east of the east macro column, and the tag-update port and
+# the error injection between the macro columns beside the update logic.
+set column_pins {
+    east    {l2_wu_* event_* scan_in* scan_out*}
+    between {l2_tu_* init_done cfg_* ecc_*}
+}
 set pin_layers_vertical   {M3 M5}
 set pin_layers_horizontal {M4}
 set pin_corner_keepout    1.0
 
 # The release bus and its credit arrive in the top's release band, which
 # continues over the probe's north end from the banks. Their pins are M5
-# shapes spread over the north of the logic column between the macro columns,
-# each on its own M6 track, two tracks from the next, so that the top drops
-# onto each from M6.
+# shapes spread over the north of the data column east of the east macro
+# column, each on its own M6 track, two tracks from the next, so that the top
+# drops onto each from M6. Between the macro columns the bus would have to
+# cross the east column to reach the input buffer, through the rows at its
+# ends, which hold about 360 tracks for its 610 wires.
 set band_pins         {release_*}
+set band_column       east
 set band_layer        M5
 set band_pin_size     {0.024 0.128}
 set band_track_step   2
@@ -75,6 +94,9 @@ set strap_width     0.120
 set strap_spacing   0.072
 set strap_pitch     5.400
 set strap_offset    1.000
+# The memory pins stand on the east edge on M4, where the vias of a strap
+# pair would block them.
+set strap_edge_margin 2.0
 
 # ---- scan ------------------------------------------------------------------
 # One chain for each bit of the scan ports
@@ -86,8 +108,46 @@ set scan_max_length 1700
 
 # ---- placement -------------------------------------------------------------
 set place_density   0.62
+
+# The data pipeline, with the update stage's copy for it, the way state
+# slots and the hit select, stands east of the east macro column, and the
+# other update and tag store registers and the compares' tag between the
+# macro columns. A minimum cut over the nets places the rest, so that the
+# compare results are what crosses the east column. Left to itself, the
+# placer puts about 400 data registers between the columns, and the cut
+# alone puts the slots there, which takes the hit select's inputs across the
+# column and back.
+set column_cells {
+    east    {u_update.pipe_* u_input_buffer.* u_wait_queue.* u_output.* u_ack_queue.* r2_* r3_* slot_* p3_slot*
+             u_hit_select/*}
+    between {u_update.* u_tag_store.* lookup_tag* u_lookup/*}
+}
 set setup_margin    0
 set signal_layers   M2-M5
+
+# ---- clock tree ------------------------------------------------------------
+# Hold is repaired at both corners. Clock wires are estimated on M5, which
+# has about a third of the resistance that the platform assumes for them.
+set timing_corners  {SS FF}
+set clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root      BUFx12f_ASAP7_75t_R
+set clock_layer     M5
+set clock_max_skew  25.0
+# A leaf cluster narrower than a macro column and its keep-outs (20.7 um)
+# cannot span the column.
+set clock_cluster_diameter 18.0
+set clock_macro_buffer BUFx8_ASAP7_75t_R
+set macro_clock_lead 1
+set hold_margin     15.0
+set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ---- routing ---------------------------------------------------------------
+set clock_layers    M4-M5
+# The estimates before routing leave the ports' hold and the paths across the
+# east macro column a few picoseconds off, so both are mended once more on
+# the routed wires.
+set routed_margins  {10.0 5.0}
+set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ---- late change -----------------------------------------------------------
 # The hit select is reworked by the late change (60 to 120 gates and three
@@ -95,6 +155,6 @@ set signal_layers   M2-M5
 # carry its instance name. A 10 x 10 um box at their centre becomes a 50 %
 # partial blockage, which the detailed placer leaves empty, so the unit's
 # cells stand around free sites.
-set kept_modules    {rsq_probe_hit_select}
+lappend kept_modules rsq_probe_hit_select
 set change_cells    {u_hit_select/*}
 set change_room     {10.0 10.0 50}

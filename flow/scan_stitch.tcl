@@ -28,17 +28,31 @@ if {!$scan_chains} { error "no port $scan_in_port\[0\]" }
 
 # The flip-flops are cut into equal chains by x. Each chain runs north along
 # its western half and back south along its eastern half, so that both ends
-# lie at the south edge beside the scan pins.
+# lie at the south edge beside the scan pins. A chain whose flip-flops lie
+# on both sides of a macro column does so in each logic column in turn, east
+# first, and so crosses the macro column once, at its south end.
+set macro_east_edges [lsort -integer -unique [lmap inst [macro_instances] { [$inst getBBox] xMax }]]
+proc logic_column {x} {
+    set column 0
+    foreach edge $::macro_east_edges { if {$edge < $x} { incr column } }
+    return $column
+}
+
 set total [llength $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
     set members [lrange $flops $first $last]
-    set half [expr {[llength $members] / 2}]
-    set west [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-    set order [lmap entry [concat $west $east] { lindex $entry 0 }]
+    set order {}
+    foreach column [lsort -integer -decreasing -unique [lmap entry $members { logic_column [lindex $entry 1] }]] {
+        set part {}
+        foreach entry $members { if {[logic_column [lindex $entry 1]] == $column} { lappend part $entry } }
+        set half [expr {[llength $part] / 2}]
+        set west [lsort -integer -index 2 [lrange $part 0 [expr {$half - 1}]]]
+        set east [lsort -integer -decreasing -index 2 [lrange $part $half end]]
+        lappend order {*}[lmap entry [concat $west $east] { lindex $entry 0 }]
+    }
 
     # A synchronizer's first stage may be metastable, so no chain ends on one.
     set end [expr {[llength $order] - 1}]

@@ -6,7 +6,7 @@ REVISION     ?= base
 FLOW_LEVELS  := rsq_bank rsq_probe rsq_top
 # The top is laid out by its own flow once the partitions' views exist.
 PLACE_LEVELS := rsq_bank rsq_probe
-ROUTE_LEVELS := rsq_bank
+ROUTE_LEVELS := rsq_bank rsq_probe
 CI_THREADS   := 4
 
 # Make includes of the tool folder beside tools.mk

@@ -14,21 +14,33 @@ proc setting {name default} {
 # Utilization is cells, taps and macros over the core on the routed layout;
 # a placement may lie up to 10 points below it, which the clock tree, hold
 # buffers and repair take later, and never above it.
-# Band pins are pin shapes inside the partition under the top's release band:
-# on the band's layer, within its depth from the north edge and its share of
-# the width, clear of the macros and each on an M6 track of its own.
+# Band pins are pin shapes inside the partition under one of the top's bus
+# bands, the release band along the north edge or the ingress band along the
+# south: on the band's layer, off the edge, within the band's depth from its
+# edge and its share of the width, clear of the macros and each on an M6
+# track of its own.
 # There is one scan chain for each bit of the scan ports.
 set targets {
     rsq_bank {
         utilization 54.0
         sides {
-            bottom {clk rst_n scan_en scan_in* scan_out* cfg_* in_* credit_* event_*}
+            bottom {clk rst_n scan_en scan_in* scan_out* cfg_* credit_* event_*}
         }
-        band {
-            pins  {present_* grant release_*}
-            layer M5
-            depth 100.0
-            span  {0.0 1.0}
+        bands {
+            release {
+                pins  {present_* grant release_*}
+                layer M5
+                edge  top
+                depth 100.0
+                span  {0.0 1.0}
+            }
+            ingress {
+                pins  {in_*}
+                layer M5
+                edge  bottom
+                depth 50.0
+                span  {0.0 1.0}
+            }
         }
         columns    {west MY east R0}
         chain_max  1700
@@ -41,11 +53,14 @@ set targets {
             right  {mem_*}
             bottom {clk rst_n scan_en scan_in* scan_out* cfg_* ecc_* event_*}
         }
-        band {
-            pins  {release_*}
-            layer M5
-            depth 100.0
-            span  {0.0 0.5}
+        bands {
+            release {
+                pins  {release_*}
+                layer M5
+                edge  top
+                depth 100.0
+                span  {0.0 0.5}
+            }
         }
         columns    {west MY east R0}
         chain_max  1700
@@ -59,7 +74,7 @@ set targets {
             right  {mem_*}
             bottom {axi_* clk clk_axi_phase scan_* rst_*}
         }
-        band       {}
+        bands      {}
         columns    {}
         chain_max  1700
         top_layer  M7
@@ -115,11 +130,12 @@ if {[dict get $target utilization] ne ""} {
     result settings:utilization [expr {abs($target_utilization - [dict get $target utilization]) < 0.01}] \
         "$target_utilization %, the target's [dict get $target utilization] %"
 }
-# Band pins count as one more side, named band.
+# Each band counts as one more side, by its name.
 set target_sides [dict get $target sides]
-if {[dict size [dict get $target band]]} { lappend target_sides band [dict get $target band pins] }
+dict for {name band} [dict get $target bands] { lappend target_sides $name [dict get $band pins] }
 set setting_sides $pin_sides
-if {[info exists band_pins]} { lappend setting_sides band $band_pins }
+if {[info exists band_pins]} { lappend setting_sides release $band_pins }
+if {[info exists ingress_band_pins]} { lappend setting_sides ingress $ingress_band_pins }
 set side_faults {}
 foreach {side patterns} $setting_sides {
     foreach pattern $patterns {
@@ -321,30 +337,27 @@ proc on_edge {box} {
     expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax] || [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}
 }
 
-set band [dict get $target band]
-if {[dict size $band]} {
-    set band_layer_name [dict get $band layer]
-    set band_floor [expr {[$die yMax] - round([dict get $band depth] * $dbu)}]
-    lassign [dict get $band span] share_west share_east
-    set band_west [expr {[$die xMin] + $share_west * [$die dx]}]
-    set band_east [expr {[$die xMin] + $share_east * [$die dx]}]
-}
 set m6_pattern {}
 foreach grid [$block getTrackGrids] {
     if {[[$grid getTechLayer] getName] eq "M6"} { set m6_pattern [$grid getGridPatternY 0] }
 }
 lassign $m6_pattern m6_origin m6_count m6_step
 
-proc band_faults {name box} {
-    global band_layer_name band_floor band_west band_east macros keepout_x keepout_y
-    global m6_origin m6_step band_tracks
+proc band_faults {name box band} {
+    global die macros keepout_x keepout_y dbu m6_origin m6_step band_tracks
     set faults {}
     set layer [[$box getTechLayer] getName]
-    if {$layer ne $band_layer_name} { lappend faults "$name on $layer, not $band_layer_name" }
+    if {$layer ne [dict get $band layer]} { lappend faults "$name on $layer, not [dict get $band layer]" }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$box yMin] < $band_floor} { lappend faults "$name below the band" }
-    if {$x < $band_west || $x > $band_east} { lappend faults "$name outside the band's share of the width" }
+    set depth [expr {round([dict get $band depth] * $dbu)}]
+    if {[dict get $band edge] eq "top" && [$box yMin] < [$die yMax] - $depth} { lappend faults "$name below the band" }
+    if {[dict get $band edge] eq "bottom" && [$box yMax] > [$die yMin] + $depth} { lappend faults "$name above the band" }
+    if {[on_edge $box]} { lappend faults "$name on the [edge_of $box] edge, not inside the band" }
+    lassign [dict get $band span] share_west share_east
+    if {$x < [$die xMin] + $share_west * [$die dx] || $x > [$die xMin] + $share_east * [$die dx]} {
+        lappend faults "$name outside the band's share of the width"
+    }
     foreach inst $macros {
         set other [$inst getBBox]
         if {[$box xMin] < [$other xMax] + $keepout_x && [$other xMin] - $keepout_x < [$box xMax]
@@ -381,8 +394,8 @@ foreach bterm [$block getBTerms] {
             set edge [edge_of $box]
             if {$wanted eq ""} {
                 lappend pin_faults "$name has no target edge"
-            } elseif {$wanted eq "band"} {
-                lappend pin_faults {*}[band_faults $name $box]
+            } elseif {[dict exists [dict get $target bands] $wanted]} {
+                lappend pin_faults {*}[band_faults $name $box [dict get $target bands $wanted]]
                 incr band_count
             } elseif {$edge ne $wanted} {
                 lappend pin_faults "$name on the $edge edge, not $wanted"
@@ -396,7 +409,7 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {![llength $pin_faults]}] \
     [expr {[llength $pin_faults] ? "[llength $pin_faults] faults: [join [lrange $pin_faults 0 4] {; }]" :
-        "[expr {[llength [$block getBTerms]] - $band_count}] pins on their interface's edge, $band_count in the band on tracks of their own"}]
+        "[expr {[llength [$block getBTerms]] - $band_count}] pins on their interface's edge, $band_count in the bands on tracks of their own"}]
 
 # ---- layers ----------------------------------------------------------------
 foreach net [$block getNets] {

@@ -64,9 +64,14 @@ proc cone_cells {pins levels} {
 
 # The release loop closes in one cycle, so the arbiter sits in the channel
 # between u_bank1 and u_bank2, at equal distance from all four banks. Its
-# registers keep their names; its logic is the fan-in of the grant pins.
-set arbiter_cells [lsort -unique [concat [cells_under $arbiter_prefix] \
-  [cone_cells [get_pins u_bank*/grant] 100]]]
+# registers keep their names; its logic is the fan-in of the grant pins and
+# of its own registers, which takes in the granted line's multiplexer.
+set arbiter_cells [concat [cells_under $arbiter_prefix] [cone_cells [get_pins u_bank*/grant] 100]]
+set arbiter_registers [get_cells -quiet -filter "is_sequential==true" ${arbiter_prefix}*]
+if {[llength $arbiter_registers]} {
+  lappend arbiter_cells {*}[cone_cells [get_pins -of_objects $arbiter_registers -filter "direction==input"] 100]
+}
+set arbiter_cells [lsort -unique $arbiter_cells]
 if {[llength $arbiter_cells] == 0} {
   error "no arbiter cells found"
 }
@@ -93,11 +98,108 @@ foreach {name box members} $fences { fence_cells $name $box $members }
 
 # ---- ingress bus -------------------------------------------------------------
 # Each ingress bit is one net from the west strip to all four banks' pins.
-# While those pins stand on the banks' south edges, repeaters on the net
-# stand where it turns down to them and fill the south strip with the bus,
-# so the bus then keeps one strong driver a bit and no repeaters.
-if {!$ingress_repeaters} {
-  set ingress_nets [lsort -unique [lmap net [get_nets -of_objects [get_pins u_bank*/in_*]] { get_full_name $net }]]
+# With the pins on the banks' south edges, repeaters filled the south strip
+# with the bus, so without ingress_repeaters the bus keeps one strong driver a
+# bit. With the pins under the ingress band, repair would give each bank pin
+# a buffer of its own, and two wires of a bit would then cross a bank where
+# the band has a track for one. Each bit therefore gets one repeater in each
+# channel it crosses, level with its pins, and repair leaves the bus alone.
+set ingress_nets [lsort -unique [lmap net [get_nets -of_objects [get_pins u_bank*/in_*]] { get_full_name $net }]]
+if {$ingress_repeaters} {
+  # The repeater before bank k stands in the channel west of it, clear of
+  # the arbiter's fenced half. Each channel's rows are listed with the spans
+  # that tap cells and repeaters already take.
+  set repeater_master [[ord::get_db] findMaster $ingress_repeater]
+  set repeater_width [$repeater_master getWidth]
+  set spans {}
+  foreach {name box} $channels {
+    lassign $box x0 - x1 -
+    if {$name eq "channel_bank1_bank2"} { set x0 $split }
+    lappend spans [list [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}]]
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} { continue }
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set channel_rows {}
+  foreach span $spans {
+    lassign $span x0 x1
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1} { continue }
+      lassign [$row getOrigin] origin_x origin_y
+      set taken [expr {[dict exists $taps $origin_y] ? [dict get $taps $origin_y] : {}}]
+      lappend rows [list $origin_y [$row getOrient] $origin_x [[$row getSite] getWidth] \
+        [expr {max($x0, [$box xMin])}] [expr {min($x1, [$box xMax])}] $taken]
+    }
+    lappend channel_rows $rows
+  }
+
+  # A site for a repeater in channel k, on the row nearest to y with room
+  proc repeater_site {channel y} {
+    global channel_rows repeater_width row_height dbu
+    set rows [lindex $channel_rows $channel]
+    set order {}
+    set index 0
+    foreach row $rows {
+      lappend order [list $index [expr {abs([lindex $row 0] + round($row_height * $dbu / 2) - $y)}]]
+      incr index
+    }
+    foreach entry [lsort -integer -index 1 $order] {
+      set index [lindex $entry 0]
+      lassign [lindex $rows $index] origin_y orient origin_x site x0 x1 taken
+      set x [expr {$origin_x + int(ceil(double($x0 - $origin_x) / $site)) * $site}]
+      while {$x + $repeater_width <= $x1} {
+        set clash ""
+        foreach span $taken {
+          if {$x < [lindex $span 1] && [lindex $span 0] < $x + $repeater_width} { set clash [lindex $span 1] }
+        }
+        if {$clash eq ""} {
+          lappend taken [list $x [expr {$x + $repeater_width}]]
+          lset channel_rows $channel $index end $taken
+          return [list $x $origin_y $orient]
+        }
+        set x [expr {$origin_x + int(ceil(double($clash - $origin_x) / $site)) * $site}]
+      }
+    }
+    error "no site for an ingress repeater in channel $channel"
+  }
+
+  set repeaters 0
+  set bus_nets {}
+  foreach name $ingress_nets {
+    set net [$block findNet $name]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set index [lsearch $bank_instances [[$iterm getInst] getName]]
+      if {$index >= 0} { dict set pins $index $iterm }
+    }
+    if {[dict size $pins] != [llength $bank_instances]} { continue }
+    lappend bus_nets $name
+    for {set bank 1} {$bank < [llength $bank_instances]} {incr bank} {
+      set iterm [dict get $pins $bank]
+      lassign [$iterm getAvgXY] - - y
+      lassign [repeater_site [expr {$bank - 1}] $y] x site_y orient
+      set repeater [odb::dbInst_create $block $repeater_master ingress_repeater_$repeaters]
+      set segment [odb::dbNet_create $block ingress_segment_$repeaters]
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $segment
+      $iterm disconnect
+      $iterm connect $segment
+      $repeater setOrient $orient
+      $repeater setLocation $x $site_y
+      $repeater setPlacementStatus FIRM
+      lappend bus_nets ingress_segment_$repeaters
+      set net $segment
+      incr repeaters
+    }
+  }
+  foreach name $bus_nets { set_dont_touch [get_nets $name] }
+  puts "ingress bus: $repeaters repeaters in the channels"
+} else {
   foreach name $ingress_nets {
     set net [get_nets $name]
     foreach pin [get_pins -of_objects $net -filter "direction==output"] {
@@ -188,6 +290,15 @@ foreach inst [$block getInsts] {
   if {$group ne ""} { [$block findGroup $group] addInst $inst }
 }
 detailed_placement
+
+# Legalization takes buffers that stood over a partition to the nearest free
+# rows, which may lie a channel or a strip away, so the cells are sized once
+# more for the wires they then drive.
+if {$timed} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -sequence size
+  detailed_placement
+}
 check_placement -verbose
 set added [expr {[llength [$block getInsts]] - $instances_before}]
 
