@@ -20,6 +20,9 @@ Commit  Level       Stage      Cells           WNS (ps)  TNS (ps)   Hold     Ove
 6d9058a rsq_bank    placement  15,562          +25.6     0          n/a      0         n/a   9,182       partition-placement, section 2
 6d9058a rsq_probe   placement  26,846          -8.4      -52.4      n/a      n/a       n/a   19,358      partition-placement, section 2
 6d9058a rsq_bank    route      18,509          +0.9      0          +5.2     0         0     9,182       partition-placement, section 3
+c7ade52 rsq_top     groute     15,017 (own)    +16.5     n/a        -22      31        n/a   76,003      second-layout, section 1
+f1db175 rsq_bank    route      18,801          +3.4      0          +10.9    0         0     9,718       second-layout, section 2
+f1db175 rsq_top     groute     15,017 (own)    -51.5     n/a        -22.1    0         n/a   76,003      second-layout, section 2
 ======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
