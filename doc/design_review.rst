@@ -90,7 +90,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        partitions are budgeted at 820 ps before derate (loop budgets revised
        in S4).
      - Flat timing at placement and on the routed layout, slow corner, every
-       bank. No result recorded yet.
+       bank. At placement the loop has +67 ps or more at every bank; on
+       global-route parasitics it misses by up to 52 ps (measured, second
+       layout run record), so this case is still open.
    * - R7
      - The release bus and the ingress bus each need about 700 horizontal
        tracks, and a strip of 8 um has about 290.
@@ -102,7 +104,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        under the band.
      - Top-level global route with the overflow check of every band, channel
        and strip. The first run overflowed by 19,102 in the release band
-       (measured), which led to the OR stages and area pins.
+       (measured), which led to the OR stages and area pins; with the ingress
+       pins also moved into their band, every band, channel and strip has no
+       overflow (measured, second layout run record).
    * - R8
      - A probe 90 um wide at 52% leaves 2,712 um^2 for cells, while its
        flip-flops alone take about 2,000 um^2.
@@ -252,14 +256,16 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        the loop's registers. The budgets are 130, 390 and 260 ps, and
        780 x 1.05 + 50 + 40 = 909 ps of 913 ps.
      - Flat timing at placement and after the clock tree, with the skew at
-       the loop's registers. No result recorded yet.
+       the loop's registers. Before any top clock tree the loop misses by up
+       to 52 ps on global-route parasitics (measured), so the case is still
+       open.
    * - S5
      - Over u_bank1 to u_bank3 the release band carries the ORed bus and the
        bank's own outputs, about 1,220 wires or 78 um of M6, which a 50 um band
        cannot hold.
      - serious
-     - The north band is about 100 um, with the M6 straps spaced at 10.8 um
+     - The north band is about 100 um, with the M6 straps spaced at 21.6 um
        there and the release pins spread along it. Its effect on IR drop is
        checked against the top's 1%.
-     - Top-level global route (overflow of the band, see R7). Static IR
-       drop of the top, not yet run.
+     - Top-level global route: no overflow in the release band (measured,
+       see R7). Static IR drop of the top, not yet run.
