@@ -16,7 +16,9 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 The design is **not signed off**. RTL, bench, protocol models, constraints and
 the flow exist for every level at full size; the bank is routed and its whole
 sign-off run passes every check but gate-level simulation (an RTL assertion of
-the probe fired from a random start, since fixed) and the record of figures.
+the probe, simulated beside the bank's netlist, fired from a random start; the
+bank's and top's assertions now wait for reset, the probe's not yet) and the
+record of figures.
 The probe is placed, not yet routed; the top is placed on the partitions'
 abstracts and globally routed with no overflow.
 
