@@ -39,7 +39,7 @@ with open(arguments.graph) as stream:
         else:
             sys.exit(f"partition.py: unknown line {line.strip()}")
 
-# Registers and ports bound to no side stay with B, the larger side.
+# Registers bound to no side stay with B, the larger side.
 for cell in registers:
     fixed.setdefault(cell, "B")
 SIDE_BIT = {"A": 1, "B": 2}

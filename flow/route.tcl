@@ -17,7 +17,20 @@ global_route -guide_file $build_dir/route.guide \
 # ---- repair ----------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports
+# Where a level sets slew_margin, repairs keep that share of each slew limit
+# in hand, in percent, for what the routed wires add.
+set slew_option [expr {[info exists slew_margin] ? [list -slew_margin $slew_margin] : {}}]
+repair_design -case_ports {*}$slew_option
+
+# The functional constraints hold the scan enable at 0, which leaves the
+# slews of its tree untimed. Where a level sets slew_margin, the tree is
+# repaired once more with the enable free, as shift mode sees it.
+if {[info exists slew_margin]} {
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_design -case_ports {*}$slew_option
+    set_case_analysis 0 [get_ports $scan_enable_port]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
@@ -42,7 +55,7 @@ if {[info exists routed_margins]} {
     lassign $routed_margins routed_setup routed_hold
     unset_dont_use [get_lib_cells $hold_cells]
     repair_routed_timing -rounds 6 -setup_margin $routed_setup -hold_margin $routed_hold \
-        -route_args [list -output_drc $build_dir/reports/route.drc]
+        -design_args [concat -case_ports $slew_option] -route_args [list -output_drc $build_dir/reports/route.drc]
     set_dont_use [get_lib_cells $hold_cells]
 }
 

@@ -23,7 +23,7 @@ set kept_modules    {rsq_probe_lookup}
 # cells' area.
 set core_rows          656
 set target_utilization 52.0
-set routed_cell_area   5164.7
+set routed_cell_area   5011.4
 set macro_area         5617.92
 set core_sites [expr {8 * int(ceil(($routed_cell_area + $macro_area)
     / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432 - 1e-9))}]
@@ -39,8 +39,10 @@ set macro_columns {
 }
 set macro_pin          {}
 # The east column starts this far from the core's west edge, leaving the
-# logic column between the two columns.
-set macro_east_x       46.656
+# logic column between the two columns. Its centre must stay east of the
+# core's centre, which the floorplan check takes as the line between the
+# columns, up to a core 120 um wide.
+set macro_east_x       51.840
 set macro_halo_x       2.0
 set macro_halo_y       0.5
 # The tag macros have read-data and clock pins within 0.1 um of their ends,
@@ -111,12 +113,12 @@ set place_density   0.62
 
 # The data pipeline, with the update stage's copy for it, the way state
 # slots and the hit select, stands east of the east macro column, and the
-# other update and tag store registers and the compares' tag between the
-# macro columns. A minimum cut over the nets places the rest, so that the
-# compare results are what crosses the east column. Left to itself, the
-# placer puts about 400 data registers between the columns, and the cut
-# alone puts the slots there, which takes the hit select's inputs across the
-# column and back.
+# compares, the other update and tag store registers and the compares' tag
+# between the macro columns. The gates follow their cones, so that the
+# compare results are most of what crosses the east column. Left to itself,
+# the placer puts about 400 data registers between the columns, and a cut
+# by net count alone puts the slots there, which takes the hit select's
+# inputs across the column and back.
 set column_cells {
     east    {u_update.pipe_* u_input_buffer.* u_wait_queue.* u_output.* u_ack_queue.* r2_* r3_* slot_* p3_slot*
              u_hit_select/*}
@@ -138,7 +140,10 @@ set clock_max_skew  25.0
 set clock_cluster_diameter 18.0
 set clock_macro_buffer BUFx8_ASAP7_75t_R
 set macro_clock_lead 1
-set hold_margin     15.0
+# Hold is repaired to 5 ps before routing and once more on the routed wires.
+# The bank's 15 ps before routing delays the release and scan inputs past
+# what their port budgets leave for setup once they are wired.
+set hold_margin     5.0
 set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---- routing ---------------------------------------------------------------
@@ -146,7 +151,10 @@ set clock_layers    M4-M5
 # The estimates before routing leave the ports' hold and the paths across the
 # east macro column a few picoseconds off, so both are mended once more on
 # the routed wires.
-set routed_margins  {10.0 5.0}
+set routed_margins  {10.0 4.0}
+# The scan enable's tree, which the functional constraints leave untimed,
+# came out of routing 1 ps over the slew limit.
+set slew_margin     10
 set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ---- late change -----------------------------------------------------------

@@ -67,10 +67,15 @@ module rsq_probe
   logic [LINE_W-1:0]          p1_line;
   logic                       update_read;
   logic                       update_write;
-  logic [1:0]                 update_op;
   logic [SET_W-1:0]           update_set;
-  logic [WAY_W-1:0]           update_way;
-  logic [TAG_W-1:0]           update_tag;
+  logic [1:0]                 update_macro;
+  logic                       pipe_read;
+  logic                       pipe_write;
+  logic [1:0]                 pipe_op;
+  logic [SET_W-1:0]           pipe_set;
+  logic [WAY_W-1:0]           pipe_way;
+  logic [TAG_W-1:0]           pipe_tag;
+  logic                       pipe_busy;
   logic [127:0]               write_row;
   logic                       update_accepted;
   logic                       update_protocol_error;
@@ -86,7 +91,7 @@ module rsq_probe
     .update_read  (update_read),
     .update_write (update_write),
     .update_set   (update_set),
-    .update_macro (update_way[3:2]),
+    .update_macro (update_macro),
     .update_row   (write_row),
     .probe_read   (probe_read),
     .probe_set    (p1_line[SET_W-1:0]),
@@ -108,17 +113,25 @@ module rsq_probe
     .l2_tu_tag            (l2_tu_tag),
     .update_read          (update_read),
     .update_write         (update_write),
-    .update_op            (update_op),
     .update_set           (update_set),
-    .update_way           (update_way),
-    .update_tag           (update_tag),
-    .read_row             (read_data[128*update_way[3:2] +: 128]),
+    .update_macro         (update_macro),
+    .pipe_read            (pipe_read),
+    .pipe_write           (pipe_write),
+    .pipe_op              (pipe_op),
+    .pipe_set             (pipe_set),
+    .pipe_way             (pipe_way),
+    .pipe_tag             (pipe_tag),
+    .read_row             (read_data[128*update_macro +: 128]),
     .write_row            (write_row),
     .accepted             (update_accepted),
     .protocol_error       (update_protocol_error),
     .ecc_corrected        (update_ecc_corrected),
     .ecc_uncorrectable    (update_ecc_uncorrectable)
   );
+
+  // Busy macros as the pipeline's copy of the update stage sees them, in the
+  // same cycles as the tag store's own busy
+  assign pipe_busy = !cleared || pipe_read || pipe_write;
 
   // ==========================================================================
   // P0 input buffer and wait queue
@@ -167,6 +180,7 @@ module rsq_probe
   logic              go_wait_behind;
   logic              go_miss;
   logic [WAY_W-1:0]  decided_way;
+  logic              decided_update_way;
   logic              take_store;
   logic              take_miss;
   logic              l2_busy;
@@ -185,36 +199,37 @@ module rsq_probe
   logic              queue_entered;
 
   rsq_probe_wait_queue u_wait_queue (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .p3_valid        (r3_valid),
-    .p3_queued       (r3_queued),
-    .p3_entry        (r3_entry),
-    .p3_line         (r3_line),
-    .p3_mask         (r3_mask),
-    .p3_data         (r3_data),
-    .p3_wait_way     (go_wait_way),
-    .p3_wait_behind  (go_wait_behind),
-    .p3_way          (decided_way),
-    .p3_line_match   (r3_line_match),
-    .p3_leave        (take_store || take_miss),
-    .line_behind     (line_behind),
-    .p2_line         (r2_line),
-    .p2_line_match   (p2_line_match),
-    .update_read     (update_read),
-    .update_op       (update_op),
-    .update_set      (update_set),
-    .update_way      (update_way),
-    .issue_valid     (queue_issue_valid),
-    .issue_entry     (queue_issue_entry),
-    .issue_line      (queue_issue_line),
-    .issue_mask      (queue_issue_mask),
-    .issue_data      (queue_issue_data),
-    .issue_take      (queue_take),
-    .free_entries    (queue_free),
-    .waiting_entries (queue_waiting),
-    .entered         (queue_entered)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .p3_valid         (r3_valid),
+    .p3_queued        (r3_queued),
+    .p3_entry         (r3_entry),
+    .p3_line          (r3_line),
+    .p3_mask          (r3_mask),
+    .p3_data          (r3_data),
+    .p3_wait_way      (go_wait_way),
+    .p3_wait_behind   (go_wait_behind),
+    .p3_way           (decided_way),
+    .p3_way_is_update (decided_update_way),
+    .p3_line_match    (r3_line_match),
+    .p3_leave         (take_store || take_miss),
+    .line_behind      (line_behind),
+    .p2_line          (r2_line),
+    .p2_line_match    (p2_line_match),
+    .update_read      (pipe_read),
+    .update_op        (pipe_op),
+    .update_set       (pipe_set),
+    .update_way       (pipe_way),
+    .issue_valid      (queue_issue_valid),
+    .issue_entry      (queue_issue_entry),
+    .issue_line       (queue_issue_line),
+    .issue_mask       (queue_issue_mask),
+    .issue_data       (queue_issue_data),
+    .issue_take       (queue_take),
+    .free_entries     (queue_free),
+    .waiting_entries  (queue_waiting),
+    .entered          (queue_entered)
   );
 
   // ==========================================================================
@@ -237,7 +252,7 @@ module rsq_probe
   assign buffer_issue = head_valid && (queue_free > {1'b0, stages});
   assign p1_valid     = queue_issue_valid || buffer_issue;
   assign p1_line      = queue_issue_valid ? queue_issue_line : head_line;
-  assign probe_read   = p1_valid && !macros_busy;
+  assign probe_read   = p1_valid && !pipe_busy;
   assign p1_advance   = probe_read && (!r2_valid || p3_free);
   assign pop          = p1_advance && !queue_issue_valid;
   assign queue_take   = p1_advance && queue_issue_valid;
@@ -278,22 +293,31 @@ module rsq_probe
   end
 
   // Way states of the set: from the macros in the cycle after the store's own
-  // read, from the held copy after that
+  // read, from its slot after that
   logic [WAYS-1:0] read_tag_equal;
   logic [WAYS-1:0] read_valid;
   logic [WAYS-1:0] read_pending;
   logic            read_single_error;
   logic            read_double_error;
-  logic [WAYS-1:0] held_tag_equal;
-  logic [WAYS-1:0] held_valid;
-  logic [WAYS-1:0] held_pending;
   logic [WAYS-1:0] p2_tag_equal;
   logic [WAYS-1:0] p2_valid;
   logic [WAYS-1:0] p2_pending;
 
+  // The compares take the tag of the store whose read went out, registered
+  // beside the macros, so that no wire from the data pipeline lies on the
+  // path from the macros. It is the P2 store's own tag in the cycle after its
+  // read, the only cycle in which the compares are used.
+  logic [TAG_W-1:0] lookup_tag;
+
+  always_ff @(posedge clk) begin
+    if (probe_read) begin
+      lookup_tag <= p1_line[LINE_W-1:SET_W];
+    end
+  end
+
   rsq_probe_lookup u_lookup (
     .set_words    (read_data),
-    .tag          (r2_line[LINE_W-1:SET_W]),
+    .tag          (lookup_tag),
     .tag_equal    (read_tag_equal),
     .way_valid    (read_valid),
     .way_pending  (read_pending),
@@ -301,12 +325,40 @@ module rsq_probe
     .double_error (read_double_error)
   );
 
+  // ---- way state slots -----------------------------------------------------
+  // The P2 and P3 stores keep their way states in two slots, and p3_slot names
+  // the one that holds P3. A store that moves on keeps its slot and only the
+  // name changes, so the hold, which waits for the ready inputs, reaches one
+  // flip-flop here instead of every state bit.
+  logic            p3_slot;
+  logic [WAYS-1:0] slot_tag_equal  [2];
+  logic [WAYS-1:0] slot_valid      [2];
+  logic [WAYS-1:0] slot_pending    [2];
+  logic [3:0]      slot_line_match [2];
+  logic [WAYS-1:0] held_tag_equal;
+  logic [WAYS-1:0] held_valid;
+  logic [WAYS-1:0] held_pending;
+  logic [WAYS-1:0] r3_tag_equal;
+  logic [WAYS-1:0] r3_valid_ways;
+  logic [WAYS-1:0] r3_pending_ways;
+  logic [WAYS-1:0] p3_tag_equal;
+  logic [WAYS-1:0] p3_valid_ways;
+  logic [WAYS-1:0] p3_pending_ways;
+
+  assign held_tag_equal  = slot_tag_equal[!p3_slot];
+  assign held_valid      = slot_valid[!p3_slot];
+  assign held_pending    = slot_pending[!p3_slot];
+  assign r3_tag_equal    = slot_tag_equal[p3_slot];
+  assign r3_valid_ways   = slot_valid[p3_slot];
+  assign r3_pending_ways = slot_pending[p3_slot];
+  assign r3_line_match   = slot_line_match[p3_slot];
+
   rsq_probe_forward u_p2_forward (
-    .update_active (update_read),
-    .update_op     (update_op),
-    .update_set    (update_set),
-    .update_way    (update_way),
-    .update_tag    (update_tag),
+    .update_active (pipe_read),
+    .update_op     (pipe_op),
+    .update_set    (pipe_set),
+    .update_way    (pipe_way),
+    .update_tag    (pipe_tag),
     .line          (r2_line),
     .tag_equal_in  (r2_fresh ? read_tag_equal : held_tag_equal),
     .valid_in      (r2_fresh ? read_valid : held_valid),
@@ -317,9 +369,18 @@ module rsq_probe
   );
 
   always_ff @(posedge clk) begin
-    held_tag_equal <= p2_tag_equal;
-    held_valid     <= p2_valid;
-    held_pending   <= p2_pending;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (p3_slot == 1'(slot)) begin
+        slot_tag_equal[slot] <= p3_tag_equal;
+        slot_valid[slot]     <= p3_valid_ways;
+        slot_pending[slot]   <= p3_pending_ways;
+      end else begin
+        slot_tag_equal[slot]  <= p2_tag_equal;
+        slot_valid[slot]      <= p2_valid;
+        slot_pending[slot]    <= p2_pending;
+        slot_line_match[slot] <= p2_line_match;
+      end
+    end
   end
 
   assign p3_free  = !r3_valid || p3_moves;
@@ -328,36 +389,22 @@ module rsq_probe
   // ==========================================================================
   // P3 decision
   // ==========================================================================
-  logic [WAYS-1:0] r3_tag_equal;
-  logic [WAYS-1:0] r3_valid_ways;
-  logic [WAYS-1:0] r3_pending_ways;
-  logic [WAYS-1:0] p3_tag_equal;
-  logic [WAYS-1:0] p3_valid_ways;
-  logic [WAYS-1:0] p3_pending_ways;
-  logic            p3_data_clk;
+  logic p3_data_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       r3_valid <= 1'b0;
+      p3_slot  <= 1'b0;
     end else begin
       r3_valid <= p2_moves || (r3_valid && !p3_moves);
+      p3_slot  <= p3_slot ^ p2_moves;
     end
   end
 
-  // The way states load whenever P3 frees, a P2 store or not, which keeps the
-  // late ready inputs one gate away from these registers
   always_ff @(posedge clk) begin
     if (p3_free) begin
-      r3_queued       <= r2_queued;
-      r3_entry        <= r2_entry;
-      r3_line_match   <= p2_line_match;
-      r3_tag_equal    <= p2_tag_equal;
-      r3_valid_ways   <= p2_valid;
-      r3_pending_ways <= p2_pending;
-    end else begin
-      r3_tag_equal    <= p3_tag_equal;
-      r3_valid_ways   <= p3_valid_ways;
-      r3_pending_ways <= p3_pending_ways;
+      r3_queued <= r2_queued;
+      r3_entry  <= r2_entry;
     end
   end
 
@@ -376,11 +423,11 @@ module rsq_probe
 
   // A store held in P3 takes every update of its set
   rsq_probe_forward u_p3_forward (
-    .update_active (update_read),
-    .update_op     (update_op),
-    .update_set    (update_set),
-    .update_way    (update_way),
-    .update_tag    (update_tag),
+    .update_active (pipe_read),
+    .update_op     (pipe_op),
+    .update_set    (pipe_set),
+    .update_way    (pipe_way),
+    .update_tag    (pipe_tag),
     .line          (r3_line),
     .tag_equal_in  (r3_tag_equal),
     .valid_in      (r3_valid_ways),
@@ -403,8 +450,8 @@ module rsq_probe
 
   always_comb begin
     alloc_ack_outstanding = '0;
-    if ((update_read || update_write) && update_op == TU_ALLOC && update_set == r3_line[SET_W-1:0]) begin
-      alloc_ack_outstanding[update_way] = 1'b1;
+    if ((pipe_read || pipe_write) && pipe_op == TU_ALLOC && pipe_set == r3_line[SET_W-1:0]) begin
+      alloc_ack_outstanding[pipe_way] = 1'b1;
     end
     for (int e = 0; e < 4; e++) begin
       if (ack_alloc_valid[e] && ack_alloc_set[SET_W*e +: SET_W] == r3_line[SET_W-1:0]) begin
@@ -422,12 +469,14 @@ module rsq_probe
     .way_pending           (r3_pending_ways),
     .alloc_ack_outstanding (alloc_ack_outstanding),
     .line_behind           (line_behind),
+    .update_way            (pipe_way),
     .go_write              (go_write),
     .go_merge              (go_merge),
     .go_wait_way           (go_wait_way),
     .go_wait_behind        (go_wait_behind),
     .go_miss               (go_miss),
-    .way                   (decided_way)
+    .way                   (decided_way),
+    .way_is_update         (decided_update_way)
   );
 
   // The ready inputs arrive late, so they enter the hold logic last
@@ -453,11 +502,11 @@ module rsq_probe
   rsq_probe_ack_queue u_ack_queue (
     .clk           (clk),
     .reset         (reset),
-    .push          (update_write),
-    .push_op       (update_op),
-    .push_set      (update_set),
-    .push_way      (update_way),
-    .push_tag      (update_tag),
+    .push          (pipe_write),
+    .push_op       (pipe_op),
+    .push_set      (pipe_set),
+    .push_way      (pipe_way),
+    .push_tag      (pipe_tag),
     .mem_valid     (mem_busy),
     .mem_ready     (mem_ready),
     .mem_line      (mem_line),
@@ -539,6 +588,14 @@ module rsq_probe
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
   // Every store that came in is in the buffer, in P2 or P3, waiting in the
   // queue or in an output register, until its port takes it.
   logic [4:0] stores_held;
@@ -551,20 +608,23 @@ module rsq_probe
     end
   end
 
-  no_store_lost: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_store_lost: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     stores_held == {2'b00, buffer_stored} + {4'd0, r2_valid} + {4'd0, r3_valid} + {2'b00, queue_waiting}
                    + {4'd0, l2_wu_valid && l2_wu_op != WU_ACK} + {4'd0, mem_valid});
 
-  one_decision: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_decision: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     r3_valid |-> $onehot({go_write, go_merge, go_wait_way, go_wait_behind, go_miss}));
 
-  no_read_while_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_read_while_busy: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     p1_advance |-> !macros_busy);
 
-  moves_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  moves_agree: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     p3_moves == (r3_valid && (go_wait_way || go_wait_behind || take_store || take_miss)));
 
-  no_merge_in_base: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_merge_in_base: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     !go_merge);
+
+  update_way_agrees: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
+    r3_valid && (go_write || go_wait_way) |-> decided_update_way == (decided_way == pipe_way));
 
 endmodule

@@ -92,12 +92,21 @@ module rsq_probe_ack_queue
     end
   end
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks --------------------------------------------------------------
   // The L2 keeps at most four updates unanswered, so the queue never overflows
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_overflow: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     push |-> (count != 3'(ENTRIES)) || pop);
 
-  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_underflow: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     pop |-> head_eligible);
 
 endmodule

@@ -24,34 +24,47 @@ module rsq_probe_input_buffer
   localparam int ENTRIES = 4;
 
   // ---- pointers ------------------------------------------------------------
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] count;
-  logic [2:0] count_written;
+  // One-hot pointers and a valid bit per entry keep the release valid and the
+  // late ready inputs one gate away from their registers.
+  logic [ENTRIES-1:0] write_pointer;
+  logic [ENTRIES-1:0] read_pointer;
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] popped;
 
-  // The read side depends on the late ready inputs and is applied last
-  assign count_written = count + {2'b00, release_valid};
+  assign written = release_valid ? write_pointer : '0;
+  assign popped  = pop ? read_pointer : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
+      write_pointer <= ENTRIES'(1);
+      read_pointer  <= ENTRIES'(1);
+      entry_valid   <= '0;
     end else begin
       if (release_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
       end
-      count <= pop ? count_written - 3'd1 : count_written;
+      entry_valid <= written | (entry_valid & ~popped);
     end
   end
 
-  assign head_valid = (count != 3'd0);
-  assign stored     = count;
+  assign head_valid = |(entry_valid & read_pointer);
+
+  always_comb begin
+    stored = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      stored = stored + {2'b00, entry_valid[e]};
+    end
+  end
 
   // ---- entries -------------------------------------------------------------
+  // The entry at the write pointer takes the bus in every cycle in which it is
+  // free, and keeps what it took once the release valid marks it. The credits
+  // leave no release without a free entry, so the late valid input never
+  // reaches a clock gate.
   logic [LINE_W-1:0] entry_line [ENTRIES];
   logic [MASK_W-1:0] entry_mask [ENTRIES];
   logic [DATA_W-1:0] entry_data [ENTRIES];
@@ -64,7 +77,7 @@ module rsq_probe_input_buffer
 
     rsq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (release_valid && (write_pointer == 2'(e))),
+      .enable      (write_pointer[e] && !entry_valid[e]),
       .test_enable (scan_en),
       .clk_gated   (entry_clk)
     );
@@ -80,9 +93,16 @@ module rsq_probe_input_buffer
     assign entry_data[e] = data_q;
   end
 
-  assign head_line = entry_line[read_pointer];
-  assign head_mask = entry_mask[read_pointer];
-  assign head_data = entry_data[read_pointer];
+  always_comb begin
+    head_line = '0;
+    head_mask = '0;
+    head_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_line = head_line | (entry_line[e] & {LINE_W{read_pointer[e]}});
+      head_mask = head_mask | (entry_mask[e] & {MASK_W{read_pointer[e]}});
+      head_data = head_data | (entry_data[e] & {DATA_W{read_pointer[e]}});
+    end
+  end
 
   // ---- credits -------------------------------------------------------------
   // The arbiter's counter starts at zero; the four credits of the empty buffer
@@ -104,14 +124,23 @@ module rsq_probe_input_buffer
     end
   end
 
-  // ---- checks --------------------------------------------------------------
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    release_valid |-> (count != 3'(ENTRIES)) || pop);
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
 
-  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
+  // ---- checks --------------------------------------------------------------
+  no_overflow: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
+    release_valid |-> !(&entry_valid));
+
+  no_underflow: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     pop |-> head_valid);
 
-  credits_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  credits_apart: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     !(pop && initial_pulse));
 
 endmodule

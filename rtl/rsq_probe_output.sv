@@ -146,17 +146,26 @@ module rsq_probe_output
   assign merge_accepted = l2_busy && l2_wu_ready && (op_q == WU_MERGE);
   assign miss_accepted  = mem_busy && mem_ready;
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks --------------------------------------------------------------
-  l2_stable_while_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  l2_stable_while_held: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     l2_wu_valid && !l2_wu_ready |=> l2_wu_valid && $stable({l2_wu_op, l2_wu_set, l2_wu_way, l2_wu_mask, l2_wu_data}));
 
-  mem_stable_while_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  mem_stable_while_held: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     mem_valid && !mem_ready |=> mem_valid && $stable({mem_line, mem_mask, mem_data}));
 
-  copies_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  copies_agree: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     (l2_busy == l2_wu_valid) && (mem_busy == mem_valid));
 
-  no_reserved_op: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_reserved_op: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     l2_wu_valid |-> l2_wu_op != WU_RESERVED);
 
 endmodule

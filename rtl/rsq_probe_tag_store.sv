@@ -82,8 +82,17 @@ module rsq_probe_tag_store (
     );
   end
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks --------------------------------------------------------------
-  probe_only_when_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  probe_only_when_free: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     probe_read |-> !busy);
 
 endmodule

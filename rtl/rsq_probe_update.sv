@@ -18,10 +18,14 @@ module rsq_probe_update
   input  logic [TAG_W-1:0]   l2_tu_tag,
   output logic               update_read,
   output logic               update_write,
-  output logic [1:0]         update_op,
   output logic [SET_W-1:0]   update_set,
-  output logic [WAY_W-1:0]   update_way,
-  output logic [TAG_W-1:0]   update_tag,
+  output logic [1:0]         update_macro,
+  output logic               pipe_read,
+  output logic               pipe_write,
+  output logic [1:0]         pipe_op,
+  output logic [SET_W-1:0]   pipe_set,
+  output logic [WAY_W-1:0]   pipe_way,
+  output logic [TAG_W-1:0]   pipe_tag,
   input  logic [127:0]       read_row,
   output logic [127:0]       write_row,
   output logic               accepted,
@@ -56,8 +60,11 @@ module rsq_probe_update
     end
   end
 
+  // The fields load whenever ready is high, so the late valid input reaches
+  // pin_valid alone. Only an accepted update moves on, and ready is low in the
+  // cycle after it, which keeps its fields until they move.
   always_ff @(posedge clk) begin
-    if (accepted) begin
+    if (l2_tu_ready) begin
       pin_op  <= l2_tu_op;
       pin_set <= l2_tu_set;
       pin_way <= l2_tu_way;
@@ -66,12 +73,39 @@ module rsq_probe_update
   end
 
   // ---- read and write stage ------------------------------------------------
+  logic [1:0]       update_op;
+  logic [WAY_W-1:0] update_way;
+  logic [TAG_W-1:0] update_tag;
+
+  assign update_macro = update_way[3:2];
+
   always_ff @(posedge clk) begin
     if (pin_valid) begin
       update_op  <= pin_op;
       update_set <= pin_set;
       update_way <= pin_way;
       update_tag <= pin_tag;
+    end
+  end
+
+  // A second copy serves the data pipeline, which stands on the far side of
+  // a macro column from the macros' own copy.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pipe_read  <= 1'b0;
+      pipe_write <= 1'b0;
+    end else begin
+      pipe_read  <= pin_valid;
+      pipe_write <= pipe_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_valid) begin
+      pipe_op  <= pin_op;
+      pipe_set <= pin_set;
+      pipe_way <= pin_way;
+      pipe_tag <= pin_tag;
     end
   end
 
@@ -201,11 +235,24 @@ module rsq_probe_update
   assign ecc_corrected     = update_write && old_single;
   assign ecc_uncorrectable = update_write && old_double;
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks --------------------------------------------------------------
-  no_accept_while_busy: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_accept_while_busy: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     accepted |-> !pin_valid);
 
-  no_overlap: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_overlap: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     update_read |-> !update_write);
+
+  copies_agree: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
+    pipe_read == update_read && pipe_write == update_write
+    && (!(update_read || update_write) || {pipe_op, pipe_set, pipe_way, pipe_tag} == {update_op, update_set, update_way, update_tag}));
 
 endmodule

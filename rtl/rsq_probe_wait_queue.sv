@@ -16,6 +16,7 @@ module rsq_probe_wait_queue
   input  logic              p3_wait_way,
   input  logic              p3_wait_behind,
   input  logic [WAY_W-1:0]  p3_way,
+  input  logic              p3_way_is_update,
   input  logic [3:0]        p3_line_match,
   input  logic              p3_leave,
   output logic              line_behind,
@@ -133,25 +134,27 @@ module rsq_probe_wait_queue
   entry_state_t       next_state     [ENTRIES];
   logic [ENTRIES-1:0] now_older      [ENTRIES];
   logic [ENTRIES-1:0] now_same_line  [ENTRIES];
+  logic [ENTRIES-1:0] taking;
+  logic [ENTRIES-1:0] entry_on_fill;
   logic [ENTRIES-1:0] moving;
   logic               fill;
+  logic               p3_on_fill;
 
-  assign fill = update_read && (update_op == TU_FILL);
+  // The FILL's set and way are compared with the stored entries and with the
+  // P3 store apart, so that the decision only selects between the results.
+  assign fill       = update_read && (update_op == TU_FILL);
+  assign p3_on_fill = fill && (p3_line[SET_W-1:0] == update_set) && p3_way_is_update;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic [SET_W-1:0]  set_now;
-      logic [WAY_W-1:0]  way_now;
+      taking[e]        = enqueue && (target == 2'(e));
+      entry_on_fill[e] = fill && (entry_line[e][SET_W-1:0] == update_set) && (entry_way[e] == update_way);
 
       after_decision[e] = state[e];
       now_older[e]      = older[e];
       now_same_line[e]  = same_line[e];
-      set_now           = entry_line[e][SET_W-1:0];
-      way_now           = entry_way[e];
-      if (enqueue && target == 2'(e)) begin
+      if (taking[e]) begin
         after_decision[e] = p3_wait_way ? ON_WAY : BEHIND;
-        way_now           = p3_way;
-        set_now           = p3_line[SET_W-1:0];
         if (fresh) begin
           now_older[e]     = occupied;
           now_same_line[e] = line_match;
@@ -159,7 +162,7 @@ module rsq_probe_wait_queue
       end
 
       after_fill[e] = after_decision[e];
-      if (fill && after_decision[e] == ON_WAY && set_now == update_set && way_now == update_way) begin
+      if (after_decision[e] == ON_WAY && (taking[e] ? p3_on_fill : entry_on_fill[e])) begin
         after_fill[e] = RELEASED;
       end
     end
@@ -257,14 +260,23 @@ module rsq_probe_wait_queue
   assign issue_mask  = entry_mask[issue_entry];
   assign issue_data  = entry_data[issue_entry];
 
+  // ---- assertions ----------------------------------------------------------
+  logic assertions_enabled;
+
+  rsq_assertion_enable u_assertion_enable (
+    .clk     (clk),
+    .reset   (reset),
+    .enabled (assertions_enabled)
+  );
+
   // ---- checks --------------------------------------------------------------
-  room_for_new_store: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  room_for_new_store: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     fresh |-> free_entries != 3'd0);
 
-  queued_store_in_pipe: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  queued_store_in_pipe: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     p3_valid && p3_queued |-> state[p3_entry] == IN_PIPE);
 
-  take_only_released: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  take_only_released: assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     issue_take |-> issue_valid);
 
 endmodule

@@ -59,7 +59,7 @@ set targets {
                 layer M5
                 edge  top
                 depth 100.0
-                span  {0.0 0.5}
+                span  {0.5 1.0}
             }
         }
         columns    {west MY east R0}
