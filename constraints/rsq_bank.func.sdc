@@ -56,7 +56,8 @@ bank_outputs {credit_valid credit_source*} $share_registered
 bank_outputs {event_seq_error event_combined} $share_registered
 
 # release loop
-bank_outputs {present_valid present_line*} $share_present
+bank_outputs {present_valid present_line* present_repeat} $share_present
+bank_outputs {present_next_line*} $share_present_next
 bank_inputs  {grant} $share_grant
 
 # release bus

@@ -41,6 +41,8 @@ set skew_reserve       40.0
 set share_present      130.0
 set share_arbiter      390.0
 set share_grant        260.0
+# same-line compare a cycle ahead: bank next line to the arbiter's registers
+set share_present_next 400.0
 
 # release bus: bank release register to the probe input buffer
 set share_release_out  200.0

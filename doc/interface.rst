@@ -772,6 +772,10 @@ event_combined      out 1     300 ps  Pulse, one store merged into an entry or i
 present_valid       out 1     130 ps  The oldest entry holds a store and asks for a
                                       grant, from flip-flops
 present_line        out 32    130 ps  Its line, from flip-flops
+present_next_line   out 32    400 ps  The line presented in the next cycle if no
+                                      grant comes in this one
+present_repeat      out 1     130 ps  present_line equals the line presented in
+                                      the cycle before, from a flip-flop
 grant               in  1     260 ps  Grant in this cycle, from the arbiter in the
                                       same cycle
 release_valid       out 1     200 ps  Release register valid, one cycle per grant
@@ -780,8 +784,10 @@ release_mask        out 64    200 ps  0 when release_valid is 0
 release_data        out 512   200 ps  0 when release_valid is 0
 =================== === ===== ======= ===============================================
 
-present_valid, present_line and grant form the release loop, whose top share is
-390 ps and which is held to 40 ps of clock skew. The release outputs are zero
+present_valid, present_repeat and grant form the release loop, whose top share
+is 390 ps and which is held to 40 ps of clock skew. present_line and
+present_next_line feed the arbiter's same-line compare a cycle ahead of the
+grant. The release outputs are zero
 outside the grant's cycle, so the top ORs the four banks into one bus, in three
 two-input stages in the channels east of u_bank1 to u_bank3.
 

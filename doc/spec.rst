@@ -214,14 +214,27 @@ starts at 0 after reset, counts up with each release_credit pulse from the
 probe and down with each grant. The probe returns its four initial credits
 after its clearing pass.
 
-A bank whose presented line equals the line granted in the previous cycle
-(registers last_grant_line and last_grant_valid) is not granted in this cycle.
-A bank skipped only for that reason gets first priority in the next cycle, so
-its wait is bounded. The hold lets the next store of a burst to one line merge
-into the waiting entry. CTRL.HOLD_EN (reset value 1) enables the hold.
+A bank whose presented line equals the line granted in the previous cycle is
+not granted in this cycle. A bank skipped only for that reason gets first
+priority in the next cycle, so its wait is bounded. The hold lets the next
+store of a burst to one line merge into the waiting entry. CTRL.HOLD_EN (reset
+value 1) enables the hold.
 
-The grant loop runs from the bank's entry flip-flops through the arbiter and
-back into the bank's entries and release register, and it closes in one cycle.
+The compare is made one cycle ahead, so that no line compare stands in the
+grant loop. Each bank also shows the line that it will present in the next
+cycle if it is not granted (present_next_line), and a flag that its presented
+line equals the one it presented in the cycle before (present_repeat, from a
+flip-flop). The arbiter registers the twelve compares of one bank's next line
+with another bank's presented line (same_line_q). In the following cycle the
+hold of a bank is selected by the registered one-hot grant of the cycle
+before: its own present_repeat if it was the granted bank, else the
+registered compare with the granted bank's line. The result equals a compare
+with the granted line, which an assertion of the arbiter checks on every
+cycle.
+
+The grant loop runs from the banks' present_valid flip-flops through the
+arbiter's priority and back into the bank's entries and release register, and
+it closes in one cycle.
 
 The release bus is an AND-OR bus of 609 signals (valid, line, mask and data).
 Each bank's release register is zero unless granted, so the banks are combined
@@ -650,8 +663,8 @@ static or slow, so the partition gets 400 ps for them.
 7.3 Release Loop
 ----------------
 
-The release loop runs from a bank's entry flip-flops to its pins
-(present_valid, present_line), through the top's wires and the arbiter, and
+The release loop runs from a bank's presented-entry flip-flops to its pins
+(present_valid, present_repeat), through the top's wires and the arbiter, and
 back through the grant pin into the bank's entries and release register with
 setup. Its budgets are 130 ps, 390 ps and 260 ps, which is 780 ps before
 derate. Because the loop spans the top and two partitions, 40 ps of clock skew
@@ -659,6 +672,12 @@ is reserved for it. The trunk and the bank trees are held to 40 ps between any
 two registers of the loop (the entry and release registers of the four banks
 and the arbiter's registers). The loop then takes 780 x 1.05 + 50 + 40 = 909
 ps of the 913 ps available, which leaves 4 ps.
+
+The same-line compare lies outside the loop. It runs from each bank's
+presented line and next line (present_line, present_next_line) to the
+arbiter's same_line_q registers, with 130 ps and 400 ps in the bank. The next
+line comes from the window register file's read data through one multiplexer,
+and the top keeps 380 ps for the wire and a 32-bit compare.
 
 The arbiter sits in the channel between u_bank1 and u_bank2. The logic columns
 of u_bank0 and u_bank3 are then about 106 um from it and those of u_bank1 and

@@ -27,6 +27,8 @@ module rsq_bank
 
   output logic              present_valid,
   output logic [LINE_W-1:0] present_line,
+  output logic [LINE_W-1:0] present_next_line,
+  output logic              present_repeat,
   input  logic              grant,
   output logic              release_valid,
   output logic [LINE_W-1:0] release_line,
@@ -196,6 +198,8 @@ module rsq_bank
     .merge          (merge),
     .present_valid  (present_valid),
     .present_line   (present_line),
+    .present_next_line (present_next_line),
+    .present_repeat (present_repeat),
     .grant          (grant),
     .release_valid  (release_valid),
     .release_line   (release_line),

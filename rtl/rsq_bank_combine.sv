@@ -18,6 +18,8 @@ module rsq_bank_combine
 
   output logic              present_valid,
   output logic [LINE_W-1:0] present_line,
+  output logic [LINE_W-1:0] present_next_line,
+  output logic              present_repeat,
   input  logic              grant,
   output logic              release_valid,
   output logic [LINE_W-1:0] release_line,
@@ -225,6 +227,15 @@ module rsq_bank_combine
   assign line_on_grant      = (count_q > COUNT_W'(1)) ? second_line : read_line;
   assign line_without_grant = ((count_q == '0) & read_valid) ? read_line : present_line_q;
 
+  // The arbiter's same-line hold compares each bank's next line one cycle
+  // ahead, so the bank flags a line that it presents twice in a row itself.
+  logic                     repeat_on_grant;
+  logic                     repeat_without_grant;
+  logic                     present_repeat_q;
+
+  assign repeat_on_grant      = line_on_grant == present_line_q;
+  assign repeat_without_grant = line_without_grant == present_line_q;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_q         <= '0;
@@ -233,6 +244,7 @@ module rsq_bank_combine
       next_hot_q      <= ENTRIES'(1);
       present_valid_q <= 1'b0;
       present_line_q  <= '0;
+      present_repeat_q <= 1'b0;
       release_valid_q <= 1'b0;
       release_turn_q  <= 1'b0;
       copy_valid_q    <= '1;
@@ -247,6 +259,7 @@ module rsq_bank_combine
       end
       present_valid_q <= count_next != '0;
       present_line_q  <= grant ? line_on_grant : line_without_grant;
+      present_repeat_q <= grant ? repeat_on_grant : repeat_without_grant;
       release_valid_q <= grant;
       release_turn_q  <= release_turn_q ^ grant;
       copy_valid_q    <= copy_load;
@@ -256,6 +269,8 @@ module rsq_bank_combine
   // ---- outputs ------------------------------------------------------------
   assign present_valid = present_valid_q;
   assign present_line  = present_line_q;
+  assign present_next_line = line_without_grant;
+  assign present_repeat    = present_repeat_q;
   assign release_valid = release_valid_q;
   assign release_line  = copy_line[0] | copy_line[1];
   assign release_mask  = copy_mask[0] | copy_mask[1];
@@ -294,6 +309,12 @@ module rsq_bank_combine
 
   next_after_ring : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     ((count_q == '0) | (count_q == COUNT_W'(ENTRIES))) |-> (next_hot_q == oldest_hot_q));
+
+  repeat_matches_line : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
+    $past(reset_n) |-> present_repeat_q == (present_line_q == $past(present_line_q)));
+
+  next_line_when_idle : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
+    $past(reset_n) && !$past(grant) |-> (present_line_q == $past(line_without_grant)));
 
   release_after_grant : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     release_valid_q |-> $past(grant));

@@ -7,6 +7,8 @@ module rsq_release_arbiter (
   input  logic             hold_enable,
   input  logic [3:0]       present_valid,
   input  logic [3:0][31:0] present_line,
+  input  logic [3:0][31:0] present_next_line,
+  input  logic [3:0]       present_repeat,
   input  logic             release_credit,
   output logic [3:0]       grant,
   output logic             last_grant_valid
@@ -16,7 +18,7 @@ module rsq_release_arbiter (
   // State
   // --------------------------------------------------------------------------
   logic [2:0]  credit_count;
-  logic [31:0] last_grant_line;
+  logic [3:0]  last_grant;
   logic [1:0]  round_robin_next;
   logic        retain_valid;
   logic [1:0]  retain_bank;
@@ -47,14 +49,33 @@ module rsq_release_arbiter (
   // --------------------------------------------------------------------------
   // Same-line hold
   // --------------------------------------------------------------------------
-  logic       hold_active;
-  logic [3:0] held;
-  logic [3:0] eligible;
+  // The line granted last cycle was the granted bank's presented line then.
+  // A bank that was not granted presents now the next line it showed then,
+  // so that pair is compared a cycle ahead, from registers, and only the
+  // one-hot last grant selects a result in the loop. A bank that was granted
+  // flags its own repeat.
+  logic [3:0][3:0] line_match;
+  logic [3:0]      held;
+  logic [3:0]      eligible;
 
-  assign hold_active = hold_enable && last_grant_valid;
+  for (genvar bank = 0; bank < 4; bank++) begin : g_match
+    for (genvar other = 0; other < 4; other++) begin : g_other
+      if (other == bank) begin : g_own
+        assign line_match[bank][other] = present_repeat[bank];
+      end else begin : g_pair
+        logic same_line_q;
+
+        always_ff @(posedge clk) begin
+          same_line_q <= present_next_line[bank] == present_line[other];
+        end
+
+        assign line_match[bank][other] = same_line_q;
+      end
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_hold
-    assign held[bank]     = hold_active && (present_line[bank] == last_grant_line);
+    assign held[bank]     = hold_enable && |(last_grant & line_match[bank]);
     assign eligible[bank] = present_valid[bank] && !held[bank];
   end
 
@@ -86,18 +107,6 @@ module rsq_release_arbiter (
   endfunction
 
   // --------------------------------------------------------------------------
-  // Granted line
-  // --------------------------------------------------------------------------
-  logic [31:0] granted_line;
-
-  always_comb begin
-    granted_line = 32'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      granted_line = granted_line | (present_line[bank] & {32{grant[bank]}});
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // State update
   // --------------------------------------------------------------------------
   // A bank that was first in order but held keeps first place for one cycle,
@@ -105,13 +114,13 @@ module rsq_release_arbiter (
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_count     <= 3'd0;
-      last_grant_valid <= 1'b0;
+      last_grant       <= 4'd0;
       round_robin_next <= 2'd0;
       retain_valid     <= 1'b0;
       retain_bank      <= 2'd0;
     end else begin
       credit_count     <= credit_count + 3'(release_credit) - 3'(|grant);
-      last_grant_valid <= |grant;
+      last_grant       <= grant;
       if (|grant) begin
         round_robin_next <= encode(grant) + 2'd1;
       end
@@ -122,9 +131,7 @@ module rsq_release_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    last_grant_line <= granted_line;
-  end
+  assign last_grant_valid = |last_grant;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -148,6 +155,22 @@ module rsq_release_arbiter (
 
   a_grant_needs_credit : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     |grant |-> credit_available);
+
+  // The hold equals a compare with the line granted in the cycle before
+  logic [31:0] granted_line;
+
+  always_comb begin
+    granted_line = 32'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      granted_line = granted_line | (present_line[bank] & {32{grant[bank]}});
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_hold_check
+    a_hold_exact : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
+      present_valid[bank] && $past(assertions_enabled === 1'b1)
+        |-> held[bank] == (hold_enable && last_grant_valid && (present_line[bank] == $past(granted_line))));
+  end
 
   a_credit_range : assert property (@(posedge clk) disable iff (assertions_enabled !== 1'b1)
     credit_count <= 3'd4);

@@ -143,6 +143,8 @@ module rsq_top
   logic [BANKS-1:0]              bank_event_combined;
   logic [BANKS-1:0]              bank_present_valid;
   logic [BANKS-1:0][LINE_W-1:0]  bank_present_line;
+  logic [BANKS-1:0][LINE_W-1:0]  bank_present_next_line;
+  logic [BANKS-1:0]              bank_present_repeat;
   logic [BANKS-1:0]              bank_grant;
   logic [BANKS-1:0]              bank_release_valid;
   logic [BANKS-1:0][LINE_W-1:0]  bank_release_line;
@@ -168,6 +170,8 @@ module rsq_top
     .event_combined     (bank_event_combined[0]),
     .present_valid      (bank_present_valid[0]),
     .present_line       (bank_present_line[0]),
+    .present_next_line  (bank_present_next_line[0]),
+    .present_repeat     (bank_present_repeat[0]),
     .grant              (bank_grant[0]),
     .release_valid      (bank_release_valid[0]),
     .release_line       (bank_release_line[0]),
@@ -194,6 +198,8 @@ module rsq_top
     .event_combined     (bank_event_combined[1]),
     .present_valid      (bank_present_valid[1]),
     .present_line       (bank_present_line[1]),
+    .present_next_line  (bank_present_next_line[1]),
+    .present_repeat     (bank_present_repeat[1]),
     .grant              (bank_grant[1]),
     .release_valid      (bank_release_valid[1]),
     .release_line       (bank_release_line[1]),
@@ -220,6 +226,8 @@ module rsq_top
     .event_combined     (bank_event_combined[2]),
     .present_valid      (bank_present_valid[2]),
     .present_line       (bank_present_line[2]),
+    .present_next_line  (bank_present_next_line[2]),
+    .present_repeat     (bank_present_repeat[2]),
     .grant              (bank_grant[2]),
     .release_valid      (bank_release_valid[2]),
     .release_line       (bank_release_line[2]),
@@ -246,6 +254,8 @@ module rsq_top
     .event_combined     (bank_event_combined[3]),
     .present_valid      (bank_present_valid[3]),
     .present_line       (bank_present_line[3]),
+    .present_next_line  (bank_present_next_line[3]),
+    .present_repeat     (bank_present_repeat[3]),
     .grant              (bank_grant[3]),
     .release_valid      (bank_release_valid[3]),
     .release_line       (bank_release_line[3]),
@@ -277,6 +287,8 @@ module rsq_top
     .hold_enable      (cfg_hold_enable),
     .present_valid    (bank_present_valid),
     .present_line     (bank_present_line),
+    .present_next_line (bank_present_next_line),
+    .present_repeat   (bank_present_repeat),
     .release_credit   (release_credit),
     .grant            (bank_grant),
     .last_grant_valid (last_grant_valid)
