@@ -64,7 +64,17 @@ modes = ["func"]
 output_ns = [0.0, 0.5981]
 
 [[timing.port]]
-name = "present_*"
+name = "present_valid"
+modes = ["func"]
+output_ns = [0.0, 0.7766]
+
+[[timing.port]]
+name = "present_line*"
+modes = ["func"]
+output_ns = [0.0, 0.7766]
+
+[[timing.port]]
+name = "present_repeat"
 modes = ["func"]
 output_ns = [0.0, 0.7766]
 
