@@ -21,6 +21,7 @@ BENCH_TB      := tb/rsq_tb_random.sv \
                  tb/rsq_tb_model_cases.sv \
                  tb/rsq_tb_update_tests.sv \
                  tb/rsq_tb_control_tests.sv \
+                 tb/rsq_tb_present_check.sv \
                  tb/rsq_tb.sv
 BENCH_CELLS   := $(BENCH_DIR)/kit_cells.sv
 
@@ -127,20 +128,69 @@ bench-combine: $(foreach n,$(BENCH_COMBINE),$(BENCH_DIR)/combine$(n)/$(BENCH_TOP
 
 # ---- four-state runs: no control output may be unknown after reset -----------
 BENCH_FOUR_STATE_RUNS := test=reset_joint test=axi
+BENCH_FOUR_STATE_DIR  := $(BENCH_DIR)/four_state
 
-.PHONY: bench-four-state
-bench-four-state: $(BENCH_CELLS)
-	@mkdir -p $(BENCH_DIR)/four_state
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/four_state/files.f
-	@passed=0; \
+# Runs every four-state test on the file list in folder $(1) and counts the
+# passes in the shell variable passed
+define bench_four_state_runs
+	passed=0; \
 	for run in $(BENCH_FOUR_STATE_RUNS); do \
-	    log=$(BENCH_DIR)/four_state/$$run.log; \
+	    log=$(1)/$$run.log; \
 	    args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
-	    timeout 600 $(SIM_RUN) -f $(BENCH_DIR)/four_state/files.f --top $(BENCH_TOP) --seed 1 \
+	    timeout 600 $(SIM_RUN) -f $(1)/files.f --top $(BENCH_TOP) --seed 1 \
 	        --timescale 1ns/1ps $$args $(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then passed=$$((passed + 1)); verdict=pass; else verdict=FAIL; fi; \
 	    printf '%-28s %s\n' "$$run" $$verdict; \
-	done; \
+	done
+endef
+
+.PHONY: bench-four-state
+bench-four-state: $(BENCH_CELLS)
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_FOUR_STATE_DIR)/files.f
+	@$(call bench_four_state_runs,$(BENCH_FOUR_STATE_DIR)); \
 	printf 'bench-four-state: %d of %d runs passed\n' $$passed $(words $(BENCH_FOUR_STATE_RUNS)); \
 	test $$passed -eq $(words $(BENCH_FOUR_STATE_RUNS))
+
+# ---- four-state self-test ------------------------------------------------------
+# Each bad input is a copy of the RTL with the reset of one register that
+# drives a control output taken out. The runs must fail, and a log must name
+# the unknown output.
+BENCH_BAD_INPUTS := probe_ready axi_response
+
+bad_file_probe_ready     := rsq_probe_tag_store.sv
+bad_line_probe_ready     := cleared *<= 1'b0;
+bad_message_probe_ready  := unknown value on a control output after reset
+
+bad_file_axi_response    := rsq_axi_slave.sv
+bad_line_axi_response    := response_valid *<= 1'b0;
+bad_message_axi_response := unknown value on an AXI4-Lite ready or valid output after reset
+
+.PHONY: bench-four-state-selftest
+bench-four-state-selftest: $(BENCH_CELLS)
+	@caught=0; \
+	$(foreach bad,$(BENCH_BAD_INPUTS),$(call bench_bad_input,$(bad)); ) \
+	printf 'bench-four-state-selftest: %d of %d bad inputs failed as expected\n' $$caught $(words $(BENCH_BAD_INPUTS)); \
+	test $$caught -eq $(words $(BENCH_BAD_INPUTS))
+
+# $(1) bad input: copy, remove the first reset line, run and judge
+define bench_bad_input
+	folder=$(BENCH_FOUR_STATE_DIR)/selftest/$(1); \
+	rm -rf $$folder; mkdir -p $$folder/rtl; \
+	cp $(BENCH_RTL) $$folder/rtl/; \
+	sed -i "0,/$(bad_line_$(1))/{//d}" $$folder/rtl/$(bad_file_$(1)); \
+	removed=$$(diff rtl/$(bad_file_$(1)) $$folder/rtl/$(bad_file_$(1)) | grep -c '^<'); \
+	printf '%s\n' $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
+	if [ "$$removed" -ne 1 ]; then \
+	    echo "$(1): the copy of $(bad_file_$(1)) lost $$removed lines, not one"; \
+	else \
+	    echo "$(1): $(bad_file_$(1)) without '$(bad_line_$(1))'"; \
+	    $(call bench_four_state_runs,$$folder); \
+	    if [ $$passed -lt $(words $(BENCH_FOUR_STATE_RUNS)) ] && grep -q '$(bad_message_$(1))' $$folder/*.log; then \
+	        caught=$$((caught + 1)); echo "$(1): failed as expected ($(bad_message_$(1)))"; \
+	    else \
+	        echo "$(1): NOT caught"; \
+	    fi; \
+	fi
+endef
