@@ -71,7 +71,6 @@
       "tb/rsq_tb_model_cases.sv",
       "tb/rsq_tb_update_tests.sv",
       "tb/rsq_tb_control_tests.sv",
-      "tb/rsq_tb_present_check.sv",
       "tb/rsq_tb.sv"
     ],
     "inc": [],

@@ -115,11 +115,19 @@ set clock_layer     M5
 set clock_max_skew  25.0
 set clock_macro_buffer BUFx8_ASAP7_75t_R
 set macro_clock_lead 1
-set hold_margin     15.0
+# Hold is repaired to 5 ps before routing and once more on the routed
+# wires. A margin of 15 ps put two delay cells on each ingress input, which
+# left those port paths 0.2 ps short of setup.
+set hold_margin     5.0
 # The scan inputs' hold takes most of the hold cells. The delay cells, barred
 # elsewhere for their size, give the same delay in less area than buffers.
 set hold_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---- routing ---------------------------------------------------------------
 set clock_layers    M4-M5
+# Sign-off found the scan enable's tree 27 ps over the slew limit on the
+# routed wires, so slews are repaired once more there, the tree with the
+# enable free as shift mode sees it, and setup and hold with them.
+set routed_margins  {10.0 5.0}
+set slew_margin     10
 set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

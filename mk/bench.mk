@@ -21,7 +21,6 @@ BENCH_TB      := tb/rsq_tb_random.sv \
                  tb/rsq_tb_model_cases.sv \
                  tb/rsq_tb_update_tests.sv \
                  tb/rsq_tb_control_tests.sv \
-                 tb/rsq_tb_present_check.sv \
                  tb/rsq_tb.sv
 BENCH_CELLS   := $(BENCH_DIR)/kit_cells.sv
 

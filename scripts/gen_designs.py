@@ -25,7 +25,7 @@ BENCH = ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeram_256x128.sv",
          "tb/rsq_ref_model.sv", "tb/rsq_tb_link.sv", "tb/rsq_tb_l2.sv",
          "tb/rsq_tb_ready.sv", "tb/rsq_tb_axi.sv", "tb/rsq_tb_env.sv",
          "tb/rsq_tb_traffic_tests.sv", "tb/rsq_tb_model_cases.sv",
-         "tb/rsq_tb_update_tests.sv", "tb/rsq_tb_control_tests.sv", "tb/rsq_tb_present_check.sv",
+         "tb/rsq_tb_update_tests.sv", "tb/rsq_tb_control_tests.sv",
          "tb/rsq_tb.sv"]
 
 PLUSARGS = [

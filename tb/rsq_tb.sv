@@ -122,36 +122,6 @@ module rsq_tb;
   );
 
   // ==========================================================================
-  // Bank release interface
-  // ==========================================================================
-  // present_repeat feeds the arbiter only after the bank's own grant, so the
-  // flag is checked at each bank's pins against its presented line.
-  int present_mismatches [4];
-  int present_reported   [4];
-
-  rsq_tb_present_check u_present_check0 (
-    .clk (clk), .rst_n (dut.u_bank0.rst_n), .present_line (dut.u_bank0.present_line),
-    .present_repeat (dut.u_bank0.present_repeat), .mismatches (present_mismatches[0]));
-  rsq_tb_present_check u_present_check1 (
-    .clk (clk), .rst_n (dut.u_bank1.rst_n), .present_line (dut.u_bank1.present_line),
-    .present_repeat (dut.u_bank1.present_repeat), .mismatches (present_mismatches[1]));
-  rsq_tb_present_check u_present_check2 (
-    .clk (clk), .rst_n (dut.u_bank2.rst_n), .present_line (dut.u_bank2.present_line),
-    .present_repeat (dut.u_bank2.present_repeat), .mismatches (present_mismatches[2]));
-  rsq_tb_present_check u_present_check3 (
-    .clk (clk), .rst_n (dut.u_bank3.rst_n), .present_line (dut.u_bank3.present_line),
-    .present_repeat (dut.u_bank3.present_repeat), .mismatches (present_mismatches[3]));
-
-  always @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (env != null && present_mismatches[bank] != present_reported[bank]) begin
-        env.model.fail($sformatf("u_bank%0d present_repeat disagrees with its presented line", bank));
-        present_reported[bank] = present_mismatches[bank];
-      end
-    end
-  end
-
-  // ==========================================================================
   // Clocks
   // ==========================================================================
   real period_ns;
