@@ -1366,7 +1366,26 @@ Top global route (make              Overflow in every band, channel and strip of
 check-groute-top)
 Four-state runs (make               reset_joint and axi in four-state simulation, failing
 bench-four-state)                   any control output that is unknown after reset
+Physical targets (make checks)      Utilization of each routed partition, channel widths
+                                    and the 2:1 die, pin edges and bands at every level,
+                                    SLVT share of each level and of the whole design,
+                                    global-route overflow in every macro channel of the
+                                    partitions and the top, and the IR-drop split of
+                                    section 10 from each level's sign-off run
 =================================== =====================================================
+
+The physical target checks run on the final layouts, one make target each
+(check-utilization, check-channels, check-pins, check-slvt, check-overflow and
+check-ir-split), and make checks-selftest shows that each fails on a bad copy
+of its input. Utilization is compared to the whole percent, as no finer figure
+is set. The SLVT share counts every standard cell except fill, tap and decap
+cells, and the whole design counts each bank four times. Each partition is
+routed globally once more on its routed database, since the route stage keeps
+no overflow figure by area, and the top's overflow comes from its own global
+route. An IR-drop figure counts only if its run judged the layout now built,
+and a missing run fails the check. The constraints set no transition limit on
+clock paths (set_max_transition -clock_path), so clock slew needs no check of
+its own beyond the Liberty limits that sign-off applies.
 
 Detailed placement also reports the SLVT share of each level. The following
 checks are not yet written: insertion delay and skew measured flat, including

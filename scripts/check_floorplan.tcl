@@ -3,7 +3,12 @@
 # ============================================================================
 # openroad -exit -no_init scripts/check_floorplan.tcl, from the repository root,
 # with LEVEL, and STAGE (a DEF under the level's build folder) or DEF, and
-# optionally SETTINGS in place of flow/LEVEL.tcl. Exits 1 on any failure.
+# optionally SETTINGS in place of flow/LEVEL.tcl, CHECKS (some of settings,
+# utilization, macros, change_room, pins, layers and chains) and EXTRA_LEFS
+# (the partitions' LEF views for the top). Exits 1 on any failure.
+# The pin check was seen to fail on a bank DEF with present_valid moved to
+# the south edge, and on the top with lnk_valid moved to the north half of
+# the west edge (make checks-selftest).
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -19,6 +24,10 @@ proc setting {name default} {
 # south: on the band's layer, off the edge, within the band's depth from its
 # edge and its share of the width, clear of the macros and each on an M6
 # track of its own.
+# Spans are where along its edge a pin stands, as shares of the die's or an
+# instance's extent: the link pins in the south half of the west edge, beside
+# the ingress band, the L2 pins above the probe and the clock pins in the
+# middle of the south edge.
 # There is one scan chain for each bit of the scan ports.
 set targets {
     rsq_bank {
@@ -74,6 +83,11 @@ set targets {
             right  {mem_*}
             bottom {axi_* clk clk_axi_phase scan_* rst_*}
         }
+        spans {
+            {lnk_*}        {die 0.0 0.5}
+            {l2_*}         {u_probe 0.0 1.0}
+            {clk scan_clk} {die 0.45 0.55}
+        }
         bands      {}
         columns    {}
         chain_max  1700
@@ -91,6 +105,7 @@ set revision [setting REVISION base]
 set stage    [setting STAGE scan_stitch]
 set def      [setting DEF [file join [setting BUILD build] $level $revision $stage.def]]
 set settings [setting SETTINGS flow/$level.tcl]
+set checks   [setting CHECKS {settings utilization macros change_room pins layers chains}]
 if {![dict exists $targets $level]} { puts "FAIL no targets for $level"; exit 1 }
 set target [dict get $targets $level]
 
@@ -98,9 +113,25 @@ source flow/platform.tcl
 source $settings
 
 # ---- results ---------------------------------------------------------------
+proc checked {group} { expr {$group in $::checks} }
+
+# Each result belongs to the group named in CHECKS that holds it
+proc result_group {name} {
+    switch -glob $name {
+        settings:pin_sides { return pins }
+        settings:*         { return settings }
+        keep-outs          { return macros }
+        pin_sides          { return pins }
+        default            { return $name }
+    }
+}
+
 set failures 0
+set reported 0
 proc result {name ok text} {
+    if {![checked [result_group $name]]} return
     puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+    incr ::reported
     if {!$ok} { incr ::failures }
 }
 
@@ -111,6 +142,7 @@ if {![file exists $def]} { puts "FAIL no layout $def"; exit 1 }
 read_lef $tech_lef
 foreach file [cell_lefs $layout_vts] { read_lef $file }
 foreach cell $macro_cells { read_lef [macro_lef $cell] }
+foreach file [setting EXTRA_LEFS {}] { read_lef $file }
 read_def $def
 
 set block [ord::get_db_block]
@@ -183,98 +215,102 @@ if {[dict get $target utilization] ne ""} {
 }
 
 # ---- macros ----------------------------------------------------------------
-set track_y {}
-foreach grid [$block getTrackGrids] {
-    if {[[$grid getTechLayer] getName] eq "M4"} { set track_y [$grid getGridPatternY 0] }
-}
-lassign $track_y track_origin track_count track_step
+# The top sets no keep-out around its partitions.
+set keepout_x [expr {[info exists macro_halo_x] ? round($macro_halo_x * $dbu) : 0}]
+set keepout_y [expr {[info exists macro_halo_y] ? round($macro_halo_y * $dbu) : 0}]
 
-# A point of a master in die coordinates, for the orientations that macros take
-proc placed_point {inst x y} {
-    set box    [$inst getBBox]
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    switch [$inst getOrient] {
-        R0   { list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] }
-        MY   { list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $y}] }
-        MX   { list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $height - $y}] }
-        R180 { list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $height - $y}] }
-        default { error "[$inst getName] is turned by [$inst getOrient]" }
+if {[checked macros]} {
+    set track_y {}
+    foreach grid [$block getTrackGrids] {
+        if {[[$grid getTechLayer] getName] eq "M4"} { set track_y [$grid getGridPatternY 0] }
     }
-}
+    lassign $track_y track_origin track_count track_step
 
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set grid_units [expr {round($manufacturing_grid * $dbu)}]
-set keepout_x [expr {round($macro_halo_x * $dbu)}]
-set keepout_y [expr {round($macro_halo_y * $dbu)}]
-set macro_faults {}
-set keepout_faults {}
-foreach inst $macros {
-    set name [$inst getName]
-    set box  [$inst getBBox]
-    lassign [$inst getOrigin] origin_x origin_y
-    if {$origin_x % $grid_units || $origin_y % $grid_units} { lappend macro_faults "$name off the manufacturing grid" }
-
-    # orientation and the side that the pins face
-    set west [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x}]
-    set side [expr {$west ? "west" : "east"}]
-    if {[llength [dict get $target columns]]} {
-        set wanted [dict get [dict get $target columns] $side]
-        if {[$inst getOrient] ne $wanted} { lappend macro_faults "$name in the $side column is [$inst getOrient], not $wanted" }
+    # A point of a master in die coordinates, for the orientations that macros take
+    proc placed_point {inst x y} {
+        set box    [$inst getBBox]
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        switch [$inst getOrient] {
+            R0   { list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] }
+            MY   { list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $y}] }
+            MX   { list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $height - $y}] }
+            R180 { list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $height - $y}] }
+            default { error "[$inst getName] is turned by [$inst getOrient]" }
+        }
     }
-    set pin_x 0
-    set pins 0
-    set off_track 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] {
-                set layer [$shape getTechLayer]
-                if {$layer eq "NULL"} continue
-                lassign [placed_point $inst [expr {([$shape xMin] + [$shape xMax]) / 2}] \
-                    [expr {([$shape yMin] + [$shape yMax]) / 2}]] x y
-                incr pin_x $x
-                incr pins
-                if {[$layer getName] eq "M4" && $track_step > 0 && ($y - $track_origin) % $track_step} { incr off_track }
+
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set grid_units [expr {round($manufacturing_grid * $dbu)}]
+    set macro_faults {}
+    set keepout_faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        lassign [$inst getOrigin] origin_x origin_y
+        if {$origin_x % $grid_units || $origin_y % $grid_units} { lappend macro_faults "$name off the manufacturing grid" }
+
+        # orientation and the side that the pins face
+        set west [expr {([$box xMin] + [$box xMax]) / 2 < $centre_x}]
+        set side [expr {$west ? "west" : "east"}]
+        if {[llength [dict get $target columns]]} {
+            set wanted [dict get [dict get $target columns] $side]
+            if {[$inst getOrient] ne $wanted} { lappend macro_faults "$name in the $side column is [$inst getOrient], not $wanted" }
+        }
+        set pin_x 0
+        set pins 0
+        set off_track 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL"} continue
+                    lassign [placed_point $inst [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+                        [expr {([$shape yMin] + [$shape yMax]) / 2}]] x y
+                    incr pin_x $x
+                    incr pins
+                    if {[$layer getName] eq "M4" && $track_step > 0 && ($y - $track_origin) % $track_step} { incr off_track }
+                }
+            }
+        }
+        if {$pins} {
+            set mean [expr {$pin_x / $pins}]
+            set facing [expr {$mean > ([$box xMin] + [$box xMax]) / 2 ? "east" : "west"}]
+            set toward [expr {$west ? "east" : "west"}]
+            if {$facing ne $toward} { lappend macro_faults "$name has its pins to the $facing, away from the logic" }
+        }
+        if {$off_track} { lappend macro_faults "$name has $off_track pin shapes off the M4 tracks" }
+
+        # keep-out: no row within the halo, and no cell once placement is legal
+        set x0 [expr {[$box xMin] - $keepout_x}]
+        set y0 [expr {[$box yMin] - $keepout_y}]
+        set x1 [expr {[$box xMax] + $keepout_x}]
+        set y1 [expr {[$box yMax] + $keepout_y}]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] isBlock] || $stage in $rough_stages} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < $x1 && $x0 < [$other_box xMax] && [$other_box yMin] < $y1 && $y0 < [$other_box yMax]} {
+                lappend keepout_faults "[$other getName] within the keep-out of $name"
+            }
+        }
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+                lappend keepout_faults "row [$row getName] within the keep-out of $name"
             }
         }
     }
-    if {$pins} {
-        set mean [expr {$pin_x / $pins}]
-        set facing [expr {$mean > ([$box xMin] + [$box xMax]) / 2 ? "east" : "west"}]
-        set toward [expr {$west ? "east" : "west"}]
-        if {$facing ne $toward} { lappend macro_faults "$name has its pins to the $facing, away from the logic" }
+    if {[llength $macros]} {
+        result macros [expr {![llength $macro_faults]}] \
+            [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 9] "; "] : "[llength $macros] macros on the grids, oriented and facing the logic"}]
+        result keep-outs [expr {![llength $keepout_faults]}] \
+            [expr {[llength $keepout_faults] ? "[llength $keepout_faults] faults: [join [lrange $keepout_faults 0 4] {; }]" : "no [expr {$stage in $rough_stages ? {row} : {cell or row}}] within $macro_halo_x um beside or $macro_halo_y um above a macro"}]
     }
-    if {$off_track} { lappend macro_faults "$name has $off_track pin shapes off the M4 tracks" }
-
-    # keep-out: no row within the halo, and no cell once placement is legal
-    set x0 [expr {[$box xMin] - $keepout_x}]
-    set y0 [expr {[$box yMin] - $keepout_y}]
-    set x1 [expr {[$box xMax] + $keepout_x}]
-    set y1 [expr {[$box yMax] + $keepout_y}]
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] isBlock] || $stage in $rough_stages} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < $x1 && $x0 < [$other_box xMax] && [$other_box yMin] < $y1 && $y0 < [$other_box yMax]} {
-            lappend keepout_faults "[$other getName] within the keep-out of $name"
-        }
-    }
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
-            lappend keepout_faults "row [$row getName] within the keep-out of $name"
-        }
-    }
-}
-if {[llength $macros]} {
-    result macros [expr {![llength $macro_faults]}] \
-        [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 9] "; "] : "[llength $macros] macros on the grids, oriented and facing the logic"}]
-    result keep-outs [expr {![llength $keepout_faults]}] \
-        [expr {[llength $keepout_faults] ? "[llength $keepout_faults] faults: [join [lrange $keepout_faults 0 4] {; }]" : "no [expr {$stage in $rough_stages ? {row} : {cell or row}}] within $macro_halo_x um beside or $macro_halo_y um above a macro"}]
 }
 
 # ---- room for the late change ---------------------------------------------
-if {[info exists change_cells]} {
+if {[info exists change_cells] && [checked change_room]} {
     set rooms {}
     foreach blockage [$block getBlockages] {
         if {[$blockage getMaxDensity] <= 0} continue
@@ -377,6 +413,38 @@ proc band_faults {name box band} {
     return $faults
 }
 
+# Whether a pin on its edge stands within the span that its pattern names
+proc span_faults {name box edge} {
+    global target die block dbu
+    if {![dict exists $target spans]} { return {} }
+    foreach {patterns span} [dict get $target spans] {
+        if {![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        lassign $span reference low high
+        if {$reference eq "die"} {
+            set extent $die
+        } else {
+            set inst [$block findInst $reference]
+            if {$inst eq "NULL"} { return [list "no instance $reference for the span of $name"] }
+            set extent [$inst getBBox]
+        }
+        if {$edge in {top bottom}} {
+            set at [expr {([$box xMin] + [$box xMax]) / 2}]
+            set from [expr {[$extent xMin] + $low * ([$extent xMax] - [$extent xMin])}]
+            set to [expr {[$extent xMin] + $high * ([$extent xMax] - [$extent xMin])}]
+        } else {
+            set at [expr {([$box yMin] + [$box yMax]) / 2}]
+            set from [expr {[$extent yMin] + $low * ([$extent yMax] - [$extent yMin])}]
+            set to [expr {[$extent yMin] + $high * ([$extent yMax] - [$extent yMin])}]
+        }
+        if {$at < $from || $at > $to} {
+            return [list [format "%s at %.3f um along the %s edge, outside %.3f to %.3f um (%s)" \
+                $name [expr {double($at) / $dbu}] $edge [expr {double($from) / $dbu}] [expr {double($to) / $dbu}] $reference]]
+        }
+        return {}
+    }
+    return {}
+}
+
 set pin_faults {}
 set layer_faults {}
 set band_tracks {}
@@ -401,6 +469,8 @@ foreach bterm [$block getBTerms] {
                 lappend pin_faults "$name on the $edge edge, not $wanted"
             } elseif {![on_edge $box]} {
                 lappend pin_faults "$name stands inside the die, off the $edge edge"
+            } else {
+                lappend pin_faults {*}[span_faults $name $box $edge]
             }
             if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend layer_faults "pin $name on [[$box getTechLayer] getName]" }
         }
@@ -427,87 +497,93 @@ result layers [expr {![llength $layer_faults]}] \
     [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 4] "; "] : "pins and supply wires on [dict get $target top_layer] and below"}]
 
 # ---- scan chains -----------------------------------------------------------
-proc is_scan {inst} { regexp {^SDF[HL]x} [[$inst getMaster] getName] }
-proc is_buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
+if {[checked chains]} {
+    proc is_scan {inst} { regexp {^SDF[HL]x} [[$inst getMaster] getName] }
+    proc is_buffer {inst} { regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] }
 
-# The scan input that a net reaches, through buffers and inverters that
-# repair may have put on the way
-proc scan_sinks {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        if {[is_scan $inst] && $pin eq "SI"} {
-            lappend found $inst
-        } elseif {[is_buffer $inst]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_sinks [$out getNet]] }
+    # The scan input that a net reaches, through buffers and inverters that
+    # repair may have put on the way
+    proc scan_sinks {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            if {[is_scan $inst] && $pin eq "SI"} {
+                lappend found $inst
+            } elseif {[is_buffer $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[scan_sinks [$out getNet]] }
+                }
             }
         }
+        return $found
     }
-    return $found
-}
 
-# Whether a net reaches the port, through buffers
-proc reaches_port {net port} {
-    foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
+    # Whether a net reaches the port, through buffers
+    proc reaches_port {net port} {
+        foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
+            }
+        }
+        return 0
+    }
+
+    set scan_flops 0
+    set plain_flops 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[is_scan $inst]} { incr scan_flops } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} { incr plain_flops }
+    }
+
+    set chain_faults {}
+    set lengths {}
+    set visited 0
+    set chain_count 0
+    while {[$block findBTerm "$scan_in_port\[$chain_count\]"] ne "NULL"} { incr chain_count }
+    if {!$chain_count} { lappend chain_faults "no $scan_in_port\[0\]" }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set in  [$block findBTerm "$scan_in_port\[$chain\]"]
+        set out "$scan_out_port\[$chain\]"
+        if {$in eq "NULL" || [$in getNet] eq "NULL"} { lappend chain_faults "no $scan_in_port\[$chain\]"; continue }
+        set net [$in getNet]
+        set length 0
+        set last ""
+        while {![reaches_port $net $out]} {
+            set next [scan_sinks $net]
+            if {[llength $next] != 1} {
+                lappend chain_faults "chain $chain breaks after $length flip-flops ([llength $next] scan inputs follow)"
+                break
+            }
+            set last [lindex $next 0]
+            incr length
+            if {$length > $scan_flops} { lappend chain_faults "chain $chain loops"; break }
+            set net ""
+            foreach iterm [$last getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
+            if {$net eq "" || $net eq "NULL"} { lappend chain_faults "chain $chain ends at [$last getName]"; break }
+        }
+        lappend lengths $length
+        incr visited $length
+        if {$length > [dict get $target chain_max]} { lappend chain_faults "chain $chain holds $length flip-flops" }
+        if {$last ne "" && [string match *sync_stage1* [$last getName]]} {
+            lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
         }
     }
-    return 0
+    if {$plain_flops} { lappend chain_faults "$plain_flops flip-flops are not scan flip-flops" }
+    if {$visited != $scan_flops} { lappend chain_faults "the chains hold $visited of $scan_flops scan flip-flops" }
+    result chains [expr {![llength $chain_faults]}] \
+        [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "[llength $lengths] chains of [join $lengths { and }] flip-flops"}]
 }
-
-set scan_flops 0
-set plain_flops 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[is_scan $inst]} { incr scan_flops } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} { incr plain_flops }
-}
-
-set chain_faults {}
-set lengths {}
-set visited 0
-set chain_count 0
-while {[$block findBTerm "$scan_in_port\[$chain_count\]"] ne "NULL"} { incr chain_count }
-if {!$chain_count} { lappend chain_faults "no $scan_in_port\[0\]" }
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set in  [$block findBTerm "$scan_in_port\[$chain\]"]
-    set out "$scan_out_port\[$chain\]"
-    if {$in eq "NULL" || [$in getNet] eq "NULL"} { lappend chain_faults "no $scan_in_port\[$chain\]"; continue }
-    set net [$in getNet]
-    set length 0
-    set last ""
-    while {![reaches_port $net $out]} {
-        set next [scan_sinks $net]
-        if {[llength $next] != 1} {
-            lappend chain_faults "chain $chain breaks after $length flip-flops ([llength $next] scan inputs follow)"
-            break
-        }
-        set last [lindex $next 0]
-        incr length
-        if {$length > $scan_flops} { lappend chain_faults "chain $chain loops"; break }
-        set net ""
-        foreach iterm [$last getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
-        if {$net eq "" || $net eq "NULL"} { lappend chain_faults "chain $chain ends at [$last getName]"; break }
-    }
-    lappend lengths $length
-    incr visited $length
-    if {$length > [dict get $target chain_max]} { lappend chain_faults "chain $chain holds $length flip-flops" }
-    if {$last ne "" && [string match *sync_stage1* [$last getName]]} {
-        lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
-    }
-}
-if {$plain_flops} { lappend chain_faults "$plain_flops flip-flops are not scan flip-flops" }
-if {$visited != $scan_flops} { lappend chain_faults "the chains hold $visited of $scan_flops scan flip-flops" }
-result chains [expr {![llength $chain_faults]}] \
-    [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "[llength $lengths] chains of [join $lengths { and }] flip-flops"}]
 
 # ---- verdict ---------------------------------------------------------------
+if {!$reported} {
+    puts "FAIL nothing checked: CHECKS is $checks"
+    exit 1
+}
 if {$failures} {
     puts "floorplan check of $level: $failures failed"
     exit 1
