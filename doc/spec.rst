@@ -1365,7 +1365,19 @@ Flat timing (make flat-timing)      Timing of the placed hierarchy, flat, with t
 Top global route (make              Overflow in every band, channel and strip of the top
 check-groute-top)
 Four-state runs (make               reset_joint and axi in four-state simulation, failing
-bench-four-state)                   any control output that is unknown after reset
+bench-four-state)                   any control output that is unknown after reset; make
+                                    bench-four-state-selftest removes one reset in a copy
+                                    of the RTL and expects a failure
+Scan shift (make scan-shift)        A pseudo-random stream through each of the 16 chains
+                                    of the final netlists with the kit's cell models; the
+                                    delay at scan_out must equal the stitched length and
+                                    stay within 1,700 (make scan-shift-selftest)
+Flat clock (make flat-clock)        Insertion delay of clk and clk_axi at every flip-flop
+                                    and macro clock pin, skew, and the skew of the release
+                                    loop's registers, over the final netlists and
+                                    parasitics of every level, SS and FF, func and shift
+Flat timing (make                   Setup, hold and the release-loop paths over the final
+flat-timing-final)                  netlists and parasitics, SS and FF, func and shift
 Physical targets (make checks)      Utilization of each routed partition, channel widths
                                     and the 2:1 die, pin edges and bands at every level,
                                     SLVT share of each level and of the whole design,
@@ -1387,11 +1399,16 @@ and a missing run fails the check. The constraints set no transition limit on
 clock paths (set_max_transition -clock_path), so clock slew needs no check of
 its own beyond the Liberty limits that sign-off applies.
 
-Detailed placement also reports the SLVT share of each level. The following
-checks are not yet written: insertion delay and skew measured flat, including
-the release loop's 40 ps, a scan shift simulation through every chain, and the
-late change's limits (cells moved, flip-flops added, frozen pins and clock
-tree).
+Detailed placement also reports the SLVT share of each level. The late
+change's limits (cells moved, flip-flops added, frozen pins and clock tree)
+have no check yet.
+
+The four-state runs start from all-unknown state and are judged from the
+eighth cycle of each reset on. They leave out lnk_credit_source, the data
+outputs, the AXI4-Lite read data and responses and scan_out, the resets of
+one domain alone, and the cycles after a scan shift. Simulation of RTL takes
+the else branch of an if on an unknown reset, so a register whose reset is
+lost can pass these runs unseen when it drives no checked output.
 
 13.5 Sign-Off
 -------------
