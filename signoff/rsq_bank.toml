@@ -46,12 +46,12 @@ input_ns = [0.02, 0.6401]
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.02, 0.7556]
+input_ns = [0.02, 0.7347]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.02, 0.7556]
+input_ns = [0.02, 0.7347]
 
 [[timing.port]]
 name = "credit_*"

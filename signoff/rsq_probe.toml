@@ -43,7 +43,7 @@ input_ns = [0.02, 0.7241]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.02, 0.7556]
+input_ns = [0.02, 0.7347]
 
 [[timing.port]]
 name = "l2_*"
