@@ -15,6 +15,8 @@ IMAGE_TOOL   ?= openroad
 SYNTH        = $(SYNTH_TOOL)
 # Layout stages run OpenROAD Tcl scripts: $(PNR) script.tcl
 PNR          = $(PNR_TOOL) -exit -no_init -threads $(THREADS)
+# Procedures for the steps that use the router's own commands
+export PNR_HOOKS := tools/pnr_hooks.tcl
 # Four-state simulation of a file list: $(SIM_RUN) -f LIST --top TOP --seed N
 SIM_RUN      = $(SIM_TOOL) sim
 # Two-state compiled simulation with Verilator options
