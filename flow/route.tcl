@@ -54,8 +54,9 @@ detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
 if {[info exists routed_margins]} {
     lassign $routed_margins routed_setup routed_hold
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_routed_timing -rounds 6 -setup_margin $routed_setup -hold_margin $routed_hold \
-        -design_args [concat -case_ports $slew_option] -route_args [list -output_drc $build_dir/reports/route.drc]
+    source $::env(PNR_HOOKS)
+    repair_routed 6 $routed_setup $routed_hold [concat -case_ports $slew_option] {} \
+        [list -output_drc $build_dir/reports/route.drc]
     set_dont_use [get_lib_cells $hold_cells]
 }
 

@@ -14,6 +14,11 @@ include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 level_dir = $(BUILD)/$(1)/$(REVISION)
 
+# Placement and routing repeat exactly only on the same number of threads,
+# so each partition runs on a fixed count.
+$(BUILD)/rsq_bank/%:  override THREADS = 4
+$(BUILD)/rsq_probe/%: override THREADS = 8
+
 .PHONY: FORCE
 FORCE:
 
