@@ -62,10 +62,16 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
 
 # ---- hardened partitions --------------------------------------------------------
-# Views are added once the partitions are routed; until then early runs take
-# their ports from the RTL.
+# Abstracts and timing views of the routed partitions, each corner's view
+# written in a session of its own from constraints without port drivers
 [[macro]]
 name = "rsq_bank"
+lef  = "build/rsq_top/$revision/views/rsq_bank.lef"
+gds  = "build/rsq_bank/$revision/final.gds"
+lib  = { SS = "build/rsq_top/$revision/views/rsq_bank_SS.lib", TT = "build/rsq_top/$revision/views/rsq_bank_TT.lib", FF = "build/rsq_top/$revision/views/rsq_bank_FF.lib" }
 
 [[macro]]
 name = "rsq_probe"
+lef  = "build/rsq_top/$revision/views/rsq_probe.lef"
+gds  = "build/rsq_probe/$revision/final.gds"
+lib  = { SS = "build/rsq_top/$revision/views/rsq_probe_SS.lib", TT = "build/rsq_top/$revision/views/rsq_probe_TT.lib", FF = "build/rsq_top/$revision/views/rsq_probe_FF.lib" }
