@@ -7,11 +7,11 @@ set corner    $::env(CORNER)
 set views     $::env(VIEWS_DIR)
 file mkdir $views
 
-# ---- placed partition -------------------------------------------------------
+# ---- routed partition ------------------------------------------------------
 foreach lib [corner_libraries $corner] { read_liberty $lib }
 read_db $::env(PARTITION_DB)
 
-# ---- constraints without port drivers ---------------------------------------
+# ---- constraints without port drivers --------------------------------------
 # The timing view would count the driving cell of the clock port into every
 # arc, so the views are written from a copy of the constraints that leaves the
 # set_driving_cell lines out. The copy sits beside the budget file it sources.
@@ -31,14 +31,61 @@ foreach file [glob constraints/*.sdc] {
 }
 read_sdc $sdc_dir/$partition.func.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
-# ---- views ------------------------------------------------------------------
+# ---- parasitics ------------------------------------------------------------
+# A routed partition brings its extracted wires and its clock tree, so the
+# views carry the tree's insertion delay. Earlier stages have only estimates.
+set spef [expr {[info exists ::env(PARTITION_SPEF)] ? $::env(PARTITION_SPEF) : ""}]
+if {$spef ne ""} {
+  if {![file exists $spef]} { error "no parasitics $spef for $partition" }
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# ---- edge pins -------------------------------------------------------------
+# The abstract blocks each used layer over the partition's outline, which
+# includes the half rails that stand over its edge. On the pin layers that
+# extra strip covers the edge pins, so the router finds no way into them
+# from outside. The blockages above M2 are cut back to the outline.
+proc clip_obstructions {file} {
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
+    error "no SIZE in $file"
+  }
+  set lines {}
+  set inside 0
+  set layer ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set inside 1 }
+    if {$inside && [regexp {^\s*END\s*$} $line]} { set inside 0 }
+    if {$inside} { regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer }
+    if {$inside && $layer ni {M1 M2} && [string match M* $layer] &&
+        [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
+      set line [format "%s%s %s %s %s ;" $lead [expr {max($x0, 0)}] [expr {max($y0, 0)}] \
+        [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+    }
+    lappend lines $line
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+}
+
+# ---- views -----------------------------------------------------------------
 write_timing_model -library_name ${partition}_$corner $views/${partition}_$corner.lib
 
 # Layout views do not depend on the corner: written once, with the slow one
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
+  clip_obstructions $views/$partition.lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$partition.v
-  estimate_parasitics -placement -spef_file $views/$partition.spef
+  if {$spef ne ""} {
+    file copy -force $spef $views/$partition.spef
+  } else {
+    estimate_parasitics -placement -spef_file $views/$partition.spef
+  }
 }

@@ -101,45 +101,6 @@ foreach row [$block getRows] {
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
   -halo_width_x 0.216 -halo_width_y 0.27
 
-# ---- pins level with the probe's --------------------------------------------
-# The L2 and memory ports pass from the probe's own pins to the die edge, so
-# each die pin stands level with its probe pin and the strip between carries
-# straight wires only.
-set probe_origin [instance_box $probe_instance]
-foreach mterm [$probe getMTerms] {
-  set name [$mterm getName]
-  set north [string match l2_* $name]
-  set east  [string match mem_* $name]
-  if {!$north && !$east} { continue }
-  if {[$block findBTerm $name] eq "NULL"} { continue }
-  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-  set x [expr {[lindex $probe_origin 0] + 0.5 * ([$shape xMin] + [$shape xMax]) / $dbu}]
-  set y [expr {[lindex $probe_origin 1] + 0.5 * ([$shape yMin] + [$shape yMax]) / $dbu}]
-  if {$north} {
-    place_pin -pin_name $name -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
-  } else {
-    place_pin -pin_name $name -layer $east_pin_layer -location [list $die_width $y] -force_to_die_boundary
-  }
-}
-
-# ---- other pins by interface edge -------------------------------------------
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] { lappend names [get_full_name $port] }
-  }
-  return $names
-}
-
-set middle [expr {$die_width / 2.0}]
-set link_top [expr {$row_y0 + 1.5 * $ingress_band_height}]
-set_io_pin_constraint -pin_names [port_names {lnk_*}] -region left:0-$link_top
-set_io_pin_constraint -pin_names [port_names {clk scan_clk}] \
-  -region bottom:[expr {$middle - 3.0}]-[expr {$middle + 3.0}]
-set_io_pin_constraint -pin_names [port_names {rst_* scan_mode scan_en scan_in* scan_out* axi_* clk_axi_phase}] \
-  -region bottom:*
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 1.0
-
 # ---- power grid -------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -184,6 +145,58 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $results/pdn.$net.rpt
 }
+
+# ---- pins level with the probe's --------------------------------------------
+# The L2 and memory ports pass from the probe's own pins to the die edge, so
+# each die pin stands level with its probe pin and the strip between carries
+# straight wires only.
+set probe_origin [instance_box $probe_instance]
+foreach mterm [$probe getMTerms] {
+  set name [$mterm getName]
+  set north [string match l2_* $name]
+  set east  [string match mem_* $name]
+  if {!$north && !$east} { continue }
+  if {[$block findBTerm $name] eq "NULL"} { continue }
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set x [expr {[lindex $probe_origin 0] + 0.5 * ([$shape xMin] + [$shape xMax]) / $dbu}]
+  set y [expr {[lindex $probe_origin 1] + 0.5 * ([$shape yMin] + [$shape yMax]) / $dbu}]
+  if {$north} {
+    place_pin -pin_name $name -layer $north_pin_layer -location [list $x $die_height] -force_to_die_boundary
+  } else {
+    place_pin -pin_name $name -layer $east_pin_layer -location [list $die_width $y] -force_to_die_boundary
+  }
+}
+
+# ---- other pins by interface edge -------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] { lappend names [get_full_name $port] }
+  }
+  return $names
+}
+
+set middle [expr {$die_width / 2.0}]
+set link_top [expr {$row_y0 + 1.5 * $ingress_band_height}]
+set_io_pin_constraint -pin_names [port_names {lnk_*}] -region left:0-$link_top
+set_io_pin_constraint -pin_names [port_names {clk scan_clk}] \
+  -region bottom:[expr {$middle - 3.0}]-[expr {$middle + 3.0}]
+set_io_pin_constraint -pin_names [port_names {rst_* scan_mode scan_en scan_in* scan_out* axi_* clk_axi_phase}] \
+  -region bottom:*
+# Pins on the south and north edges keep clear of the supply straps on
+# their own layer, which the router cannot move.
+set excluded {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni $pin_ver_layers} { continue }
+      set x0 [expr {double([$box xMin]) / $dbu - $strap_pin_clearance}]
+      set x1 [expr {double([$box xMax]) / $dbu + $strap_pin_clearance}]
+      foreach edge {bottom top} { lappend excluded -exclude $edge:[format %.3f $x0]-[format %.3f $x1] }
+    }
+  }
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 1.0 {*}$excluded
 
 # ---- report and save --------------------------------------------------------
 set report [open $results/floorplan.rpt w]

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 
-read_db $results/place.odb
+read_db $results/scan_stitch.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 

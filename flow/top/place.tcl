@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 
-read_db $results/floorplan.odb
+read_db $results/scan_swap.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
