@@ -35,6 +35,21 @@ dict for {master names} $macro_clock_pins {
   }
 }
 
+# The divider makes clk_axi and drives no data but its own input. Its clock
+# pin hangs on the trunk, so that clk_axi reaches its registers level with
+# clk, and it is reported apart from the sinks whose skew is judged.
+set clock_generators {u_clock_reset.div_q*}
+set generator_pins   {}
+foreach name [dict keys $sinks] {
+  foreach pattern $clock_generators {
+    if {[string match $pattern $name]} {
+      lappend generator_pins [dict get $sinks $name]
+      dict unset sinks $name
+    }
+  }
+}
+if {![llength $generator_pins]} { stop "no clock generator matches $clock_generators" }
+
 # ---- clock network ----------------------------------------------------------
 # A top without its tree gets ideal clock nets: the nets and the cells that
 # drive them take no delay and every load gets the slew below, so that the
@@ -177,6 +192,20 @@ foreach clock [dict keys $insertion_limits] {
     incr misses
     lappend lines "$clock reaches no sink"
   }
+}
+# The earliest and latest sinks of each clock
+dict for {clock entries} $arrivals {
+  set sorted [lsort -real -index 3 $entries]
+  foreach {label group} [list earliest [lrange $sorted 0 4] latest [lreverse [lrange $sorted end-4 end]]] {
+    foreach entry $group {
+      lappend lines [format "%-9s %-9s %9.1f  %s" $clock $label [lindex $entry 3] [lindex $entry 0]]
+    }
+  }
+}
+foreach pin $generator_pins {
+  with_output_to_variable text [list report_arrival -digits 1 $pin]
+  regexp {\) r \S+:(\S+)} $text -> late
+  lappend lines [format "%-9s %-9s %9s  %s (clock generator, not judged)" clk generator $late [get_full_name $pin]]
 }
 lappend lines "sinks without a propagated arrival: [llength $missing]"
 foreach name [lrange $missing 0 19] { lappend lines "  $name" }
