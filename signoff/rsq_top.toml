@@ -61,6 +61,22 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
 
+# ---- inputs that the registers do not read ------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_arprot", "axi_awprot"]
+reason = "the register file makes no distinction of privilege, security or access type"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "CTRL's fields all lie in byte 0, and every other register ignores the strobes"
+
 # ---- hardened partitions --------------------------------------------------------
 # Abstracts and timing views of the routed partitions, each corner's view
 # written in a session of its own from constraints without port drivers
