@@ -7,20 +7,20 @@ module rsq_assertion_enable (
   output logic enabled
 );
 
-  // Gate-level benches start from random register values, before any reset
-  // has reached this module, so the assertions wait for a reset to load a
-  // 16-bit signature that a random or all-ones start matches only by chance.
+  // Gate-level benches start from random register values, and a reset
+  // synchronizer that starts at random can give a reset of one cycle before
+  // the real one. Each reset cycle shifts in the complement of the newest
+  // bit, so only a reset of at least 16 cycles, the shortest that the
+  // specification allows, leaves an alternating pattern whatever the start.
   // Nothing but assertions reads it, so synthesis removes it.
-  localparam logic [15:0] SIGNATURE = 16'hA5C3;
-
-  logic [15:0] signature_q;
+  logic [15:0] pattern_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      signature_q <= SIGNATURE;
+      pattern_q <= {pattern_q[14:0], !pattern_q[0]};
     end
   end
 
-  assign enabled = (signature_q == SIGNATURE) && !reset;
+  assign enabled = !reset && (pattern_q == 16'h5555 || pattern_q == 16'hAAAA);
 
 endmodule
