@@ -13,7 +13,7 @@ SIGNOFF_CHECKS := scan-shift bench-four-state flat-clock flat-timing-final check
 .PHONY: layouts
 layouts:
 	@$(MAKE) --no-print-directory route-rsq_bank route-rsq_probe
-	@$(MAKE) --no-print-directory synth-rsq_top abstracts place-top cts-top route-top finish-top picture-final-top
+	@$(MAKE) --no-print-directory synth-rsq_top abstracts place-top groute-top cts-top route-top finish-top picture-final-top
 
 # ---- sign-off -----------------------------------------------------------------
 # The partitions run before the top, whose levels check reads their runs.
