@@ -118,10 +118,9 @@ inputs that drive wide logic in the same cycle.
 8 Outline and Pins
 ==================
 
-The outline is a 2:1 landscape rectangle of 389.88 x 194.94 um, derived from
-the placed partitions (Specification, section 9.1), against the plan's first
-estimate of 391 x 196 um. It is fixed at RTL freeze, and until then a change in
-a partition's placed area moves it. The pins are placed by interface on the
+The outline is a 2:1 landscape rectangle of 396.36 x 198.18 um (78,550
+um^2), derived from the routed partitions (Specification, section 9.1),
+against the plan's first estimate of 391 x 196 um. It is fixed with the RTL. The pins are placed by interface on the
 edges given in the following table.
 
 ====== ======================================= ===============================

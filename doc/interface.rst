@@ -797,8 +797,8 @@ two-input stages in the channels east of u_bank1 to u_bank3.
 The ports of rsq_probe (u_probe) are given in the following table. The L2 and
 memory ports have the same names as the top's and pass straight through the
 top. The release pins and release_credit are M5 area pins over the north of
-the logic column between the macro columns, at the probe's north-west, under
-the top's release band. The L2 pins and init_done are on the north edge, the
+the data pipeline east of the east macro column, under the top's release
+band. The L2 pins and init_done are on the north edge, the
 memory pins on the east edge, and the clock, reset, scan, configuration and
 event pins on the south edge.
 

@@ -242,7 +242,8 @@ by plain OR gates. They are built as three two-input stages (rsq_release_or,
 kept as its own module through synthesis), one in each channel east of u_bank1,
 u_bank2 and u_bank3. Each stage takes the bus from the west and the outputs of
 the bank beside it, so the bus runs east over the north ends of the banks,
-crosses each bank once and enters the probe at its north-west. Section 9.6
+crosses each bank once and reaches the probe's pins east of its east macro
+column. Section 9.6
 gives the band that carries it and section 9.7 its pins.
 
 The arbiter carries concurrent assertions for its invariants. A presented bank
@@ -817,34 +818,34 @@ macros (8.36 x 33.6 um) stack to 168 um and two fakeram_256x128 macros (16.72 x
 column take the pin wiring. This gives 656 rows of 0.27 um, or 177.12 um.
 
 Each partition's width is derived in its layout settings so that its cells and
-macros fill the core at the utilization target. The width is (placed cell area
+macros fill the core at the utilization target. The width is (routed cell area
 + macro area) / (target x height), rounded up to a whole number of 0.432 um
 steps (eight sites, the grid on which the top places partition corners). The
-cell area is the one measured after the detailed placement of the partition,
+cell area is the one measured on the partition's routed layout without fill,
 and a macro is 280.9 um^2 (fakeregfile_128x64) or 1,404.5 um^2
 (fakeram_256x128). The derivation is given in the following table beside the
-plan's first estimate.
+plan's first estimate. These outlines are frozen with the RTL.
 
 ======================================= =================== ===================
 Figure                                  Bank                Probe
 ======================================= =================== ===================
 First estimate of the plan              58.7 x 178 um       98 x 178 um
-Placed cell area (measured)             2,114.7 um^2        4,412.2 um^2
+Routed cell area (measured)             2,399.8 um^2        5,011.4 um^2
 Macros                                  2,809.0 um^2 (10)   5,617.9 um^2 (4)
 Utilization target                      54%                 52%
-Width at the target                     51.48 um            108.90 um
-Outline                                 51.84 x 177.12 um   109.30 x 177.12 um
+Width at the target                     54.46 um            115.41 um
+Outline                                 54.864 x 177.12 um  115.776 x 177.12 um
+Utilization of the routed layout        53.7%               52.2%
 ======================================= =================== ===================
 
 The top's floorplan script places the partitions from their outlines. The
-banks stand 63.504 um apart (a bank's width and 12 um, snapped down to the
+banks stand 66.528 um apart (a bank's width and 12 um, snapped down to the
 0.432 um grid), which leaves channels of 11.664 um, and the probe follows the
-fourth channel. With a west strip of 9.936 um and a south strip of 8.64 um,
-the 2:1 ratio gives a die of 389.88 x 194.94 um (76,003 um^2), with a north
-strip of 9.18 um and an east strip of 16.632 um. The height sets the die, so
-the width left over goes to the east strip. The 44 macros take 16,854 um^2.
-The outline is fixed at RTL freeze from these figures, and a change in a
-partition's placed cell area moves it.
+fourth channel. With a west strip of 9.936 um, a south strip of 8.64 um and an
+east strip of at least 4 um, which the probe's memory pins need, the 2:1 ratio
+gives a die of 396.36 x 198.18 um (78,550 um^2), with a north strip of 12.42
+um and an east strip of 4.536 um. The width sets the die, so the height left
+over goes to the north strip. The 44 macros take 16,854 um^2.
 
 9.2 Storage Check
 -----------------
@@ -876,21 +877,21 @@ puts them, and the other contents of the channels and strips are planned.
 ============== ==================== ================ ==========================================
 Region         x (um)               y (um)           Contents
 ============== ==================== ================ ==========================================
-West strip     0 to 9.936           0 to 194.94      Link pins, ingress register, credit lanes
-u_bank0        9.936 to 61.776      8.64 to 185.76   Two macro columns facing the logic column
-Channel 0      61.776 to 73.44      8.64 to 185.76   Repeaters
-u_bank1        73.44 to 125.28      8.64 to 185.76   As u_bank0
-Channel 1      125.28 to 136.944    8.64 to 185.76   Release arbiter (west half), first OR
+West strip     0 to 9.936           0 to 198.18      Link pins, ingress register, credit lanes
+u_bank0        9.936 to 64.8        8.64 to 185.76   Two macro columns facing the logic column
+Channel 0      64.8 to 76.464       8.64 to 185.76   Repeaters
+u_bank1        76.464 to 131.328    8.64 to 185.76   As u_bank0
+Channel 1      131.328 to 142.992   8.64 to 185.76   Release arbiter (west half), first OR
                                                      stage, repeaters
-u_bank2        136.944 to 188.784   8.64 to 185.76   As u_bank0
-Channel 2      188.784 to 200.448   8.64 to 185.76   Second OR stage, repeaters
-u_bank3        200.448 to 252.288   8.64 to 185.76   As u_bank0
-Channel 3      252.288 to 263.952   8.64 to 185.76   Third OR stage, repeaters
-u_probe        263.952 to 373.248   8.64 to 185.76   Tag macros, ECC and compare, data pipeline
-East strip     373.248 to 389.88    8.64 to 185.76   Wires from the probe's memory pins to the
+u_bank2        142.992 to 197.856   8.64 to 185.76   As u_bank0
+Channel 2      197.856 to 209.52    8.64 to 185.76   Second OR stage, repeaters
+u_bank3        209.52 to 264.384    8.64 to 185.76   As u_bank0
+Channel 3      264.384 to 276.048   8.64 to 185.76   Third OR stage, repeaters
+u_probe        276.048 to 391.824   8.64 to 185.76   Tag macros, ECC and compare, data pipeline
+East strip     391.824 to 396.36    8.64 to 185.76   Wires from the probe's memory pins to the
                                                      die edge
-North strip    9.936 to 389.88      185.76 to 194.94 L2 pins above the probe, repeaters
-South strip    9.936 to 389.88      0 to 8.64        Clock pins, divider and muxes, reset
+North strip    9.936 to 396.36      185.76 to 198.18 L2 pins above the probe, repeaters
+South strip    9.936 to 396.36      0 to 8.64        Clock pins, divider and muxes, reset
                                                      synchronizers, AXI4-Lite slave, counters
 ============== ==================== ================ ==========================================
 
@@ -927,15 +928,16 @@ the north part of the logic column (section 9.7).
 ---------
 
 The probe has two macro columns of two fakeram_256x128 each. The west column is
-placed MY at the west edge and the east column R0 at 46.656 um from it, which
-leaves a logic column of about 30 um between them for the SEC-DED checks,
+placed MY at the west edge and the east column R0 at 51.84 um from it, which
+leaves a logic column of about 35 um between them for the SEC-DED checks,
 compares, hit select and update logic. The data pipeline (input buffer, P2 to P4
-store registers, wait queue and ACK queue) takes the remaining 45.9 um toward
+store registers, wait queue and ACK queue) takes the remaining 47.2 um toward
 the east edge. Only the set index, the tag and the hit result cross the east
 macro column, through the rows at its ends.
 
-The probe's release pins are M5 area pins over the north of the logic column
-between the macro columns, at the probe's north-west (section 9.7). Its L2 pins
+The probe's release pins are M5 area pins over the north of the data
+pipeline east of the east macro column, at the probe's north-east (section
+9.7). Its L2 pins
 and init_done are on the north edge, its memory pins on the east edge, and its
 clock, reset, scan, configuration and event pins on the south edge.
 
@@ -1003,8 +1005,8 @@ own M6 track, two tracks from the next and clear of the top's strap pairs, so
 that the top drops onto it from M6 with one via and the bus passing over keeps
 the track between. Each pin stands in the half of the logic column beside the
 macro column that holds its bits. The probe's release pins (610, with
-release_credit) are placed the same way over the north of its logic column
-between the macro columns, at its north-west. A bank's ingress pins (about 635)
+release_credit) are placed the same way over the north of the data pipeline
+east of its east macro column, beside the input buffer that they feed. A bank's ingress pins (about 635)
 stay on its south edge.
 
 10 Power Grid and IR Drop
