@@ -15,9 +15,9 @@ Specification, section 13.3, gives what each covers. The models are the message
 model and the pipeline model of the Specification, section 13.2, and the case
 names (B1 to B10, M1 to M4) are their counterexamples, which the updates run
 contains. Both models have been run and pass. The eco revision is not built
-yet, so its cases are not yet covered. Of the flow, the first synthesis, the
-placement of the partitions and a first top-level global route have been run,
-and nothing has been routed. A case that no run covers yet says so.
+yet, so its cases are not yet covered. Every level has been routed to GDS
+and run through sign-off (runs/, first full pass record). A case that no run
+covers yet says so.
 
 The models added three rules that neither review found. The line rule comes
 before the hit rules in P3 (B8, M3). The ALLOC ACK condition is taken in the
@@ -88,11 +88,13 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - serious
      - The arbiter sits between u_bank1 and u_bank2, and paths between
        partitions are budgeted at 820 ps before derate (loop budgets revised
-       in S4).
-     - Flat timing at placement and on the routed layout, slow corner, every
-       bank. At placement the loop has +67 ps or more at every bank; on
-       global-route parasitics it misses by up to 52 ps (measured, second
-       layout run record), so this case is still open.
+       in S4). The same-line compare is made a cycle ahead, from each bank's
+       next line, so the loop holds only present_valid, the priority and a
+       one-hot select.
+     - Flat timing on the routed layout of every level, slow corner, every
+       bank: the loop has +178 ps or more, and the compare a cycle ahead
+       +4.7 ps (measured, first full pass record). Before the compare moved,
+       the loop missed by 52 ps on global-route parasitics.
    * - R7
      - The release bus and the ingress bus each need about 700 horizontal
        tracks, and a strip of 8 um has about 290.
@@ -169,7 +171,9 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        and the top two, and COMBINE_ENTRIES stays at 2, which gives bank chains
        of 1,573 (Specification, section 11).
      - Floorplan check of every level (chains of at most 1,700). The scan
-       shift simulation is not yet written.
+       shift simulation through the final netlists measured every chain at
+       1,289 to 1,574 flip-flops, and 1,395 and 333 at the top (make
+       scan-shift).
    * - R15
      - A store to the same line arrives in the cycle in which its entry is
        granted. The entry leaves without it and the store is lost in a freed
@@ -255,10 +259,10 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - 40 ps of skew is reserved, with the trunk and bank trees held to it at
        the loop's registers. The budgets are 130, 390 and 260 ps, and
        780 x 1.05 + 50 + 40 = 909 ps of 913 ps.
-     - Flat timing at placement and after the clock tree, with the skew at
-       the loop's registers. Before any top clock tree the loop misses by up
-       to 52 ps on global-route parasitics (measured), so the case is still
-       open.
+     - Flat timing and the flat clock check on the routed layout. The
+       loop's registers spread 50 ps at SS, 41 ps of it inside each bank,
+       which misses the 40 ps reserve, while the loop itself has +178 ps of
+       setup (measured, first full pass record). The reserve is not met.
    * - S5
      - Over u_bank1 to u_bank3 the release band carries the ORed bus and the
        bank's own outputs, about 1,220 wires or 78 um of M6, which a 50 um band
@@ -268,4 +272,6 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        there and the release pins spread along it. Its effect on IR drop is
        checked against the top's 1%.
      - Top-level global route: no overflow in the release band (measured,
-       see R7). Static IR drop of the top, not yet run.
+       see R7). Static IR drop of the top: sign-off draws each partition's
+       current at the middle of its pin straps, which gives 33% and cannot
+       judge the top's grid (first full pass record).
