@@ -61,6 +61,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
 
+# ---- asynchronous resets --------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_clock_reset.u_rst_core_sync.sync_stage1"]
+modes  = ["func"]
+reason = "rst_core_n comes from outside and is taken into clk by a two-stage synchronizer before any register sees it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_axi_n"]
+to     = ["u_clock_reset.u_rst_axi_sync.sync_stage1"]
+modes  = ["func"]
+reason = "rst_axi_n comes from outside and is taken into clk by a two-stage synchronizer before any register sees it"
+
 # ---- inputs that the registers do not read ------------------------------------
 [[allow]]
 what   = "unread_input"

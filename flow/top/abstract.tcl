@@ -75,6 +75,38 @@ proc clip_obstructions {file} {
   close $stream
 }
 
+# The partition draws its current along the whole of each supply strap, but
+# an analysis of the top draws a block's current at the middle of each of
+# its supply pin shapes. The strap pins are therefore written as abutting
+# pieces of at most supply_piece um, each of which then takes its share.
+set supply_piece 5.4
+
+proc split_supply_pins {file piece} {
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  set lines {}
+  set supply 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line]} { set supply 1 }
+    if {$supply && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} { set supply 0 }
+    if {$supply && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]
+        && $y1 - $y0 > $piece} {
+      set count [expr {int(ceil(($y1 - $y0) / $piece))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set low  [expr {$index == 0 ? $y0 : round(1000.0 * ($y0 + ($y1 - $y0) * $index / $count)) / 1000.0}]
+        set high [expr {$index == $count - 1 ? $y1 : round(1000.0 * ($y0 + ($y1 - $y0) * ($index + 1) / $count)) / 1000.0}]
+        lappend lines [format "%s%s %s %s %s ;" $lead $x0 $low $x1 $high]
+      }
+      continue
+    }
+    lappend lines $line
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+}
+
 # ---- views -----------------------------------------------------------------
 write_timing_model -library_name ${partition}_$corner $views/${partition}_$corner.lib
 
@@ -82,6 +114,7 @@ write_timing_model -library_name ${partition}_$corner $views/${partition}_$corne
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
   clip_obstructions $views/$partition.lef
+  split_supply_pins $views/$partition.lef $supply_piece
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$partition.v
   if {$spef ne ""} {
     file copy -force $spef $views/$partition.spef

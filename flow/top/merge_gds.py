@@ -17,8 +17,6 @@ parser.add_argument("--kit-gds", nargs="+", required=True, help="standard cell l
 arguments = parser.parse_args()
 
 # ---- standard cells --------------------------------------------------------
-# Both levels were streamed with the kit's cells, so a standard cell that the
-# top already holds is taken from the top, not copied twice.
 kit_cells = set()
 for path in arguments.kit_gds:
     library = db.Layout()
@@ -28,46 +26,82 @@ for path in arguments.kit_gds:
 layout = db.Layout()
 layout.read(arguments.top_gds)
 
-# ---- partitions ------------------------------------------------------------
-for name, path in arguments.partition:
-    target = layout.cell(name)
-    if target is None:
-        sys.exit(f"{arguments.top_gds} has no cell {name}")
-    if not target.is_empty() or target.child_cells():
-        sys.exit(f"{name} in {arguments.top_gds} is not an empty placeholder")
 
+def signature(source, cell):
+    """A cell's own shapes by layer, its instances and its box."""
+    shapes = {}
+    for index in source.layer_indexes():
+        count = cell.shapes(index).size()
+        if count:
+            info = source.get_info(index)
+            shapes[(info.layer, info.datatype)] = count
+    return (shapes, cell.child_instances(), str(cell.bbox()))
+
+
+def tree_signature(source, cell):
+    """Signatures of a cell and of every cell below it, by name."""
+    cells = [cell] + [source.cell(index) for index in cell.called_cells()]
+    return {item.name: signature(source, item) for item in cells}
+
+
+# ---- partitions ------------------------------------------------------------
+# Each partition's cells keep their names, so that the partition stands in
+# the top exactly as in its own GDS. The top's own generated cells (vias)
+# that share a name with a partition's cell are renamed instead. A cell of
+# the same name in two partitions must be drawn alike, and the kit's cells
+# are taken once.
+parts = []
+for name, path in arguments.partition:
+    placeholder = layout.cell(name)
+    if placeholder is None:
+        sys.exit(f"{arguments.top_gds} has no cell {name}")
+    if not placeholder.is_empty() or placeholder.child_cells():
+        sys.exit(f"{name} in {arguments.top_gds} is not an empty placeholder")
     part = db.Layout()
     part.read(path)
-    source = part.cell(name)
-    if source is None:
+    if part.cell(name) is None:
         sys.exit(f"{path} has no cell {name}")
+    parts.append((name, path, part))
 
-    # A standard cell already in the top is emptied here, so that mapping it
-    # by name adds no second copy of its shapes. Any other cell whose name the
-    # top already uses, such as a generated via, gets the partition's prefix.
-    for index in source.called_cells():
-        cell = part.cell(index)
-        if layout.cell(cell.name) is None:
+top_cells = {cell.name for cell in layout.each_cell()}
+seen = {}
+for name, path, part in parts:
+    for cell in part.each_cell():
+        if cell.name in kit_cells or cell.name == name:
             continue
-        if cell.name in kit_cells:
-            cell.clear()
-        else:
-            cell.name = f"{name}_{cell.name}"
+        if cell.name in seen:
+            other_part, other_cell = seen[cell.name]
+            if signature(part, cell) != signature(other_part, other_cell):
+                sys.exit(f"cell {cell.name} differs between partitions")
+            continue
+        seen[cell.name] = (part, cell)
+        if cell.name in top_cells:
+            layout.cell(cell.name).name = f"{arguments.top}_{cell.name}"
 
-    layers = db.LayerMapping()
-    layers.create_full(layout, part)
-    cells = db.CellMapping()
-    cells.from_names_full(target, source)
-    target.copy_tree_shapes(source, cells, layers)
-    print(f"merged {name} from {path}: {len(source.called_cells())} cells below it")
+for name, path, part in parts:
+    layout.cell(name).name = f"{name}_placeholder"
+
+options = db.LoadLayoutOptions()
+options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for name, path, part in parts:
+    layout.read(path, options)
+    placeholder = layout.cell(f"{name}_placeholder")
+    target = layout.cell(name)
+    for parent_index in list(placeholder.each_parent_cell()):
+        for instance in list(layout.cell(parent_index).each_inst()):
+            if instance.cell_index == placeholder.cell_index():
+                instance.cell_index = target.cell_index()
+    layout.delete_cell(placeholder.cell_index())
+    print(f"merged {name} from {path}: {len(target.called_cells())} cells below it")
 
 # ---- checks ----------------------------------------------------------------
 tops = [cell.name for cell in layout.top_cells()]
 if tops != [arguments.top]:
     sys.exit(f"top cells after the merge: {', '.join(tops)}")
-for name, path in arguments.partition:
-    if layout.cell(name).is_empty() and not layout.cell(name).child_cells():
-        sys.exit(f"{name} is still empty after the merge")
+for name, path, part in parts:
+    if tree_signature(layout, layout.cell(name)) != tree_signature(part, part.cell(name)):
+        sys.exit(f"{name} in the merged layout is not drawn as in {path}")
+    print(f"{name} matches {path}")
 
 layout.write(arguments.out_gds)
 print(f"wrote {arguments.out_gds}: {layout.cells()} cells")

@@ -218,6 +218,11 @@ if {$ingress_repeaters} {
   puts "ingress bus: [llength $ingress_nets] nets without repeaters"
 }
 
+# ---- port buffers -------------------------------------------------------------
+# Every port meets a buffer before any logic or delay cell. Ports held by
+# case analysis in the constraints, and the clocks, are left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # ---- global placement and repair --------------------------------------------
 set instances_before [llength [$block getInsts]]
 if {$timed} {

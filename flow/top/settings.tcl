@@ -137,6 +137,7 @@ set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx
 set estimate_layer   M4
 # Repeaters on the ingress bus, one a bit in each channel, with the banks'
 # ingress pins under the band; the drivers of the bus without them
+set port_buffer      BUFx4_ASAP7_75t_R
 set ingress_repeaters 1
 set ingress_repeater BUFx6f_ASAP7_75t_R
 set ingress_inverter INVx11_ASAP7_75t_R
