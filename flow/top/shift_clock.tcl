@@ -41,10 +41,22 @@ if {[llength $axi_mux] != 1 || [llength $core_mux] != 1} { error "clock muxes no
 set axi_pins  [tree_registers [get_pins [get_full_name $axi_mux]/Y]]
 set core_pins [lsearch -all -inline -not -glob [tree_registers [get_pins [get_full_name $core_mux]/Y]] $divider_pattern]
 
+# The scan leg is the mux input whose net leads back, through buffers only,
+# to the scan_clk port.
+proc from_port {net port} {
+  for {set hops 0} {$hops < 8} {incr hops} {
+    foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    foreach iterm [[$driver getInst] getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
+  }
+  return 0
+}
+
 set axi_mux_inst [$block findInst [get_full_name $axi_mux]]
 set scan_leg ""
 foreach iterm [$axi_mux_inst getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "scan_clk"} { set scan_leg $iterm }
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_port [$iterm getNet] scan_clk]} { set scan_leg $iterm }
 }
 if {$scan_leg eq ""} { error "no clk_axi mux input on the scan_clk net" }
 set scan_leg_pin [get_pins [get_full_name $axi_mux]/[[$scan_leg getMTerm] getName]]
