@@ -23,7 +23,14 @@ Commit  Level       Stage      Cells           WNS (ps)  TNS (ps)   Hold     Ove
 c7ade52 rsq_top     groute     15,017 (own)    +16.5     n/a        -22      31        n/a   76,003      second-layout, section 1
 f1db175 rsq_bank    route      18,801          +3.4      0          +10.9    0         0     9,718       second-layout, section 2
 f1db175 rsq_top     groute     15,017 (own)    -51.5     n/a        -22.1    0         n/a   76,003      second-layout, section 2
+b8cb060 rsq_bank    route      16,965          +8.5      0          +8.5     0         0     9,718       first-full-pass, section 2
+4205869 rsq_probe   route      31,688          +7.8      0          +3.9     0         0     20,506      first-full-pass, section 2
+7e0f4ff rsq_top     route      18,428 (own)    +10.6     0          -5.6     0         0     78,551      first-full-pass, section 3
 ======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
+From the first full pass on, cells are sign-off's placed cells without fill,
+tap and decap cells, and slacks are sign-off's, except the top's setup, which
+is the flow's on extracted wires (sign-off times the top's setup only through
+the partitions' views).
 The first synthesis of every level is recorded in 2026-12-25-first-synthesis.rst.
