@@ -1096,13 +1096,17 @@ it. The runs made so far are as follows.
    given in section 6.
 3. The first synthesis of every level (runs/, first synthesis record), which
    gave the cell and register counts of sections 1 and 9.2.
-4. The detailed placement of each partition, which gave the placed cell areas
+4. The routed layout of each partition, which gave the routed cell areas
    from which the outlines of section 9.1 are derived.
 5. The first top-level global route, whose overflow in the release band led to
    the OR stages and area pins of sections 4.3 and 9.7.
+6. The first full pass (runs/, first full pass record): every level routed
+   to GDS, the flat clock and timing checks, the scan shift simulation, and a
+   whole sign-off run of each level. rsq_bank and rsq_probe pass; rsq_top
+   misses hold on mem_ready into the probe and its 1% share of IR drop.
 
-Nothing has been routed yet, so no timing, clock tree, power or IR-drop figure
-has been measured. The runs table in runs/ records results as runs are made.
+The RTL is frozen with the outlines of section 9.1. The runs table in runs/
+records results as runs are made.
 
 13.2 Protocol and Pipeline Models
 ---------------------------------
