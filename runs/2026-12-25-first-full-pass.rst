@@ -196,6 +196,11 @@ of 800 at the top); the other windows were not checked. Mutants: the bank
 caught 30 of 30 and 20 of 20 with its own bench, the probe 30 of 30 and 19 of
 20, the top 28 of 30 and 18 of 20. The survivors are listed in section 6.
 
+A clean clone of commit ed3d3be rebuilt every level with ``make layouts`` in
+10 min 51 s, and the three final DEFs were bit for bit those that sign-off
+judged. The landing checks (``.ci/run``) passed on a clean clone of the same
+commit.
+
 6 What is left
 ==============
 
