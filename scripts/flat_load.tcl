@@ -56,6 +56,6 @@ dict for {instance file} $parasitics {
 
 # ---- constraints ------------------------------------------------------------
 # With a built tree the SDC's port budgets count from the mean clock arrival,
-# and the helper it sources then propagates every clock.
+# and the SDC procedures that it sources then propagate every clock.
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 read_sdc $sdc_file
