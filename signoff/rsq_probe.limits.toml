@@ -29,3 +29,9 @@ uncertainty_ns = [0.010, 0.028]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.028]
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max = 20507                            # 115.776 x 177.12 um at 52% utilization

@@ -70,3 +70,9 @@ min = 1000
 [[goal]]
 figure = "bench_probes_per_kcycle"
 min = 1000
+
+# Outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+max = 78551                            # 396.36 x 198.18 um, 2:1, from the banks' 54% and the probe's 52% utilization
