@@ -256,13 +256,14 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - The one-cycle release loop had no allowance for clock skew between the
        banks and the arbiter, and any skew comes straight off its margin.
      - serious
-     - 40 ps of skew is reserved, with the trunk and bank trees held to it at
-       the loop's registers. The budgets are 130, 390 and 260 ps, and
-       780 x 1.05 + 50 + 40 = 909 ps of 913 ps.
-     - Flat timing and the flat clock check on the routed layout. The
-       loop's registers spread 50 ps at SS, 41 ps of it inside each bank,
-       which misses the 40 ps reserve, while the loop itself has +178 ps of
-       setup (measured, first full pass record). The reserve is not met.
+     - The same-line compare was moved a cycle ahead, out of the loop (see
+       the row on the release grant), so the loop is now the valid and repeat
+       flags through the grant. A skew reserve no longer guards it. Its setup
+       slack is judged with the real clock arrivals instead.
+     - Flat timing on the routed layout judges the loop's paths at SS and FF
+       in both modes. The loop had +170 ps of setup at SS in the first full
+       pass, with its registers 53 ps apart. The flat clock check reports
+       that spread without a limit.
    * - S5
      - Over u_bank1 to u_bank3 the release band carries the ORed bus and the
        bank's own outputs, about 1,220 wires or 78 um of M6, which a 50 um band

@@ -668,11 +668,13 @@ The release loop runs from a bank's presented-entry flip-flops to its pins
 (present_valid, present_repeat), through the top's wires and the arbiter, and
 back through the grant pin into the bank's entries and release register with
 setup. Its budgets are 130 ps, 390 ps and 260 ps, which is 780 ps before
-derate. Because the loop spans the top and two partitions, 40 ps of clock skew
-is reserved for it. The trunk and the bank trees are held to 40 ps between any
-two registers of the loop (the entry and release registers of the four banks
-and the arbiter's registers). The loop then takes 780 x 1.05 + 50 + 40 = 909
-ps of the 913 ps available, which leaves 4 ps.
+derate. The plan first reserved 40 ps of clock skew for the loop, since it
+spans the top and two partitions. Once the same-line compare left the loop,
+its logic shrank to the valid and repeat flags and the grant, and the routed
+loop has about 170 ps of setup slack with its registers 53 ps apart at SS.
+The reserve therefore no longer guards the loop, and no skew limit is set on
+its registers. The flat timing check judges the loop's own setup slack, with
+the real clock arrival at each register, at SS and FF in both modes.
 
 The same-line compare lies outside the loop. It runs from each bank's
 presented line and next line (present_line, present_next_line) to the
@@ -788,8 +790,8 @@ clock pin on clk and at most 714 ps on clk_axi, and at most 100 ps of skew, all
 measured flat over the whole hierarchy. No clock tree figure has been recorded
 yet, and the figures below are planned. The plan is 260 ps for the top's trunk
 to each partition's clock pin and 300 ps inside a partition, which is 560 ps and
-leaves 35 ps. The release loop's registers are held to 40 ps of skew (section
-7.3).
+leaves 35 ps. The release loop's registers have no skew limit of their own
+(section 7.3).
 
 The clock pins sit at the middle of the south edge. The top's trunk runs on M6
 and M7 from the muxes to each partition's clock pin, which is on the south end
@@ -1070,7 +1072,7 @@ Target                          Limit
 Clock period                    941.176 ps (clk), 1882.353 ps (clk_axi)
 Uncertainty                     28 ps setup, 10 ps hold
 Insertion delay                 595 ps (clk), 714 ps (clk_axi)
-Clock skew                      100 ps flat, 40 ps in the release loop
+Clock skew                      100 ps flat
 Utilization                     54% banks, 52% probe
 Channels                        at most 12 um
 Layers                          M1 to M5 in partitions, M1 to M7 in the top

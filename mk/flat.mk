@@ -25,7 +25,6 @@ FLAT_CLOCKS         ?= propagated
 FLAT_CLK_INSERTION_LIMIT     ?=
 FLAT_CLK_AXI_INSERTION_LIMIT ?=
 FLAT_SKEW_LIMIT              ?=
-FLAT_LOOP_SKEW_LIMIT         ?=
 FLAT_SETUP_SLACK_LIMIT       ?=
 FLAT_HOLD_SLACK_LIMIT        ?=
 
@@ -37,7 +36,7 @@ flat_env = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
            CLOCKS=$(FLAT_CLOCKS) \
            CLK_INSERTION_LIMIT=$(FLAT_CLK_INSERTION_LIMIT) \
            CLK_AXI_INSERTION_LIMIT=$(FLAT_CLK_AXI_INSERTION_LIMIT) \
-           SKEW_LIMIT=$(FLAT_SKEW_LIMIT) LOOP_SKEW_LIMIT=$(FLAT_LOOP_SKEW_LIMIT) \
+           SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
            SETUP_SLACK_LIMIT=$(FLAT_SETUP_SLACK_LIMIT) HOLD_SLACK_LIMIT=$(FLAT_HOLD_SLACK_LIMIT)
 
 # $(1) script, $(2) report name, $(3) folder; every corner and mode runs, and
@@ -64,7 +63,7 @@ endef
 
 # ---- clock tree -------------------------------------------------------------
 # Insertion delay and skew of clk and clk_axi at every flip-flop and macro
-# clock pin, and the skew of the release loop's registers
+# clock pin, and the spread of the release loop's registers for information
 .PHONY: flat-clock
 flat-clock:
 	$(call flat_runs,scripts/flat_clock.tcl,clock,$(FLAT_DIR))
@@ -79,7 +78,7 @@ flat-timing-final:
 # SS and func only. Each script must fail on a limit just past the figure
 # that a run with relaxed limits measured, and on a missing bank SPEF.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
-FLAT_RELAXED  := CLK_INSERTION_LIMIT=1e6 CLK_AXI_INSERTION_LIMIT=1e6 SKEW_LIMIT=1e6 LOOP_SKEW_LIMIT=1e6
+FLAT_RELAXED  := CLK_INSERTION_LIMIT=1e6 CLK_AXI_INSERTION_LIMIT=1e6 SKEW_LIMIT=1e6
 
 # $(1) run name, $(2) script, $(3) settings that replace the make variables'
 flat_one = $(flat_env) CORNER=SS MODE=func REPORT=$(FLAT_SELFTEST)/$(1).rpt $(3) \

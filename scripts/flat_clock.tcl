@@ -8,7 +8,6 @@ source scripts/flat_load.tcl
 set clk_insertion_limit     [limit clk_insertion_limit     595.0]
 set clk_axi_insertion_limit [limit clk_axi_insertion_limit 714.0]
 set skew_limit              [limit skew_limit              100.0]
-set loop_skew_limit         [limit loop_skew_limit          40.0]
 
 set insertion_limits [dict create clk $clk_insertion_limit clk_axi $clk_axi_insertion_limit]
 
@@ -18,7 +17,8 @@ set insertion_limits [dict create clk $clk_insertion_limit clk_axi $clk_axi_inse
 set macro_clock_pins {fakeregfile_128x64 {rclk wclk} fakeram_256x128 {clk}}
 set falling_cells    {DFFL* SDFL*}
 # Release loop: the banks' presented entries, entries and release registers,
-# and the arbiter
+# and the arbiter. Their spread is reported, not judged: since the same-line
+# compare left the loop, its own setup slack is judged by flat timing.
 set loop_registers   [list u_bank*/u_combine.* ${arbiter_prefix}*]
 
 set sinks [dict create]
@@ -175,9 +175,7 @@ dict for {clock entries} $arrivals {
   set loop [lsearch -all -inline -exact -index 2 $entries 1]
   if {![llength $loop]} continue
   incr loop_clocks
-  lassign [row "" release $loop "" $loop_skew_limit] met line
-  if {!$met} { incr misses }
-  lappend lines $line
+  lappend lines [lindex [row "" release $loop "" ""] 1]
   foreach level [concat top $partitions] {
     set group [lsearch -all -inline -exact -index 1 $loop $level]
     if {[llength $group]} { lappend lines [lindex [row "" "  $level" $group "" ""] 1] }
