@@ -84,6 +84,12 @@ set budget_half_core   [expr {$core_period / 2}]
 # and a repeater at the fast corner.
 set top_min_delay      20.0
 
+# Probe inputs that come straight from a top port pass only the port buffer
+# at the top, and the probe's registers sit after the top's mean clock at the
+# fast corner. Their hold is met against the top's frame, 40 ps earlier.
+set top_port_offset    40.0
+set top_port_min_delay [expr {$top_min_delay - $top_port_offset}]
+
 # Shift mode: every port is driven or read by registers on scan_clk, and each
 # side gets half of the period.
 set shift_share        [expr {$scan_period / 2}]

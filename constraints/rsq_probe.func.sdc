@@ -33,6 +33,12 @@ proc probe_inputs {ports max} {
     set_input_delay {*}$clk_outside -min $top_min_delay [get_ports $ports]
 }
 
+proc probe_top_inputs {ports max} {
+    global clk_outside top_port_min_delay
+    set_input_delay {*}$clk_outside -max $max [get_ports $ports]
+    set_input_delay {*}$clk_outside -min $top_port_min_delay [get_ports $ports]
+}
+
 proc probe_outputs {ports max} {
     global clk_outside
     set_output_delay {*}$clk_outside -max $max [get_ports $ports]
@@ -56,9 +62,9 @@ probe_outputs {release_credit} [outside_share $share_registered]
 # strip between the probe and those pins
 probe_outputs {l2_wu_valid l2_wu_op* l2_wu_set* l2_wu_way* l2_wu_mask* l2_wu_data* l2_tu_ready} \
     [expr {$budget_l2 + $late_derate * $strip_north}]
-probe_inputs  {l2_wu_ready l2_tu_valid l2_tu_op* l2_tu_set* l2_tu_way* l2_tu_tag*} \
+probe_top_inputs {l2_wu_ready l2_tu_valid l2_tu_op* l2_tu_set* l2_tu_way* l2_tu_tag*} \
     [expr {$budget_l2 + $late_derate * $strip_north}]
 
 # memory write: the top's budget plus its port buffer on the east edge
 probe_outputs {mem_valid mem_line* mem_mask* mem_data*} [expr {$budget_memory + $late_derate * $strip_east}]
-probe_inputs  {mem_ready} [expr {$budget_memory + $late_derate * $strip_east}]
+probe_top_inputs {mem_ready} [expr {$budget_memory + $late_derate * $strip_east}]

@@ -30,5 +30,7 @@ set scan_outside [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_outside -max $shift_share   [all_inputs -no_clocks]
 set_input_delay  {*}$scan_outside -min $top_min_delay [all_inputs -no_clocks]
+set_input_delay  {*}$scan_outside -min $top_port_min_delay \
+    [get_ports {mem_ready l2_wu_ready l2_tu_valid l2_tu_op* l2_tu_set* l2_tu_way* l2_tu_tag*}]
 set_output_delay {*}$scan_outside -max $shift_share   [all_outputs]
 set_output_delay {*}$scan_outside -min 0              [all_outputs]
