@@ -63,10 +63,10 @@ set band_pin_size     {0.024 0.128}
 set band_track_step   2
 set band_edge_margin  1.0
 # The top's release band covers the north 100 um of the partitions. Its M6
-# strap pairs (0.672 um wide) stand 21.6 um apart, centred in the band; the
+# strap pairs (0.672 um wide) stand 10.8 um apart, centred in the band; the
 # offsets below are their centres from the middle of the band.
 set band_depth        100.0
-set band_straps       {-32.4 -10.8 10.8 32.4}
+set band_straps       {-43.2 -32.4 -21.6 -10.8 0.0 10.8 21.6 32.4 43.2}
 set band_strap_width  0.672
 
 # The ingress pins stand the same way under the top's ingress band, which

@@ -112,15 +112,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
 
-# M6 straps stand wider apart under the two bus bands, to leave tracks for the buses
+# M6 straps stand wider apart over the two bus bands, to leave tracks for the buses
 set bands [band_boxes]
 set ingress [dict get $bands ingress_band]
 set release [dict get $bands release_band]
 set m6_spans [list \
   0                  [lindex $ingress 1] $plain_strap_pitch \
-  [lindex $ingress 1] [lindex $ingress 3] $band_strap_pitch \
+  [lindex $ingress 1] [lindex $ingress 3] $ingress_strap_pitch \
   [lindex $ingress 3] [lindex $release 1] $plain_strap_pitch \
-  [lindex $release 1] [lindex $release 3] $band_strap_pitch \
+  [lindex $release 1] [lindex $release 3] $release_strap_pitch \
   [lindex $release 3] $die_height          $plain_strap_pitch]
 foreach {low high strap_pitch} $m6_spans {
   set count [expr {int(floor(($high - $low - 1.0) / $strap_pitch))}]
@@ -142,6 +142,88 @@ define_pdn_grid -name partitions -macro -cells {rsq_bank rsq_probe} -grid_over_b
   -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen
+
+# ---- straps beside the partitions in the ingress band -----------------------
+# The top's repeaters of the ingress bus crowd the west strip and the
+# channels under the band, and with M6 straps 21.6 um apart their current
+# runs far along M5. Straps at the plain pitch are added there, each ending
+# at the partitions' edges, with vias to the M5 and M7 straps they cross.
+proc strap_vias {swire} {
+  set vias {}
+  foreach box [$swire getWires] {
+    if {![$box isVia]} { continue }
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { continue }
+    set key [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+    if {![dict exists $vias $key]} { dict set vias $key $via }
+  }
+  return $vias
+}
+
+proc add_gap_straps {net_name low high pitch gaps} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set vias [strap_vias $swire]
+  foreach key {M5-M6 M6-M7} {
+    if {![dict exists $vias $key]} { error "no $key via on $net_name to copy" }
+  }
+
+  # straps of this net already on M6 in the band, and the vertical ones
+  set rows {}
+  set verticals {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} { continue }
+    set layer [[$box getTechLayer] getName]
+    if {$layer eq "M6" && [$box yMin] >= $low * $dbu && [$box yMax] <= $high * $dbu} {
+      lappend rows [$box yMin]
+    }
+    if {$layer in {M5 M7}} {
+      lappend verticals [list $layer [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $rows] == 0} { error "no M6 strap of $net_name in the band $low-$high" }
+  set first [tcl::mathfunc::min {*}$rows]
+  set width [expr {round(0.288 * $dbu)}]
+  set step [expr {round($pitch * $dbu)}]
+
+  set added 0
+  set start [expr {$first - $step * int(($first - $low * $dbu) / $step)}]
+  for {set y $start} {$y + $width <= $high * $dbu} {incr y $step} {
+    if {$y < ($low + 1.0) * $dbu || $y + $width > ($high - 1.0) * $dbu || $y in $rows} { continue }
+    set middle [expr {$y + $width / 2}]
+    foreach gap $gaps {
+      lassign $gap x0 x1
+      set x0 [expr {round($x0 * $dbu)}]
+      set x1 [expr {round($x1 * $dbu)}]
+      odb::dbSBox_create $swire $m6 $x0 $y $x1 [expr {$y + $width}] STRIPE
+      incr added
+      foreach vertical $verticals {
+        lassign $vertical layer vx0 vx1 vy0 vy1
+        if {$vx0 < $x0 || $vx1 > $x1 || $vy0 > $y || $vy1 < $y + $width} { continue }
+        set key [expr {$layer eq "M5" ? "M5-M6" : "M6-M7"}]
+        odb::dbSBox_create $swire [dict get $vias $key] [expr {($vx0 + $vx1) / 2}] $middle STRIPE
+      }
+    }
+  }
+  return $added
+}
+
+set gaps {}
+set previous 0.0
+foreach name [concat $bank_instances $probe_instance] {
+  set box [instance_box $name]
+  lappend gaps [list $previous [lindex $box 0]]
+  set previous [lindex $box 2]
+}
+lappend gaps [list $previous $die_width]
+foreach net {VDD VSS} {
+  set added [add_gap_straps $net [lindex $ingress 1] [lindex $ingress 3] $gap_strap_pitch $gaps]
+  puts "gap straps: $added M6 pieces on $net in the ingress band"
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $results/pdn.$net.rpt
 }

@@ -66,8 +66,12 @@ set clear_channel_ends 0
 # ---- bands (um) ------------------------------------------------------------
 set ingress_band_height  50.0
 set release_band_height 100.0
-set band_strap_pitch     21.6
+set ingress_strap_pitch  21.6
+set release_strap_pitch  10.8
 set plain_strap_pitch     5.4
+# M6 straps added beside the partitions in the ingress band, where the top's
+# own repeaters stand and the bus can drop to M4
+set gap_strap_pitch       5.4
 
 # ---- layers ----------------------------------------------------------------
 set signal_layers    M2-M7
