@@ -257,6 +257,22 @@ is in the ingress register in c+1, in the bank input register in c+2, and is
 read from the window in c+3. Its command is offered (l2_wu_valid or mem_valid)
 in c+10 without contention. An isolated store is offered no later than c+12.
 
+4.5 Turns Between Banks
+-----------------------
+
+The four banks share the probe and take turns. A bank asks for a turn from
+cycle c+5 for a store whose link transfer was in cycle c and whose earlier
+stores of the same source have all left the window, and it keeps asking while
+it holds such a store. When l2_wu_ready or mem_ready holds commands back, the
+probe stops taking stores, which then wait in the banks, and as the ports take
+commands again the banks are served in turn. The wait is bounded in turns, not
+in time. While a bank asks, at most 3 turns of other banks come before its own,
+or at most 7 with CTRL.HOLD_EN at 1. More than 3 occur only where the
+same-line hold acts, that is where a line is presented again right after its
+turn, by the same bank or by another. No bank starves as long as the ports take
+commands. Each turn gives one command, and with CTRL.COMBINE_EN at 0 and stores
+that all miss, the memory port shows the commands in the order of their turns.
+
 5 L2 Write-Update Channel
 =========================
 
@@ -337,7 +353,7 @@ soon as the fill data lands, whether or not it can send the FILL yet, because
 ACKs that it needs before it can send more updates may stand behind the MERGE.
 Stores to a way under eviction (invalid and pending) wait in both revisions.
 In the base revision l2_wu_op is never 2 and L2_MERGES stays 0. The eco
-revision is not built yet.
+revision changes only the probe's hit select and has the same ports.
 
 6 L2 Tag-Update Channel
 =======================
@@ -584,9 +600,33 @@ RELEASES = L2_WRITES + L2_MERGES + MEM_WRITES.
 A read of COUNTER k LO returns bits [31:0] and captures bits [47:32] of the same
 cycle's value into counter k's own shadow, which COUNTER k HI returns. The value
 read is the counter's value in one cycle between the AR transfer and the rise of
-axi_rvalid. A write of any data to COUNTER k LO clears counter k. The counter
-then holds the number of counter k's events in the cycle in which the clear is
-applied, which is 0 or more. The shadow keeps its value.
+axi_rvalid.
+
+A write of any data to COUNTER k LO clears counter k. Let cycle b be the first
+clk cycle in which axi_bvalid of that write is 1. The clear is applied at the
+end of cycle b, and the counter then holds the events that it counts in cycle b,
+which is 0 or more, and goes on counting from there. The shadow keeps its
+value. A counter counts an event a fixed number of cycles L after the cycle in
+which a port shows it, as given in the following table. A clear whose
+axi_bvalid is first 1 in cycle b therefore keeps exactly the events shown in
+cycle b - L and later.
+
+===================== ================================================= ====
+Counter               Port event                                        L
+===================== ================================================= ====
+STORES_IN             Link transfer                                     2
+SEQ_ERRORS            Link transfer of the store that is dropped        4
+L2_WRITES, L2_MERGES  Transfer of the WRITE or MERGE on l2_wu           2
+MEM_WRITES            Memory transfer                                   2
+TAG_UPDATES           Tag update transfer                               2
+PROTOCOL_ERRORS       Transfer of the update                            5
+ECC_CORRECTED         Transfer of the update that found the error       5
+ECC_UNCORRECTABLE     Transfer of the update that found the error       5
+===================== ================================================= ====
+
+The events of COMBINED, RELEASES and WAITS, and the errors found by lookups,
+are not shown at a port. A clear of these counters is exact while the block is
+idle, and otherwise splits their events at a cycle inside the block.
 
 10 Error Handling
 =================
@@ -624,6 +664,13 @@ word of its own way. The outcome is as follows.
    built from its fields, which removes an error in that word. The other three
    words of the same macro word are written back as read, errors included. An
    update with op 3 writes all four words back as read.
+4. A FILL of a way whose word has an uncorrectable error counts once in
+   ECC_UNCORRECTABLE and once in PROTOCOL_ERRORS, since the way counts as not
+   pending. It is ACKed like any FILL and writes the way as invalid and not
+   pending with l2_tu_tag, XORed with an armed ECC_INJECT mask, which it uses
+   up. Stores that wait on the way are looked up again, and they and every
+   later store to the line leave as misses on the memory port until the next
+   ALLOC of the way, although the L2 holds the line valid.
 
 The copy is not scrubbed otherwise. A word with an error counts again at every
 lookup of its set until an update to its way rewrites it.
@@ -697,6 +744,9 @@ testbench must accept both.
      - They are applied in their transfer order, at least two cycles apart.
    * - An ALLOC or EVICT on a pending way
      - Protocol error. It is applied and ACKed, and the way stays pending.
+   * - A FILL of a way whose word has an uncorrectable error
+     - Protocol error. The way becomes invalid and not pending, and the
+       stores waiting on it leave as misses (section 10.3).
    * - An update with op 3 while ECC_INJECT is armed
      - Protocol error. The set is written back unchanged, the update is ACKed,
        and the mask stays armed for the next ALLOC, FILL or EVICT.
@@ -705,8 +755,10 @@ testbench must accept both.
    * - A store with seq equal to head+8 in the cycle in which the head advances
      - Only a sender without the credit can send it. Whether it is accepted or
        dropped is free.
-   * - A write to COUNTER k LO and events of counter k in one cycle
-     - The counter holds the number of that cycle's events.
+   * - A write to COUNTER k LO and events of counter k in the cycles around it
+     - Events counted in the first cycle of axi_bvalid are kept and those
+       counted one cycle earlier are dropped. Section 9.4 gives the cycle in
+       which each port event is counted.
    * - A read of COUNTER k LO and an event in one cycle
      - Whether the value read includes the event is free. LO and HI always
        come from the same cycle.

@@ -220,6 +220,21 @@ priority in the next cycle, so its wait is bounded. The hold lets the next
 store of a burst to one line merge into the waiting entry. CTRL.HOLD_EN (reset
 value 1) enables the hold.
 
+The order of the arbiter changes only in cycles with a credit. The round-robin
+position moves only at a grant, to the bank after the granted one, and the
+retained first place is taken or dropped only while the counter is non-zero.
+While the probe returns no credit, for example behind a held l2_wu_ready or
+mem_ready, the banks' entries fill, their window reads are refused and read
+again, and no bank loses its place. A bank that presents is granted before the
+arbiter has granted other banks 3 times with HOLD_EN at 0, and 7 times with
+HOLD_EN at 1, however the credits are spread in time. The longer bound arises
+only where the hold acts, because a bank held in one cycle keeps the first
+place only if it was the first presenting bank, and banks that present one line
+can hold each other in turn. These bounds come from a search over every state
+of the arbiter with every sequence of credits and presented lines. No bank
+starves as long as the L2 and memory take commands, which section 4.7 requires
+of them.
+
 The compare is made one cycle ahead, so that no line compare stands in the
 grant loop. Each bank also shows the line that it will present in the next
 cycle if it is not granted (present_next_line), and a flag that its presented
@@ -248,7 +263,9 @@ gives the band that carries it and section 9.7 its pins.
 
 The arbiter carries concurrent assertions for its invariants. A presented bank
 is granted within 8 cycles while the probe has credits, no cycle has more than
-one grant, and no grant is given without a credit.
+one grant, and no grant is given without a credit. The first assertion counts
+only consecutive cycles with a credit, so a wait across cycles without one is
+checked by the testbench's bank-turn cases (section 13.3) in grants instead.
 
 4.4 Probe Pipeline
 ------------------
@@ -361,10 +378,15 @@ the FILL that ends an eviction they become misses.
 The base revision already computes alloc_ack_outstanding(set, way). It is 1
 while an ALLOC of that set and way is in its read cycle or write cycle, in the
 ACK queue, or in the l2_wu register and not yet accepted. The signal reaches the
-hit select (rsq_probe_hit_select), where a keep attribute holds it in the base
-netlist, so the late change of section 5.6 does not add a path into P3. The base
-netlist also keeps the l2_wu_op[1] output register and its path, although that
-bit is always 0 there.
+hit select (rsq_probe_hit_select) in the RTL, but the base netlist does not keep
+it. Synthesis removed it, and the compares that compute it, despite the keep
+attribute on its unused copy. The eco revision brings that logic back into P3,
+so the late change of section 5.6 does add paths into P3 in the netlist. A
+quick synthesis of both revisions at the slow corner without wires adds 62
+cells in the hit select and 153 in the probe, and gives a worst slack through
+the hit select of 121.8 ps against 139.2 ps in the base revision. The base
+netlist keeps the l2_wu_op[1] output register and its path, although that bit
+is always 0 there.
 
 4.7 Output Stage and Backpressure
 ---------------------------------
@@ -387,6 +409,16 @@ and a counter carries between its 16-bit parts through registers. A read adds
 the pending carries, so the value read is exact for the cycle in which it is
 taken. A read of a counter's low word captures its high word into a shadow. CTRL
 reaches the partitions as registered static signals in the clk domain.
+
+A write to a counter's low word sets a clear request in the register file at
+the clk_axi edge that also raises axi_bvalid. The request is ANDed with the
+phase register, so it acts at exactly one clk edge, the one that ends the first
+clk cycle of axi_bvalid. At that edge the counter is loaded with its increment
+of that cycle instead of its sum, so the events counted in that cycle are kept
+and every earlier one is dropped. Each event that a port shows passes a fixed
+number of registers on its way to the counter, so it is counted a fixed number
+of cycles after the port shows it. These delays are listed in the Interface
+Specification, section 9.4.
 ECC_INJECT arms an XOR mask that the probe applies to the next tag word written
 by an update. The register map is in the Interface Specification, section 9.
 
@@ -459,8 +491,18 @@ no state. An update checks the word of its own way, and a word with an
 uncorrectable error counts as invalid and not pending for the expected state.
 An error in that word is counted like a lookup's. An ALLOC, FILL or EVICT then
 overwrites the word with a codeword built from its own fields (op and tag, and
-for a FILL the old valid bit), which removes the error. A reserved update
-leaves it in place.
+for a FILL the old valid bit as decoded), which removes the error. A reserved
+update leaves it in place.
+
+A FILL onto a word with an uncorrectable error is therefore a protocol error,
+because the word counts as not pending. It counts once in ECC_UNCORRECTABLE
+and once in PROTOCOL_ERRORS, and in its write cycle t+1 it writes the way
+invalid and not pending with the FILL's tag, XORed with an armed ECC_INJECT
+mask, which it uses up. Its ACK waits for nothing, as for any FILL.
+Stores that wait on the way are released at t as by any FILL, look up again,
+find the way invalid and leave as misses, and so does every later store to the
+line until the way is allocated again. The copy keeps the way invalid rather
+than guessing its valid bit, so no WRITE goes to a way whose state was lost.
 
 5.2 Ordering Point and Forwarding
 ---------------------------------
@@ -540,10 +582,19 @@ The L2 must apply a held MERGE as soon as the fill data lands, whether or not it
 can send the FILL yet. An L2 that applies it only when it sends the FILL stops
 once its 4 unanswered updates include ACKs queued behind the MERGE.
 
-The change reworks only the hit select in P3 (about 60 to 120 gates and three
-flip-flops). The top, the probe's pins and the probe's clock tree stay frozen,
-the new flip-flops join existing clock leaves and scan chains, and at most 400
-existing cells move.
+The change reworks only the hit select in P3. A matching way that is valid
+and pending and whose alloc_ack_outstanding is 0 is a merge way (merge_ways =
+pending_ways & way_valid & ~alloc_ack_outstanding). A hit on a merge way gives
+go_merge, and go_wait_way is left to pending hits without one. The change adds no
+flip-flop. The requirements estimated about 60 to 120 gates and three
+flip-flops, but the rule needs no register, because alloc_ack_outstanding
+already reflects the current cycle and the decision is exact as combinational
+logic. Registering it exactly for the next store in P3 would take 16 bits (one
+for each way) or 6 (one for each place an ALLOC can be), and three bits would
+hold some stores back after their ACK. Synthesis of the eco revision drops four
+existing registers as unused (u_wait_queue.same_line[0][0], [1][1], [2][2] and
+[3][3]). The top, the probe's pins and the probe's clock tree stay frozen, and
+at most 400 existing cells move.
 
 6 Latency and Throughput
 ========================
@@ -1175,8 +1226,9 @@ handshake over o-7 to o+1 around each case with merging and the same-line hold
 switched off. The same cases run alone as rsq_tb +test=model_cases, which is
 not in the run list. The cases are given in the following table, where o is the
 cycle in which a store would be offered without contention and an update at h
-has its read cycle at h+2. The eco revision is not built yet, so its cases are
-not yet covered.
+has its read cycle at h+2. The eco forms are cases of the run eco of the eco
+revision's testbench (make bench-eco), which sweeps B1 over o1-9 to o1+1 and M1
+over o1-3 to o1+1.
 
 .. list-table::
    :header-rows: 1
@@ -1191,18 +1243,19 @@ not yet covered.
      - S1 waits, the ACK leaves in o1, and after the fill and FILL the stores
        leave as WRITEs in order (base the same). A MERGE ahead of the ACK
        deadlocks.
-     - updates, base form. The eco form is not yet covered.
+     - updates (base form) and eco (eco form)
    * - M1
      - Eco. S1 to A misses, mem_ready 0 from o1, ALLOC(way 0, A) at o1-3 or
        later, S2 to A decided after its write cycle.
      - S2 waits until S1 is taken by memory and the ACK, fill and FILL follow,
        then leaves as a WRITE.
-     - updates, base form. The eco form is not yet covered.
+     - updates (base form) and eco (eco form)
    * - M2
      - Eco. A MERGE whose fill lands later with 4 updates unanswered behind it.
      - The L2 applies the MERGE when the data lands. An L2 that waits for its
        FILL deadlocks.
-     - Not yet covered (eco revision).
+     - eco, the data landing 80 cycles after the ACK. The L2 that waits for
+       its FILL stops (make bench-eco-selftest).
    * - B2
      - S1 to A, ALLOC(way 0, A) at o1-3, mem_ready 0 from o1 for 3 cycles.
      - No ALLOC ACK before the cycle after S1's memory handshake.
@@ -1265,7 +1318,7 @@ not yet covered.
 The self-checking testbench rsq_tb is written from this specification and the
 Interface Specification by someone other than the RTL's author, with a reference
 model. A run is started as rsq_tb +test=NAME (and +seed=N where it has one),
-and make bench runs the twelve runs of the following table. The workload run is
+and make bench runs the runs of the following table. The workload run is
 also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
 
 .. list-table::
@@ -1315,7 +1368,18 @@ also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
        positions (tag, valid, pending and check bits) found by lookups and
        removed by an EVICT, and double errors that make the way miss. A zero
        mask that does not arm, a write of zero that disarms, and a write while
-       armed that replaces the mask.
+       armed that replaces the mask. The same run then goes on with the
+       corner cases: a FILL onto a way whose word holds an uncorrectable error, with and
+       without a mask armed, and the ALLOC that writes the error swept over
+       o1-7 to o1+1 around four stores to its line, so that stores wait on the
+       way and leave as misses after the FILL. Bank turns behind a stalled
+       memory port, with HOLD_EN at 0 and 1, distinct and shared lines and
+       sparse or bursty mem_ready, checked against 3 and 7 grants of other
+       banks. Eight clears of each counter that a port shows (STORES_IN,
+       SEQ_ERRORS, L2_WRITES, MEM_WRITES, TAG_UPDATES and PROTOCOL_ERRORS)
+       beside events in most cycles, checked against the first cycle of
+       axi_bvalid. Each counter needs an event counted in that cycle in one
+       clear and one counted in the cycle before in another.
    * - axi
      - Reset values, ignored low address bits, CTRL byte strobes, writes to
        read-only registers, SLVERR outside the map, every order of AW and W
@@ -1327,7 +1391,10 @@ also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
        AXI4-Lite transfer between the clocks in flight and started one cycle
        later than the last. Reads during the reset, ECC_INJECT armed inside a
        reset and used after the clearing pass, and a store and an ALLOC
-       waiting at the ports as the reset ends.
+       waiting at the ports as the reset ends. Then, twice, a hit held in P3
+       behind held l2_wu_ready and mem_ready that takes an EVICT of its way
+       with another tag and a FILL with its own tag, and must leave as a
+       miss.
    * - reset_axi
      - Twelve AXI4-Lite resets of 16 and 17 cycles during traffic, with a
        transfer in flight, the first read offered as the reset ends, and an
@@ -1337,7 +1404,11 @@ also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
        later than the last, with transfers in flight and a mask armed in some.
        The first read, a store and an ALLOC as the resets end, the AXI4-Lite
        outputs held low for two clk_axi cycles after the divider restarts, and
-       clk_axi_phase at 0 while the divider is stopped.
+       clk_axi_phase at 0 while the divider is stopped. Then scan_mode at 1
+       with scan_en at 0 and clk running, where clk_axi_phase must change only
+       at rising edges of scan_clk and each axi_rvalid of a held read stream
+       must last one scan_clk period, followed by both resets with the first
+       read offered as they end.
 
 Every run checks the stores against the reference model (order per source and
 line, data, the final image of the L2 and memory, and the counters when the
@@ -1348,13 +1419,9 @@ unanswered.
 
 The following cases are not yet covered by any run.
 
-1. The eco revision: the MERGE command, its cases B1, M1 and M2 in the eco
-   form, and a FILL in each cycle around a MERGE. The eco revision is not
-   built yet.
-2. An access in the first cycle after a scan shift.
-3. The resets from a random start state of every register. The reset runs
-   start from states that the traffic leaves.
-4. A FILL or EVICT whose tag differs from the stored tag (a protocol error).
+1. An access in the first cycle after a scan shift.
+2. A FILL or EVICT whose tag differs from the stored tag (a protocol error),
+   except against a store held in P3 (reset_core).
 
 13.4 Flow Runs and Project Scripts
 ----------------------------------
@@ -1373,9 +1440,11 @@ Flat timing (make flat-timing)      Timing of the placed hierarchy, flat, with t
 Top global route (make              Overflow in every band, channel and strip of the top
 check-groute-top)
 Four-state runs (make               reset_joint and axi in four-state simulation, failing
-bench-four-state)                   any control output that is unknown after reset; make
-                                    bench-four-state-selftest removes one reset in a copy
-                                    of the RTL and expects a failure
+bench-four-state)                   any control output that is unknown after reset, and
+                                    random and axi from six random start states (make
+                                    bench-random-start); make bench-four-state-selftest
+                                    and make bench-random-start-selftest each remove one
+                                    reset in a copy of the RTL and expect a failure
 Scan shift (make scan-shift)        A pseudo-random stream through each of the 16 chains
                                     of the final netlists with the kit's cell models; the
                                     delay at scan_out must equal the stitched length and
@@ -1418,6 +1487,20 @@ one domain alone, and the cycles after a scan shift. Simulation of RTL takes
 the else branch of an if on an unknown reset, so a register whose reset is
 lost can pass these runs unseen when it drives no checked output.
 
+The random-start runs cover that case. Before the first reset, every flip-flop
+and memory bit of rsq_top takes a two-state value drawn from the start seed
+(1 to 6). The normal reset is then applied, and the runs check stores, credits
+and counters against the reference model as every run does. They leave out the
+design's concurrent assertions, because phase_follows_divider looks back
+across the first clock edge, before any reset, and fails there from about half
+of the start states. The four-state and compiled runs keep the assertions. The
+self-test removes the reset of the banks' error_found_q, which feeds the error
+credits. Both four-state runs pass that copy, and the random-start runs must
+fail on it with a credit that no store explains. A random start shows a lost
+reset only when the drawn value differs from the reset value and the register
+is not loaded in the cycles before the reset reaches it, and the six start
+states are a sample, so these runs do not prove that every register is reset.
+
 13.5 Sign-Off
 -------------
 
@@ -1425,3 +1508,36 @@ The sign-off command runs at three levels, rsq_bank, rsq_probe and rsq_top, each
 in the revisions base and eco. The design is signed off when one run from a
 clean checkout gives SIGNOFF PASS at every level and the project's scripts
 pass. The eco netlist must be proved equivalent to its RTL.
+
+The mutant checks of rsq_probe and rsq_top leave three mutants that survive
+every run of the testbench. They stay listed as survivors, for the following
+reasons. The two other survivors of the last whole sign-off run, a P3
+way-state slot that loses an update's valid bits while its store is held and
+the clk_core mux that passes clk in test mode, are caught by the cases that
+end reset_core and reset_joint.
+
+1. The term !cleared of pipe_busy in rsq_probe, stuck at 0. It matters only
+   while a store stands in P1 during the clearing pass, and none can. The
+   probe's reset empties the input buffer, the wait queue and P2 and P3 at
+   the edge at which cleared falls, and a release granted just before the
+   core reset reaches the buffer no later than that edge. A store reaches the
+   buffer only after a grant, and the arbiter grants only on a credit. Its
+   credit count is cleared by the core reset, which ends one cycle before the
+   probe's own reset, and the probe returns no credit before cleared rises,
+   because its first four credits wait for cleared and every later one for a
+   pop. The update unit takes no update before cleared either. No input
+   sequence reaches the mutant, and at the probe's own pins only a release
+   without a credit would.
+2. The test enable of the clock gate of bank 0's input data column 1, stuck
+   at 1. The register then loads in every cycle instead of only with
+   in_valid. Only the window write of the next cycle reads it, which needs
+   store_valid, the registered in_valid, and at those edges both versions
+   load the same data. The difference reaches nothing but the write data pins
+   of an idle window memory, in every mode, because the RTL has no scan
+   chains and in shift mode scan_en opens the gate anyway.
+3. Bit 5 of the middle part of the RELEASES counter, stuck at 0. It is bit 21
+   of the count, which first becomes 1 after 2,097,152 grants, at most one a
+   cycle. At the testbench's 6,000 to 7,500 cycles a second such a run would
+   take 280 to 350 seconds, against 40 seconds for all twelve runs. No run
+   carries any counter out of its low 16 bits, so no run checks the middle
+   and high parts or the carries between the parts.

@@ -128,6 +128,7 @@ bench-combine: $(foreach n,$(BENCH_COMBINE),$(BENCH_DIR)/combine$(n)/$(BENCH_TOP
 # ---- four-state runs: no control output may be unknown after reset -----------
 BENCH_FOUR_STATE_RUNS := test=reset_joint test=axi
 BENCH_FOUR_STATE_DIR  := $(BENCH_DIR)/four_state
+BENCH_SIM_THREADS     := 4
 
 # Runs every four-state test on the file list in folder $(1) and counts the
 # passes in the shell variable passed
@@ -136,21 +137,65 @@ define bench_four_state_runs
 	for run in $(BENCH_FOUR_STATE_RUNS); do \
 	    log=$(1)/$$run.log; \
 	    args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
-	    timeout 600 $(SIM_RUN) -f $(1)/files.f --top $(BENCH_TOP) --seed 1 \
-	        --timescale 1ns/1ps $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	    timeout 600 $(call SIM_FOUR_STATE,$(1)/files.f,$(BENCH_TOP),$(BENCH_SIM_THREADS)) \
+	        $$args $(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then passed=$$((passed + 1)); verdict=pass; else verdict=FAIL; fi; \
 	    printf '%-28s %s\n' "$$run" $$verdict; \
 	done
 endef
 
+# ---- random start: every register and memory bit drawn before the reset -------
+# A four-state run starts from all-unknown, and an if on an unknown takes its
+# else branch, so a lost reset can pass it unseen. These runs draw a two-state
+# value for every flip-flop and memory bit of rsq_top from each seed, apply the
+# normal reset and check the traffic and registers against the reference model.
+BENCH_RANDOM_START_RUNS  := test=random,seed=1 test=axi
+BENCH_RANDOM_START_SEEDS := 1 2 3 4 5 6
+BENCH_RANDOM_START_DIR   := $(BENCH_DIR)/random_start
+BENCH_RANDOM_START_COUNT := $(words $(foreach seed,$(BENCH_RANDOM_START_SEEDS),$(BENCH_RANDOM_START_RUNS)))
+
+# The design's assertions are left out of these runs, because
+# phase_follows_divider looks back with $past across the first clock edge,
+# before any reset, and fails there from about half of the start states. The
+# four-state and compiled runs keep them.
+# Runs every random-start test from every seed on the file list in folder $(1)
+# and counts the passes in the shell variable passed
+define bench_random_start_runs
+	passed=0; \
+	for seed in $(BENCH_RANDOM_START_SEEDS); do \
+	    for run in $(BENCH_RANDOM_START_RUNS); do \
+	        log=$(1)/$$run.start$$seed.log; \
+	        args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	        timeout 600 $(call SIM_RANDOM_START,$(1)/files.f,$(BENCH_TOP),$(BENCH_SIM_THREADS),$$seed,rsq_top) \
+	            $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	        status=$$?; \
+	        if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then passed=$$((passed + 1)); verdict=pass; else verdict=FAIL; fi; \
+	        printf '%-28s start %-4s %s\n' "$$run" $$seed $$verdict; \
+	    done; \
+	done
+endef
+
+.PHONY: bench-random-start
+bench-random-start: $(BENCH_CELLS)
+	@mkdir -p $(BENCH_RANDOM_START_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_RANDOM_START_DIR)/files.f
+	@$(call bench_random_start_runs,$(BENCH_RANDOM_START_DIR)); \
+	printf 'bench-random-start: %d of %d runs passed\n' $$passed $(BENCH_RANDOM_START_COUNT); \
+	test $$passed -eq $(BENCH_RANDOM_START_COUNT)
+
+# The four-state check includes the random-start runs, which take seconds
 .PHONY: bench-four-state
 bench-four-state: $(BENCH_CELLS)
-	@mkdir -p $(BENCH_FOUR_STATE_DIR)
+	@mkdir -p $(BENCH_FOUR_STATE_DIR) $(BENCH_RANDOM_START_DIR)
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_FOUR_STATE_DIR)/files.f
+	@cp $(BENCH_FOUR_STATE_DIR)/files.f $(BENCH_RANDOM_START_DIR)/files.f
 	@$(call bench_four_state_runs,$(BENCH_FOUR_STATE_DIR)); \
-	printf 'bench-four-state: %d of %d runs passed\n' $$passed $(words $(BENCH_FOUR_STATE_RUNS)); \
-	test $$passed -eq $(words $(BENCH_FOUR_STATE_RUNS))
+	four_state=$$passed; \
+	$(call bench_random_start_runs,$(BENCH_RANDOM_START_DIR)); \
+	printf 'bench-four-state: %d of %d four-state runs and %d of %d random-start runs passed\n' \
+	    $$four_state $(words $(BENCH_FOUR_STATE_RUNS)) $$passed $(BENCH_RANDOM_START_COUNT); \
+	test $$four_state -eq $(words $(BENCH_FOUR_STATE_RUNS)) && test $$passed -eq $(BENCH_RANDOM_START_COUNT)
 
 # ---- four-state self-test ------------------------------------------------------
 # Each bad input is a copy of the RTL with the reset of one register that
@@ -193,3 +238,33 @@ define bench_bad_input
 	    fi; \
 	fi
 endef
+
+# ---- random-start self-test ------------------------------------------------------
+# The bad input is a copy of the RTL without the reset of the bank's
+# error-found register, which feeds the error credits on lnk_credit_valid. An
+# unknown there takes the else branch, so the four-state runs pass it. The
+# random-start runs must fail and name the stray credit.
+bad_file_error_found    := rsq_bank_window.sv
+bad_line_error_found    := error_found_q *<= '0;
+bad_message_error_found := credit for source [0-9]* with no store outstanding
+
+.PHONY: bench-random-start-selftest
+bench-random-start-selftest: $(BENCH_CELLS)
+	@folder=$(BENCH_RANDOM_START_DIR)/selftest/error_found; \
+	rm -rf $$folder; mkdir -p $$folder/rtl; \
+	cp $(BENCH_RTL) $$folder/rtl/; \
+	sed -i "0,/$(bad_line_error_found)/{//d}" $$folder/rtl/$(bad_file_error_found); \
+	removed=$$(diff rtl/$(bad_file_error_found) $$folder/rtl/$(bad_file_error_found) | grep -c '^<'); \
+	printf '%s\n' $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
+	if [ "$$removed" -ne 1 ]; then \
+	    echo "error_found: the copy of $(bad_file_error_found) lost $$removed lines, not one"; exit 1; \
+	fi; \
+	echo "error_found: $(bad_file_error_found) without '$(bad_line_error_found)'"; \
+	$(call bench_four_state_runs,$$folder); \
+	echo "error_found: $$passed of $(words $(BENCH_FOUR_STATE_RUNS)) four-state runs passed"; \
+	$(call bench_random_start_runs,$$folder); \
+	if [ $$passed -lt $(BENCH_RANDOM_START_COUNT) ] && grep -q '$(bad_message_error_found)' $$folder/*.start*.log; then \
+	    echo "bench-random-start-selftest: the bad input failed $$(($(BENCH_RANDOM_START_COUNT) - passed)) of $(BENCH_RANDOM_START_COUNT) random-start runs, as expected"; \
+	else \
+	    echo "bench-random-start-selftest: the bad input was NOT caught"; exit 1; \
+	fi

@@ -60,6 +60,12 @@ class rsq_ref_model;
     copy_word_t  previous;
   } copy_change_t;
 
+  // An event that a port showed, by the cycle in which its counter counts it
+  typedef struct {
+    int          counter;
+    int          cycle;
+  } counted_event_t;
+
   // ---- run state -------------------------------------------------------------
   int    cycle;
   int    errors;
@@ -90,6 +96,7 @@ class rsq_ref_model;
   longint consumed_since_clear;
   longint waits_expected;
   bit     waits_known;
+  counted_event_t counted_events [$];
 
   // ---- L2 slice and memory -----------------------------------------------------
   way_state_e   way_state [256][16];
@@ -158,6 +165,7 @@ class rsq_ref_model;
     for (int k = 0; k < COUNTERS; k++) begin
       events[k] = 0;
     end
+    counted_events.delete();
     outputs_since_clear  = 0;
     consumed_since_clear = 0;
     waits_expected       = 0;
@@ -301,10 +309,12 @@ class rsq_ref_model;
     store.accepted     = 1'b1;
     store.accept_cycle = cycle;
     events[STORES_IN]++;
+    note_event(STORES_IN, cycle);
     credit_owed[source]++;
 
     if (store.expect_error) begin
       events[SEQ_ERRORS]++;
+      note_event(SEQ_ERRORS, cycle);
       error_accept_cycles[source].push_back(cycle);
       return;
     end
@@ -561,6 +571,7 @@ class rsq_ref_model;
           fail($sformatf("MERGE to set %0d way %0d in the base revision", set, way));
         end
         events[L2_MERGES]++;
+        note_event(L2_MERGES, cycle);
         l2_write(set, way, mask, data, "MERGE");
       end
       default:  fail($sformatf("reserved l2_wu_op 3 to set %0d way %0d", set, way));
@@ -576,6 +587,7 @@ class rsq_ref_model;
     line  = {way_tag[set][way], set};
     if (name == "WRITE") begin
       events[L2_WRITES]++;
+      note_event(L2_WRITES, cycle);
     end
     writes_seen++;
     if (!(state == WAY_VALID || (state == WAY_EVICT_SENT && !way_bogus[set][way])
@@ -594,6 +606,7 @@ class rsq_ref_model;
     logic [511:0] enables;
     int way;
     events[MEM_WRITES]++;
+    note_event(MEM_WRITES, cycle);
     memory_writes_seen++;
     way = way_of_line(line);
     if (way >= 0 && !way_bogus[line[7:0]][way] && !poisoned_line.exists(line)) begin
@@ -627,6 +640,7 @@ class rsq_ref_model;
       fail("testbench L2 has more than four updates unanswered");
     end
     events[TAG_UPDATES]++;
+    note_event(TAG_UPDATES, cycle);
 
     // the expected state is judged on the block's own word, in which an
     // uncorrectable error reads as invalid and not pending
@@ -643,6 +657,7 @@ class rsq_ref_model;
     endcase
     if (!expected) begin
       events[PROTOCOL_ERRORS]++;
+      note_event(PROTOCOL_ERRORS, cycle);
     end
 
     state = way_state[set][way];
@@ -685,9 +700,13 @@ class rsq_ref_model;
     change.way      = update.way;
     change.previous = copy_word[update.set][update.way];
     word            = change.previous;
+
+    // A FILL keeps the valid bit as the update decoded it, and an
+    // uncorrectable word decodes as invalid, so the way ends invalid
     case (update.op)
       TU_ALLOC: word = '{valid: 1'b1, pending: 1'b1, tag: update.tag, uncorrectable: 1'b0};
-      TU_FILL:  word = '{valid: word.valid, pending: 1'b0, tag: update.tag, uncorrectable: 1'b0};
+      TU_FILL:  word = '{valid: word.valid && !word.uncorrectable, pending: 1'b0, tag: update.tag,
+                         uncorrectable: 1'b0};
       TU_EVICT: word = '{valid: 1'b0, pending: 1'b1, tag: update.tag, uncorrectable: 1'b0};
       default: begin
       end
@@ -801,6 +820,58 @@ class rsq_ref_model;
   endfunction
 
   // ==========================================================================
+  // Bank turns at the release arbiter
+  // ==========================================================================
+
+  // The stores left one at a time, each as its own command and on one port,
+  // so their output order is the grant order. A bank that still holds
+  // stores may see at most limit grants of other banks between two of its
+  // own. Returns the longest such wait seen.
+  function int check_release_turns(rsq_tb_store stores [$], int limit, string what);
+    rsq_tb_store order [$];
+    int last_output [4];
+    int others [4];
+    int longest;
+    order = stores;
+    order.sort(store) with (store.output_cycle);
+    for (int bank = 0; bank < 4; bank++) begin
+      last_output[bank] = -1;
+      others[bank]      = 0;
+    end
+    foreach (order[i]) begin
+      if (!order[i].consumed) begin
+        fail($sformatf("%s: %s never left", what, order[i].describe()));
+        return -1;
+      end
+      if (i > 0 && order[i].output_cycle == order[i - 1].output_cycle) begin
+        fail($sformatf("%s: two stores left in cycle %0d, so the grant order is not known", what,
+                       order[i].output_cycle));
+      end
+      last_output[order[i].source / 16] = i;
+    end
+
+    longest = 0;
+    foreach (order[i]) begin
+      int granted;
+      granted = order[i].source / 16;
+      others[granted] = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank != granted && last_output[bank] > i) begin
+          others[bank]++;
+          if (others[bank] > longest) begin
+            longest = others[bank];
+          end
+          if (others[bank] == limit + 1) begin
+            fail($sformatf("%s: bank %0d still holds stores after %0d grants of other banks, limit %0d (cycle %0d)",
+                           what, bank, others[bank], limit, order[i].output_cycle));
+          end
+        end
+      end
+    end
+    return longest;
+  endfunction
+
+  // ==========================================================================
   // Counters
   // ==========================================================================
   function longint expected_counter(int k);
@@ -810,6 +881,60 @@ class rsq_ref_model;
       WAITS:    return waits_expected;
       default:  return events[k];
     endcase
+  endfunction
+
+  // Cycles from the port cycle of an event to the cycle in which its counter
+  // counts it, or -1 where no port shows the event. Protocol errors count
+  // from the update's transfer.
+  static function int count_latency(int k);
+    case (k)
+      STORES_IN, L2_WRITES, L2_MERGES, MEM_WRITES, TAG_UPDATES: return 2;
+      SEQ_ERRORS:                                               return 4;
+      PROTOCOL_ERRORS:                                          return 5;
+      default:                                                  return -1;
+    endcase
+  endfunction
+
+  function void note_event(int k, int port_cycle);
+    counted_event_t counted;
+    counted.counter = k;
+    counted.cycle   = port_cycle + count_latency(k);
+    counted_events.push_back(counted);
+    while (counted_events.size() != 0 && counted_events[0].cycle < cycle - 64) begin
+      void'(counted_events.pop_front());
+    end
+  endfunction
+
+  // Events of counter k counted in the given cycle
+  function int counted_in(int k, int count_cycle);
+    int total;
+    total = 0;
+    foreach (counted_events[i]) begin
+      if (counted_events[i].counter == k && counted_events[i].cycle == count_cycle) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // A clear applied at the end of the given cycle keeps the events counted
+  // in that cycle. Counters that no port shows are cleared at quiescence.
+  function void clear_counter_at(int k, int clear_cycle);
+    longint kept;
+    if (count_latency(k) < 0) begin
+      clear_counter(k);
+      return;
+    end
+    if (clear_cycle < cycle - 48) begin
+      fail($sformatf("clear of counter %0d in cycle %0d is older than the event history", k, clear_cycle));
+    end
+    kept = 0;
+    foreach (counted_events[i]) begin
+      if (counted_events[i].counter == k && counted_events[i].cycle >= clear_cycle) begin
+        kept++;
+      end
+    end
+    events[k] = kept;
   endfunction
 
   // Clears take effect at quiescence only, where the split is exact

@@ -204,6 +204,12 @@ module rsq_tb;
     axi_araddr  = env.pins.axi_araddr;
     axi_arprot  = env.pins.axi_arprot;
     axi_rready  = env.pins.axi_rready;
+    scan_mode   = rsq_tb_control_tests::scan_mode_pin;
+    if (rsq_tb_control_tests::read_stream) begin
+      axi_arvalid = 1'b1;
+      axi_araddr  = rsq_tb_env::ID_ADDRESS;
+      axi_rready  = 1'b1;
+    end
   endfunction
 
   // Inputs change at the falling edge of clk, outputs are judged a quarter
@@ -228,22 +234,30 @@ module rsq_tb;
     rsq_tb_traffic_tests traffic;
     rsq_tb_update_tests  updates;
     rsq_tb_control_tests control;
+    rsq_tb_model_cases   cases;
     traffic = new(env);
     updates = new(env);
     control = new(env);
+    cases   = new(env);
     case (test)
       "workload":        traffic.workload();
       "random":          traffic.random_traffic(5, 1200);
       "bursts":          traffic.bursts();
       "updates":         updates.updates();
       "model_cases":     updates.model_cases();
+      "corner_cases":    cases.corner_cases();
       "backpressure":    updates.backpressure();
-      "ecc":             updates.ecc();
+      "ecc": begin
+        updates.ecc(1'b0);
+        cases.corner_cases(1'b0);
+      end
       "sequence_errors": updates.sequence_errors();
       "axi":             control.axi_registers();
       "reset_core":      control.reset_core();
       "reset_axi":       control.reset_axi();
       "reset_joint":     control.reset_joint();
+      "way_states":      control.way_states();
+      "test_mode":       control.test_mode();
       default: begin
         env.model.fail($sformatf("unknown test '%s'", test));
         env.finish_run("");

@@ -1,5 +1,5 @@
 // ============================================================================
-// rsq_tb_control_tests.sv : AXI4-Lite registers and resets
+// rsq_tb_control_tests.sv : AXI4-Lite registers, resets, P3 way states and test mode
 // ============================================================================
 class rsq_tb_control_tests;
 
@@ -8,6 +8,14 @@ class rsq_tb_control_tests;
   rsq_tb_link   link;
   rsq_tb_l2     l2;
   rsq_tb_axi    axi;
+
+  // ---- pins that the environment does not drive --------------------------------
+  // rsq_tb applies them in every cycle. The read stream holds axi_arvalid and
+  // axi_rready at 1 for ID in place of the master's outputs.
+  static bit    scan_mode_pin;
+  static bit    read_stream;
+
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   function new(rsq_tb_env env);
     this.env   = env;
@@ -299,6 +307,7 @@ class rsq_tb_control_tests;
       env.check_counters($sformatf("after core reset %0d", round));
       env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'h3);
     end
+    held_store_updates();
     env.finish();
   endtask
 
@@ -411,7 +420,193 @@ class rsq_tb_control_tests;
       end
       env.check_counters($sformatf("after joint reset %0d", round));
     end
+    test_mode_clocks();
     env.finish();
+  endtask
+
+  // ==========================================================================
+  // Updates into a store held in P3
+  // ==========================================================================
+  task automatic way_states();
+    env.start_up();
+    held_store_updates();
+    env.finish();
+  endtask
+
+  // A hit waits in P3 behind a WRITE held by l2_wu_ready, with a miss held by
+  // mem_ready. An EVICT of its way with another tag makes it a miss, and a
+  // FILL with its own tag then leaves the way invalid and not pending with
+  // the store's tag, so it must stay a miss and leave on the memory port.
+  // Both updates are protocol errors. Only the valid bit that P3 took from
+  // the EVICT tells the two outcomes apart. Three stores pass P3 in each
+  // round, so over two rounds the held store takes each way-state slot.
+  task automatic held_store_updates();
+    for (int round = 0; round < 2; round++) begin
+      int sets [3];
+      logic [31:0] resident;
+      logic [31:0] target;
+      int resident_way;
+      int way;
+      rsq_tb_store stores [3];
+
+      env.wait_quiet(2000, "held store set-up");
+      sets[0] = env.rnd.range(0, 255);
+      sets[1] = (sets[0] + 1 + env.rnd.range(0, 84)) % 256;
+      sets[2] = (sets[1] + 1 + env.rnd.range(0, 84)) % 256;
+      resident = model.new_line(sets[0]);
+      target   = model.new_line(sets[2]);
+      env.make_resident(resident, resident_way);
+      env.make_resident(target, way);
+
+      env.write_ready.set_mode(rsq_tb_ready::READY_NEVER);
+      env.memory_ready.set_mode(rsq_tb_ready::READY_NEVER);
+      stores[0] = link.make_random(env.rnd.range(0, 63), resident);
+      stores[1] = link.make_random(env.rnd.range(0, 63), model.new_line(sets[1]));
+      stores[2] = link.make_random(env.rnd.range(0, 63), target);
+      foreach (stores[i]) begin
+        env.wait_credit(stores[i].source);
+        link.send(stores[i]);
+        env.cycles(16);
+      end
+      if (env.pins.l2_wu_valid !== 1'b1 || env.pins.mem_valid !== 1'b1) begin
+        model.fail("the held WRITE and miss are not both at their ports");
+      end
+
+      l2.send(rsq_ref_model::TU_EVICT, sets[2], way, target[31:8] ^ 24'h00_0001);
+      env.cycles(8);
+      l2.send(rsq_ref_model::TU_FILL, sets[2], way, target[31:8]);
+      env.cycles(8);
+      if (stores[2].consumed) begin
+        model.fail($sformatf("%s left P3 before the EVICT and FILL of its way", stores[2].describe()));
+      end
+      env.write_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+      env.cycles(24);
+      env.memory_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+      env.wait_quiet(2000, "a store held across an EVICT and a FILL");
+      if (!stores[2].consumed || !stores[2].to_memory) begin
+        model.fail($sformatf("%s held in P3 across an EVICT and a FILL of its way did not leave as a miss",
+                             stores[2].describe()));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+  task automatic test_mode();
+    env.start_up();
+    test_mode_clocks();
+    env.finish();
+  endtask
+
+  // scan_mode at 1 with scan_en at 0 while clk keeps running. Both clock
+  // roots take scan_clk and every register keeps its functional input, in the
+  // RTL and in the netlists alike. clk_axi_phase must change at each rising
+  // edge of scan_clk and at no other time, and a held read stream must see
+  // each axi_rvalid for one scan_clk period, because the slave's clock is
+  // scan_clk too. No shift is made: with scan_en at 1 the netlists' outputs
+  // show chain data that the RTL does not have. Both resets follow, with the
+  // first read offered as they end.
+  task automatic test_mode_clocks();
+    real  period_ns;
+    int   scan_cycles;
+    int   window;
+    logic phase;
+    int   since_change;
+    int   changes;
+    int   high_run;
+    int   reads;
+    bit   failed;
+    int   first;
+    int   release_cycle;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941176;
+    end
+    scan_cycles = int'($ceil(SCAN_PERIOD_NS / period_ns));
+    window      = 30 * scan_cycles;
+
+    // The block leaves functional use, so the environment's checks stand
+    // aside until both resets have been applied again
+    env.wait_quiet(2000, "test mode set-up");
+    env.core_reset_seen = 1'b0;
+    env.axi_reset_seen  = 1'b0;
+    scan_mode_pin = 1'b1;
+    env.cycles(3 * scan_cycles);
+
+    // clk_core
+    phase        = env.pins.clk_axi_phase;
+    since_change = 0;
+    changes      = 0;
+    failed       = 1'b0;
+    for (int i = 0; i < window && !failed; i++) begin
+      env.cycles(1);
+      since_change++;
+      if (env.pins.clk_axi_phase !== phase) begin
+        if (changes > 0 && since_change < scan_cycles - 2) begin
+          model.fail($sformatf("clk_axi_phase changed %0d cycles after its last change with scan_mode at 1, where scan_clk gives %0d",
+                               since_change, scan_cycles));
+          failed = 1'b1;
+        end
+        phase        = env.pins.clk_axi_phase;
+        since_change = 0;
+        changes++;
+      end else if (since_change > scan_cycles + 1) begin
+        model.fail($sformatf("clk_axi_phase unchanged for %0d cycles with scan_mode at 1", since_change));
+        failed = 1'b1;
+      end
+    end
+
+    // clk_axi
+    read_stream = 1'b1;
+    high_run    = 0;
+    reads       = 0;
+    failed      = 1'b0;
+    for (int i = 0; i < window && !failed; i++) begin
+      env.cycles(1);
+      if (env.pins.axi_rvalid === 1'b1) begin
+        high_run++;
+        if (env.pins.axi_rdata !== rsq_tb_env::ID_VALUE || env.pins.axi_rresp !== rsq_tb_env::OKAY) begin
+          model.fail($sformatf("read of ID with scan_mode at 1 gave %08h response %0d", env.pins.axi_rdata,
+                               env.pins.axi_rresp));
+          failed = 1'b1;
+        end
+      end else begin
+        if (high_run > scan_cycles + 1) begin
+          model.fail($sformatf("axi_rvalid stayed 1 for %0d cycles with axi_rready at 1 and scan_mode at 1, longer than one scan_clk period",
+                               high_run));
+          failed = 1'b1;
+        end
+        if (high_run > 0) begin
+          reads++;
+        end
+        high_run = 0;
+      end
+    end
+    read_stream = 1'b0;
+    if (!failed && reads < 5) begin
+      model.fail($sformatf("only %0d reads answered in %0d scan_clk periods with scan_mode at 1", reads, window / scan_cycles));
+    end
+
+    // both resets before functional use
+    scan_mode_pin = 1'b0;
+    env.core_reset_request = 1'b0;
+    env.axi_reset_request  = 1'b0;
+    env.cycles(rsq_tb_env::RESET_CYCLES - 1);
+    first = axi.read(rsq_tb_env::CTRL_ADDRESS);
+    env.cycles(1);
+    env.core_reset_request = 1'b1;
+    env.axi_reset_request  = 1'b1;
+    env.resets_applied++;
+    release_cycle = env.cycle;
+    env.axi_wait(first, "the first read after test mode");
+    check_first_access(first, release_cycle, "test mode and both resets");
+    if (axi.requests[first].read_data !== 32'h3) begin
+      model.fail($sformatf("CTRL reads %08h after test mode and both resets", axi.requests[first].read_data));
+    end
+    env.wait_init();
+    env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h1);
+    env.check_no_waits("after test mode");
   endtask
 
 endclass

@@ -693,7 +693,7 @@ class rsq_tb_update_tests;
     axi.randomize_timing = 1'b1;
   endtask
 
-  task automatic ecc();
+  task automatic ecc(bit last = 1'b1);
     int hit_latency;
     int miss_latency;
     int bits [$] = '{0, 7, 13, 23, 24, 25, 26, 29, 31};
@@ -816,7 +816,9 @@ class rsq_tb_update_tests;
     model.events[rsq_ref_model::ECC_CORRECTED] += 1;
     env.check_counters("after reserved updates");
     ecc_every_position();
-    env.finish();
+    if (last) begin
+      env.finish();
+    end
   endtask
 
   // ==========================================================================
