@@ -46,6 +46,16 @@ for level in rsq_bank rsq_probe rsq_top; do
     --out "$log_dir/signoff-$level"
 done
 
+# ---- eco revision: patched sources, design and bench ------------------------
+eco_function() {
+  make eco-src || return 1
+  for level in rsq_probe rsq_top; do
+    signoff_step "$log_dir/eco-$level" "signoff/${level}_eco.toml" \
+      --only lock,design,bench -j 12 --out "$log_dir/signoff-eco-$level" || return 1
+  done
+}
+step "eco-function" eco_function
+
 # ---- flow through global placement and scan stitch, equivalence -------------
 step "flow-rsq_bank" make ci-flow
 step "floorplan-check-rsq_bank" make check-floorplan-rsq_bank

@@ -2,7 +2,9 @@
 # ============================================================================
 # gen_designs.py : writes designs/*.json from the RTL file names
 # ============================================================================
-"""Writes the sign-off design descriptions of the three levels.
+"""Writes the sign-off design descriptions of the three levels, and those of
+the probe and the top in the eco revision. The eco ones name the patched
+copy that make eco-src writes under build/eco/src.
 
 Run from the repository root: python3 scripts/gen_designs.py
 The files it writes say that they are generated.
@@ -43,21 +45,31 @@ PLUSARGS = [
     "+test=reset_joint",
 ]
 
+# ---- eco revision -----------------------------------------------------------
+ECO_SRC = "build/eco/src"
+ECO_BENCH = BENCH[:-1] + ["tb/rsq_tb_eco_tests.sv", BENCH[-1]]
+ECO_PLUSARGS = [entry for entry in PLUSARGS if entry != "+test=updates"] + ["+test=eco"]
+
 CLOCK = {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}
 SCAN_CLOCK = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
 RESET = {"port": "rst_core_n", "active": "low", "sync": False}
 PARTITION_RESET = {"port": "rst_n", "active": "low", "sync": True}
 
 
-def bench(instance, rest):
-    entry = {"top": "rsq_tb", "files": rest + BENCH, "inc": [], "data": [],
-             "seconds": 40, "plusargs": PLUSARGS, "timescale": "1ns/1ps"}
+def bench(instance, rest, files=BENCH, plusargs=PLUSARGS):
+    entry = {"top": "rsq_tb", "files": rest + files, "inc": [], "data": [],
+             "seconds": 40, "plusargs": plusargs, "timescale": "1ns/1ps"}
     if instance:
         entry["instance"] = instance
     return entry
 
 
-def design(top, files, reset, bench_entry, macros, more_resets=None, clocks=(CLOCK,)):
+def eco(paths):
+    return [f"{ECO_SRC}/{path}" for path in paths]
+
+
+def design(top, files, reset, bench_entry, macros, more_resets=None, clocks=(CLOCK,),
+           model="tb/rsq_ref_model.sv"):
     entry = {
         "generated": "by scripts/gen_designs.py; do not edit",
         "top": top,
@@ -67,7 +79,7 @@ def design(top, files, reset, bench_entry, macros, more_resets=None, clocks=(CLO
         "reset": reset,
         "bench": bench_entry,
         "spec": "doc/interface.rst",
-        "model": "tb/rsq_ref_model.sv",
+        "model": model,
         "macros": macros,
         "platform": "asap7",
         "flow": {"config": f"flow/{top}.tcl",
@@ -95,6 +107,15 @@ def main():
         "rsq_probe": design("rsq_probe", probe_files, PARTITION_RESET,
                             bench("dut.u_probe", PACKAGE + SHARED + BANK + TOP_ONLY),
                             ["fakeram_256x128"]),
+        "rsq_top_eco": design("rsq_top", eco(top_files), RESET,
+                              bench(None, [], eco(ECO_BENCH), ECO_PLUSARGS),
+                              ["fakeregfile_128x64", "fakeram_256x128", "rsq_bank", "rsq_probe"],
+                              [{"port": "rst_axi_n", "active": "low", "sync": False}],
+                              (CLOCK, SCAN_CLOCK), model=eco(["tb/rsq_ref_model.sv"])[0]),
+        "rsq_probe_eco": design("rsq_probe", eco(probe_files), PARTITION_RESET,
+                                bench("dut.u_probe", eco(PACKAGE + SHARED + BANK + TOP_ONLY),
+                                      eco(ECO_BENCH), ECO_PLUSARGS),
+                                ["fakeram_256x128"], model=eco(["tb/rsq_ref_model.sv"])[0]),
     }
     os.makedirs("designs", exist_ok=True)
     for name, entry in designs.items():
