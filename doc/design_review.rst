@@ -14,10 +14,10 @@ sequence_errors, ecc, axi, reset_core, reset_axi and reset_joint. The
 Specification, section 13.3, gives what each covers. The models are the message
 model and the pipeline model of the Specification, section 13.2, and the case
 names (B1 to B10, M1 to M4) are their counterexamples, which the updates run
-contains. Both models have been run and pass. The eco revision is not built
-yet, so its cases are not yet covered. Every level has been routed to GDS
-and run through sign-off (runs/, first full pass record). A case that no run
-covers yet says so.
+contains. Both models have been run and pass. The eco revision's cases run
+in its own testbench run, rsq_tb +test=eco (make bench-eco). Every level has
+been routed to GDS and run through sign-off (runs/, first full pass record). A
+case that no run covers yet says so.
 
 The models added three rules that neither review found. The line rule comes
 before the hit rules in P3 (B8, M3). The ALLOC ACK condition is taken in the
@@ -161,8 +161,11 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - minor
      - The l2_wu_op output registers and their path are kept in the base
        netlist.
-     - Base netlist and probe timing view inspected for the arc, not yet
-       recorded. The late change's frozen-pin check is not yet written.
+     - The base probe netlist keeps u_output.op_q[1], and the probe's
+       slow-corner timing view (make views) has its clk to l2_wu_op[1] arc.
+       The eco run sends MERGEs (l2_wu_op 2) through that register in the
+       cases ACK boundary, MERGE held, ACK queue full and M2. The late
+       change's frozen-pin check is not yet written.
    * - R14
      - At COMBINE_ENTRIES 3 a bank has about 3,350 scan flip-flops, so its two
        chains exceed the planned 1,500.
@@ -213,7 +216,11 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        the L2 after the fill has landed.
      - minor
      - The L2 applies a MERGE that arrives after its fill at once.
-     - Not yet covered (eco revision not built).
+     - The eco run, case FILL around a MERGE, with the FILL transferred in
+       each cycle from 7 before to 3 after the store's offer. The store
+       merges unless its lookup sees the FILL, when it writes, and the
+       testbench's L2 takes a MERGE that arrives after the fill at once. The
+       case MERGE held until its data lands covers one that arrives before.
    * - R20
      - The platform's SRAM models have the wrong ports, OR each write into the
        old word and give X without a read, so tag words and reused slots go
@@ -231,7 +238,15 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        the store waits for the FILL as in the base revision, which already
        brings the ACK-outstanding flag to the hit select.
      - Both models with the rule off fail as expected (B1, B1b, M1). The
-       eco form in the testbench is not yet covered.
+       eco run covers B1 and B1b with the ALLOC moved cycle by cycle against
+       four stores to its line, M1 against a miss held by mem_ready, the
+       ACK boundary (the ALLOC ACK accepted from 14 cycles before to 2 after
+       the store's offer, with a MERGE only at 2 or more before), a hit long
+       before the ACK, the ACK queue full with the ALLOC in each of its four
+       places, and the way evicted and allocated again before the hit. The
+       reference model fails a MERGE decided before its ALLOC ACK was
+       accepted, and a hit select without the rule is caught by it (make
+       bench-eco-selftest).
    * - S2
      - Updates were to change held stores up to P4, whose command may already
        be offered on a port. Changing it breaks the stable payload, and

@@ -9,181 +9,417 @@ Tazawa-RSQ is delivered as one hardened block, rsq_top, which holds four
 rsq_bank partitions and one rsq_probe partition. The GPU die carries 96
 instances, one for each 256 KB L2 slice, each between the link layer and its
 slice. The block is delivered in two revisions with the same outline, pins and
-timing arcs (section 11). Nothing has been routed yet. The budgets below are
-planned, and the outline is derived from the placed partitions.
+top database (section 12).
 
-2 Clocks
+Every measured figure in this document is of the base revision, and the run
+or file that gave it is named beside it. Report files are named under the
+build folder (build/), as the make targets write them. Limits are marked as
+such.
+
+2 Outline and Pins
+==================
+
+The die is a 2:1 landscape rectangle of 396.36 x 198.18 um (78,550 um^2),
+derived from the routed partitions (Specification, section 9.1) and fixed with
+the RTL. The block routes on M1 to M7, so the chip routes over it on M8 and
+above.
+
+The signal pins are placed by interface on the edges given in the following
+table. Positions, layers and counts are those of the routed top
+(build/rsq_top/base/final.def). Positions are pin centres, x from the west edge
+and y from the south edge.
+
+====== ===== ====== ======= ===================================== ==================================
+Edge   Layer Inputs Outputs Interfaces                            Position
+====== ===== ====== ======= ===================================== ==================================
+West   M4    623    29      Link ingress (lnk\_) and credits      y 1.8 to 64.0 um, beside the
+                            (lnk_credit\_)                        ingress band
+North  M3    40     592     L2 tag update (l2_tu\_) and           x 321.5 to 325.4 um (l2_tu\_),
+                            write-update (l2_wu\_)                x 346.6 to 390.2 um (l2_wu\_),
+                                                                  above the probe
+East   M4    1      609     Memory write (mem\_)                  y 79.9 to 184.7 um, level with the
+                                                                  probe's own pins
+South  M5    93     58      AXI4-Lite, clocks, resets, scan,      clk at x 200.652 um and scan_clk
+                            clk_axi_phase                         at x 200.556 um, the other 149
+                                                                  pins from x 1.1 to 395.2 um
+====== ===== ====== ======= ===================================== ==================================
+
+The north and east pins stand level with the probe's own pins, so the strip
+between carries straight wires only. The south pins keep 0.1 um clear of the
+top's M5 supply straps. The ports themselves are listed in the Interface
+Specification, section 2.
+
+The supply pins are the top's M7 straps, 37 for each of VDD and VSS. Each is
+0.544 um wide and runs the full height of the die, and the straps of one net
+stand 10.8 um apart (VSS at x 2.0 um and VDD at x 2.768 um, then every 10.8
+um).
+
+3 Clocks
 ========
 
-clk is the link's flit clock at 1.0625 GHz. The block's tree adds at most 595
-ps of insertion delay to any register or macro clock pin, and at most 100 ps of
-skew, so that it balances with the link layer and the L2 on the same clock.
-clk must run during both resets, because the resets are synchronized on it.
+3.1 Clock Pins
+--------------
 
-scan_clk is a 100 MHz shift clock, asynchronous to clk. In func mode, scan_mode
-and scan_en must be held at 0. In shift mode both are 1 and scan_clk clocks
-every register and macro.
+clk is the link's flit clock at 1.0625 GHz (941.176 ps). clk must run during
+both resets, because the resets are synchronized on it. scan_clk is a shift
+clock of at most 100 MHz, asynchronous to clk. In func mode scan_mode and
+scan_en must be held at 0. In shift mode both are 1 and scan_clk clocks every
+register and macro.
 
-The AXI4-Lite clock, clk_axi, is clk divided by two inside the block and is not
-a pin. An AXI4-Lite master runs on clk and follows clk_axi_phase (section 3).
+The AXI4-Lite clock, clk_axi, is clk divided by two inside the block and is
+not a pin. An AXI4-Lite master runs on clk and follows clk_axi_phase (section
+4).
 
-3 clk_axi_phase
+3.2 Insertion Delay and Skew
+----------------------------
+
+The block's clock tree adds at most 595 ps of insertion delay on clk and at
+most 714 ps on clk_axi to any register or macro clock pin, with at most 100 ps
+of skew, so that the chip can balance it with the link layer and the L2 on the
+same clock. The figures measured flat over every level's final netlist and
+extraction are given in the following table (make flat-clock, reports
+build/flat/base/clock_SS_func.rpt, clock_FF_func.rpt, clock_SS_shift.rpt and
+clock_FF_shift.rpt). They are late arrivals without derates.
+
+========= ===== ====== ======== ======== ======== ======== ======== ======== ========
+Clock     Mode  Sinks  Limit    SS max   SS min   SS skew  FF max   FF min   FF skew
+========= ===== ====== ======== ======== ======== ======== ======== ======== ========
+clk       func  21,802 595 ps   527.4 ps 456.6 ps 70.8 ps  294.4 ps 256.3 ps 38.1 ps
+clk_axi   func  333    714 ps   486.2 ps 482.8 ps 3.4 ps   258.6 ps 254.9 ps 3.7 ps
+scan_clk  shift 22,135 none     535.9 ps 465.1 ps 70.8 ps  296.7 ps 256.2 ps 40.5 ps
+========= ===== ====== ======== ======== ======== ======== ======== ======== ========
+
+The latest clk sinks at SS are in the probe (u_probe, 527.4 ps) and the
+earliest in u_bank3 (456.6 ps). The clk_axi tree is balanced to the top's clk
+registers.
+
+The port budgets of section 6 count from the mean clock arrival at the block's
+registers. Sign-off measured that mean on the layouts of commit 80db98a
+(runs/, top supply record) at the values given in the following table.
+
+========= ===== ======== ======== ========
+Clock     Mode  SS       TT       FF
+========= ===== ======== ======== ========
+clk       func  491.3 ps 349.2 ps 268.3 ps
+clk_axi   func  489.2 ps 343.7 ps 261.2 ps
+scan_clk  shift 499.7 ps 352.3 ps 268.2 ps
+========= ===== ======== ======== ========
+
+4 clk_axi_phase
 ===============
 
 clk_axi_phase tells the master which clk edges are rising edges of clk_axi. A
 master that samples it at a clk edge and sees 1 knows that the next clk edge
-is a rising edge of clk_axi. The master drives and samples the AXI4-Lite signals
-only at those edges. The simplest master keeps one phase flip-flop that it
-loads with the sampled value, and enables its AXI4-Lite registers when that
-flip-flop is 1. The phase restarts after every joint reset, so the master must
-follow it continuously rather than align once. The budgets of the AXI4-Lite
-ports (940 ps) count against the clk_axi period of 1882 ps, and clk_axi_phase
-itself has an output budget of half a clk cycle (470.6 ps) on clk.
+is a rising edge of clk_axi. The master drives and samples the AXI4-Lite
+signals only at those edges. The simplest master keeps one phase flip-flop
+that it loads with the sampled value, and enables its AXI4-Lite registers when
+that flip-flop is 1. The phase restarts after every joint reset, so the master
+must follow it continuously rather than align once. The sequence is given in
+the Interface Specification, section 8.4.
 
-4 Resets
+5 Resets
 ========
 
 rst_core_n and rst_axi_n are asynchronous, active low, and are synchronized
-inside the block. Each must be held low for at least 16 clk cycles.
+inside the block by two-stage synchronizers on clk. Their minimum lengths are
+given in the following table (Specification, section 2.2, and Interface
+Specification, section 8.5).
+
+=========== ================== =================================================
+Reset       Held low at least  Clears
+=========== ================== =================================================
+rst_core_n  16 clk cycles      Store state, tag copy (by the clearing pass),
+                               event counters
+rst_axi_n   16 clk cycles      AXI4-Lite slave, CTRL, ECC_INJECT, counter
+                               shadows
+=========== ================== =================================================
+
+The length covers the synchronizer, the reset registers of the top and the
+partitions and two clk_axi edges. The constraints bound each reset port to one
+clock period (clk in func, scan_clk in shift) up to the synchronizer's first
+stage, with no hold check.
 
 rst_core_n must also reset the link sender and the L2 slice. The sender then
-restarts with 8 credits and sequence number 0 for every source, and the L2 with
-all tags invalid, which matches the cleared tag copy. The memory side must
-either be reset with rst_core_n or discard a write whose mem_valid falls without
-a transfer, because a core reset withdraws an offered write. The AXI4-Lite
-master must be reset with rst_axi_n, because an AXI4-Lite reset drops a transfer
-in progress without a response.
+restarts with 8 credits and sequence number 0 for every source, and the L2
+with all tags invalid, which matches the cleared tag copy. The memory side
+must either be reset with rst_core_n or discard a write whose mem_valid falls
+without a transfer, because a core reset withdraws an offered write. The
+AXI4-Lite master must be reset with rst_axi_n, because an AXI4-Lite reset drops
+a transfer in progress without a response.
 
 Either reset may be asserted alone. A core reset leaves the AXI4-Lite slave
 working, with the counters reading 0. An AXI4-Lite reset leaves the store
-traffic running and returns CTRL to its reset value. The exact behaviour and the
-times after each reset are in the Interface Specification, section 8.
-
-5 Start-Up
-==========
+traffic running and returns CTRL to its reset value. After a scan shift both
+resets must be applied before functional use.
 
 After rst_core_n rises, lnk_ready rises within 8 cycles. The sender may then
-send up to 8 stores for each source, which the banks hold in their windows. The
-probe clears its tag copy in 256 cycles. Within 280 cycles of the reset,
+send up to 8 stores for each source, which the banks hold in their windows.
+The probe clears its tag copy in 256 cycles. Within 280 cycles of the reset,
 l2_tu_ready rises and STATUS.INIT_DONE reads 1. The probe then takes released
-stores, the first commands leave on the L2 and memory ports, and credits start
-to return. Until then the link sees no credit, so a sender that has used its 8
-credits for a source waits about 270 cycles.
+stores and credits start to return, so a sender that has used its 8 credits
+for a source waits about 270 cycles.
 
-The L2 may send its first tag update in the first cycle in which l2_tu_ready is
-1. It must keep at most 4 updates unanswered and gets at most one update
-accepted every second cycle.
+6 Port Budgets
+==============
 
-6 L2 and Memory Side
+The port budgets are the delays outside the block, counted from the mean clock
+arrival at the block's registers (section 3.2), with a minimum delay of 0. The
+functional budgets are given in the following table, as the top's functional
+constraints set them from the shared budget file (constraints/rsq_top.func.sdc
+and constraints/rsq_budget.sdc). The sign-off limits of the top
+(signoff/rsq_top.limits.toml) hold the same budgets for the lnk\_, l2\_, mem\_
+and axi\_ ports.
+
+========================= ====== ============================================ ======== ========
+Interface                 Edge   Ports                                        Clock    Budget
+========================= ====== ============================================ ======== ========
+Link ingress              west   lnk_valid, lnk_source, lnk_seq, lnk_line,    clk      380 ps
+                                 lnk_mask, lnk_data (in)
+Link ready and credits    west   lnk_ready, lnk_credit_valid,                 clk      380 ps
+                                 lnk_credit_source (out)
+L2 tag update, ready      north  l2_tu_valid, l2_tu_op, l2_tu_set,            clk      420 ps
+                                 l2_tu_way, l2_tu_tag, l2_wu_ready (in)
+L2 write-update           north  l2_wu_valid, l2_wu_op, l2_wu_set,            clk      420 ps
+                                 l2_wu_way, l2_wu_mask, l2_wu_data,
+                                 l2_tu_ready (out)
+Memory ready              east   mem_ready (in)                               clk      500 ps
+Memory write              east   mem_valid, mem_line, mem_mask, mem_data      clk      500 ps
+                                 (out)
+AXI4-Lite                 south  axi\_ (in and out)                           clk_axi  940 ps
+Phase                     south  clk_axi_phase (out)                          clk      470.6 ps
+Scan data in func mode    south  scan_in (in), scan_out (out)                 clk      470.6 ps
+========================= ====== ============================================ ======== ========
+
+The AXI4-Lite budgets count against the clk_axi period of 1882.353 ps.
+clk_axi_phase is read with clk by the AXI4-Lite master, and the scan ports
+carry no data in func mode, so both get half of the clk period. scan_mode and
+scan_en are constant in each mode. In shift mode every port other than the
+clock pins, scan_mode, scan_en and the resets gets half of the scan_clk period
+(5,000 ps) on scan_clk.
+
+The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R, clk and
+scan_clk by a BUFx8_ASAP7_75t_R, and that every output drives 6 fF. Timing is
+checked with 28 ps of setup and 10 ps of hold uncertainty and 5% early and
+late derates. Every output comes from a register beside its pin, and every
+input reaches a register or the probe's hold logic. l2_wu_ready and mem_ready
+are the only inputs that drive wide logic in the same cycle.
+
+7 L2 and Memory Side
 ====================
 
 The block's ordering rests on the L2 slice and the memory side keeping the
-following rules, which the protocol models assume. The Interface
-Specification, sections 5 to 7, gives them in full.
+rules below, which the protocol models assume. The Interface Specification,
+sections 5 to 7, gives them in full.
 
-1. The L2 keeps at most 4 tag updates unanswered, an update being answered when
-   its ACK is accepted.
+1. The L2 keeps at most four tag updates unanswered, an update being answered
+   when its ACK is accepted. A fifth unanswered update breaks the contract.
 2. The L2 reads a line from memory for an ALLOC only after the ALLOC's ACK.
 3. After an EVICT's ACK the L2 writes the line back, and sends the FILL of that
    way only after memory has accepted the write-back.
 4. The L2 never allocates a line that a way of the set holds, including a way
    under eviction until that eviction's FILL.
 5. With the eco revision, the L2 applies a held MERGE as soon as the fill data
-   lands, whether or not it can send the FILL yet.
+   lands, whether or not it can send the FILL yet, and applies at once a MERGE
+   that reaches it after the fill has landed.
 6. Memory orders a write that it has accepted ahead of any later read of that
    line, and applies writes to one line from the block and from the L2 in the
    order in which it accepts them.
 
-7 Port Budgets
-==============
+The block sends MERGE (l2_wu_op 2) only in the eco revision, and only after the
+ACK of that way's ALLOC has been accepted by the L2. Until then a store that
+hits the fill-pending way waits for the FILL and leaves as a WRITE, as in the
+base revision. The base revision never sends op 2 and works with either L2.
 
-The port budgets are the delays outside the block, counted from the mean clock
-arrival at the block's registers, with a minimum delay of 0. They are given in
-the following table.
+8 Supply and IR Drop
+====================
 
-============================ ======= ========= =================================
-Interface                    Edge    Budget    Clock
-============================ ======= ========= =================================
-Link ingress and credits     west    380 ps    clk
-L2 write-update, tag update  north   420 ps    clk
-Memory write                 east    500 ps    clk
-AXI4-Lite                    south   940 ps    clk_axi (clk_axi_phase)
-clk_axi_phase                south   470.6 ps  clk
-============================ ======= ========= =================================
+The supply current is given in the following table. It is the power of the
+top's whole sign-off run of the first full pass (runs/, first full pass
+record, and the power_mw figures of runs/signoff.csv), on the testbench's
+workload run in func mode at TT, divided by the 0.7 V supply. Each partition
+counts with the power of its own sign-off run.
 
-Every output comes from a register beside its pin, and every input reaches a
-register or the probe's hold logic. l2_wu_ready and mem_ready are the only
-inputs that drive wide logic in the same cycle.
+=================== ========== ===========
+Part                Power      Current
+=================== ========== ===========
+u_bank0 to u_bank3  78.68 mW   112.4 mA
+                    each       each
+u_probe             37.27 mW   53.2 mA
+Top's own cells     15.42 mW   22.0 mA
+(the remainder)
+Block               367.4 mW   524.9 mA
+=================== ========== ===========
 
-8 Outline and Pins
-==================
+The macro power in these figures is the planned 1.5 mW for each
+fakeregfile_128x64 and 3 mW for each fakeram_256x128 (Specification, section
+10). The activity comes from a simulation without cell delays, so glitch power
+is left out.
 
-The outline is a 2:1 landscape rectangle of 396.36 x 198.18 um (78,550
-um^2), derived from the routed partitions (Specification, section 9.1),
-against the plan's first estimate of 391 x 196 um. It is fixed with the RTL. The pins are placed by interface on the
-edges given in the following table.
+The static IR-drop limit is 2% of each rail inside the block. Each level may
+take at most 1% (the top, each bank and the probe), and the top's drop and the
+drop of the partition under it must sum to at most 2% on each rail. The
+chip's own grid is budgeted apart from it. The figures are given in the
+following table.
 
-====== ======================================= ===============================
-Edge   Pins                                    Count
-====== ======================================= ===============================
-West   Link ingress and credits, south part    652
-North  L2 write-update and tag update, above   632
-       the probe (east end of the edge)
-East   Memory write                            610
-South  AXI4-Lite, clocks, resets, scan,        151, clock pins at the middle
-       clk_axi_phase
-====== ======================================= ===============================
+========= ======= ============= ============= =================================================
+Level     Limit   VDD           VSS           Source
+========= ======= ============= ============= =================================================
+rsq_top   1%      0.43%         0.39%         Sign-off with slack, ir and clocks only, on the
+                  (2.98 mV)     (2.73 mV)     layouts of commit 80db98a (runs/, top supply
+                                              record)
+rsq_bank  1%      own run       own run       The bank's whole sign-off run, recorded
+                                              separately
+rsq_probe 1%      own run       own run       The probe's whole sign-off run, recorded
+                                              separately
+========= ======= ============= ============= =================================================
 
-The block routes on M1 to M7, so the chip routes over it on M8 and above. Its
-supply pins are the top's M7 straps. Its static IR-drop share is 2% of each
-rail inside the block, split as 1% in the top and 1% in each partition, and the
-chip's own grid is budgeted apart from it.
+The top's figures hold the top's own cells only. In that run the drop
+analysis gave each partition 0 W, so the current that reaches the banks and
+the probe through the top's grid is not in them. The top's whole sign-off
+run, which counts each partition with its own run's power, gives the top's
+share for the split, and its record holds it.
 
 9 Scan
 ======
 
 The block has 16 scan chains, scan_in[15:0] to scan_out[15:0], shifted by
-scan_clk at 100 MHz with scan_mode and scan_en at 1. Chains 0 to 7 belong to the
-banks (two each), chains 8 to 13 to the probe and chains 14 and 15 to the top's
-own registers. Every chain holds at most 1,700 flip-flops, and the longest, a
-bank's, holds about 1,573 (from the first synthesis), a shift of about 16 us.
-No chain ends on a synchronizer's first stage. After a scan shift the registers
-hold shifted data, so both resets must be applied before functional use. The
-chains do not reach the tag and window macros, and the clearing pass of the
-core reset rewrites the tag copy.
+scan_clk with scan_mode and scan_en at 1. The chains are given in the
+following table, with the lengths written by each level's scan stitch
+(build/rsq_bank/base/reports/scan_chains.rpt,
+build/rsq_probe/base/reports/scan_chains.rpt and the top's
+build/rsq_top/base/layout/scan_chains.rpt).
+
+================== ============================ ============== ============
+scan_in, scan_out  Level                        Clock in func  Flip-flops
+================== ============================ ============== ============
+[0], [2], [4], [6] u_bank0 to u_bank3, first    clk            1,573 each
+                   chain
+[1], [3], [5], [7] u_bank0 to u_bank3, second   clk            1,574 each
+                   chain
+[8] to [12]        u_probe                      clk            1,289 each
+[13]               u_probe                      clk            1,290
+[14]               rsq_top, own registers       clk            1,395
+[15]               rsq_top, own registers       clk_axi        333
+================== ============================ ============== ============
+
+Every chain holds at most 1,700 flip-flops. The longest holds 1,574, a shift
+of about 15.7 us at 100 MHz. A chain holds the registers of one clock only,
+and no chain ends on a synchronizer's first stage. The scan shift simulation
+of the final netlists (make scan-shift) shifts every chain and checks its
+length. The chains do not reach the tag and window macros, and the clearing
+pass of the core reset rewrites the tag copy. After a scan shift the
+registers hold shifted data, so both resets must be applied before functional
+use.
 
 10 Hand-Off Views
-==================
+=================
 
-Each revision is handed off with the views given in the following table. The
-Makefile builds them from a clean checkout, and none of them is committed.
+Each revision is handed off with the views given in the following table.
+make views REVISION=base (or eco) builds them into build/views/REVISION from
+each level's final database, layout, netlist and extraction, with the rules of
+mk/views.mk and the scripts flow/views/abstract.tcl and flow/views/sdc.tcl.
+None of them is committed.
 
-=================== ===================================================
-View                Contents
-=================== ===================================================
-GDS                 rsq_top with its partitions merged
-LEF                 Abstract of rsq_top, and of rsq_bank and rsq_probe
-Liberty             Timing models of rsq_top, rsq_bank and rsq_probe at
-                    the slow and fast corners
-Netlist             Verilog netlist of each level
-SPEF                Extracted parasitics of each level
-SDC                 Constraints of each level for func and shift
-=================== ===================================================
+========= ===================================== ==============================================
+View      Files                                 How it is built
+========= ===================================== ==============================================
+GDS       gds/LEVEL.gds, gds/rsq_top_merged.gds Copies of each level's final layout. The top's
+                                                own stream holds the partitions as empty
+                                                cells, and the merged one holds their layouts.
+LEF       lef/LEVEL.lef                         The abstract script at SS. Obstructions above
+                                                M2 are cut back to the outline, and the supply
+                                                straps are written as pieces of at most 5.4 um.
+Liberty   lib/LEVEL_CORNER.lib                  The abstract script, one corner a session (SS,
+                                                TT, FF), with propagated clocks on the level's
+                                                extraction and without set_driving_cell. The
+                                                top's sessions read the partitions' views of
+                                                the same corner.
+Verilog   verilog/LEVEL.v                       The final netlist of each level, as the
+                                                layout's last step wrote it.
+SPEF      spef/LEVEL_CORNER.spef                The level's one extraction, written under each
+                                                corner's name, because ASAP7 has one set of
+                                                extraction rules.
+SDC       sdc/LEVEL.MODE.CORNER.sdc             The level's constraints for func and shift at
+                                                each corner, read in a session with that
+                                                corner's routed level and written out.
+========= ===================================== ==============================================
 
-The timing models rest on the typical-only macro views with a 10% derate, so
-their arcs through the macros are estimates.
+The constraints count port delays from a register's clock pin near the mean
+arrival, which only a session with the layout can follow. In the SDC view
+each such delay is a number instead, set against the clock alone with the
+reference register's arrival at that corner added. The late arrival is taken
+where that makes the check harder (input maximum, output minimum) and the
+early one elsewhere, because a fixed number takes none of the clock derates.
+Each SDC session's log names its reference registers with their early and late
+arrivals.
 
-11 Revisions
+The Liberty views are written without the driving cells of the constraints,
+because the driver of the clock port would otherwise count in every arc. Their
+arcs carry the clock tree's insertion delay (for example clk to l2_wu_op[1] of
+rsq_probe from about 548 ps at SS).
+
+Every view is listed in build/views/REVISION/manifest.txt with its size and
+the log of the run that wrote it. make views-check fails unless every view is
+present and listed, every SDC view holds numeric port delays and nothing that
+needs the sign-off helper, and the merged top holds each partition exactly as
+its own GDS does.
+
+11 Estimates and Unchecked Areas
+================================
+
+The figures that rest on estimates or on a partial check are given in the
+following table.
+
+======================== ===================================================================
+Item                     What rests on it
+======================== ===================================================================
+SRAM timing views        The fakeregfile_128x64 (10 in each bank) and fakeram_256x128 (4
+                         in the probe) timing views are typical only, and the same view
+                         stands in at every corner. The partitions' constraints derate
+                         them by 10% early and late, so every path that starts or ends at
+                         a macro, including the Liberty views' arcs through them, is an
+                         estimate.
+SRAM power               The macro power of section 8 is planned, not characterized.
+DRC windows              The sign-off deck ran on a sample of windows, 36 of 108 in each
+                         bank, 44 of 216 in the probe and 160 of 800 at the top (whole
+                         sign-off runs of the first full pass). The other windows were not
+                         checked. The macros are checked as their LEF pins only, and
+                         markers in the rules that stock blocks break too are not judged.
+Top IR drop              The top's figure holds its own cells only (section 8).
+======================== ===================================================================
+
+12 Revisions
 ============
 
 The base revision lets a store that hits a fill-pending way wait for its FILL.
-The eco revision sends such a store as a MERGE (l2_wu_op 2) once the way's ALLOC
-ACK has been accepted, and the L2 merges it when the fill lands. Only the
-probe's hit select differs. The top, the probe's pins and its clock tree are
-frozen, and the base netlist already carries the l2_wu_op[1] path, so both
-revisions have the same outline, pins and timing arcs.
+The eco revision sends such a store as a MERGE (l2_wu_op 2) once the way's
+ALLOC ACK has been accepted, and the L2 merges it when the fill lands. The
+differences are given in the following table.
+
+============================== ============================= =============================
+Item                           Base                          Eco
+============================== ============================= =============================
+Probe hit select in P3         A hit on a valid, pending     MERGE once the way's ALLOC
+                               way waits for the FILL        ACK has been accepted
+l2_wu_op values                0 and 1                       0, 1 and 2
+Pins, outline, top database    as built                      the same
+Flip-flops                     as built                      none added
+Layout, timing and IR figures  this document                 given by the eco run record
+============================== ============================= =============================
+
+Only the probe's hit select logic differs. The eco revision adds no
+flip-flop, because alloc_ack_outstanding already reflects the current cycle
+and the decision is exact as combinational logic (Specification, section 5.6).
+Its synthesis drops four existing registers of the wait queue as unused
+(u_wait_queue.same_line[0][0], [1][1], [2][2] and [3][3]). The base netlist
+does not keep alloc_ack_outstanding, so the eco revision brings that logic
+back into P3. A quick synthesis of both revisions, at the slow corner without
+wires, adds 62 cells in the hit select and 153 in the probe, and gives a worst
+slack through the hit select of 121.8 ps against 139.2 ps in the base
+revision. The base netlist keeps the l2_wu_op[1] output register, and the
+base probe's timing view (lib/rsq_probe_SS.lib) already carries its arc.
 
 The eco revision may be used only with an L2 that implements the
 merge-after-fill command, including a MERGE that arrives after its fill has
-landed and rule 5 of section 6. The base revision never sends op 2 and works
+landed and rule 5 of section 7. The base revision never sends op 2 and works
 with either L2.

@@ -158,8 +158,8 @@ set slew_margin     10
 set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ---- late change -----------------------------------------------------------
-# The hit select is reworked by the late change (60 to 120 gates and three
-# flip-flops). Synthesis keeps it as a module of its own, so that its cells
+# The late change reworks the hit select, adding about 62 cells there and no
+# flip-flop. Synthesis keeps it as a module of its own, so that its cells
 # carry its instance name. A 10 x 10 um box at their centre becomes a 50 %
 # partial blockage, which the detailed placer leaves empty, so the unit's
 # cells stand around free sites.
