@@ -7,7 +7,7 @@ SIGNOFF_JOBS   ?= 6
 SIGNOFF_LOG    := $(BUILD)/signoff-all
 
 # Own checks that follow the layouts, each a make target
-SIGNOFF_CHECKS := scan-shift bench-four-state flat-clock flat-timing-final checks
+SIGNOFF_CHECKS := scan-shift bench-four-state flat-clock flat-timing-final checks views-check
 
 # ---- layouts ----------------------------------------------------------------
 .PHONY: layouts
@@ -16,17 +16,22 @@ layouts:
 	@$(MAKE) --no-print-directory synth-rsq_top abstracts place-top groute-top cts-top route-top finish-top picture-final-top
 
 # ---- sign-off -----------------------------------------------------------------
-# The partitions run before the top, whose levels check reads their runs.
-# Every step runs however the ones before it ended, and any miss fails the
-# target at the end.
+# The partitions run side by side, then the top, whose levels check reads
+# their runs. Every step runs however the ones before it ended, and any miss
+# fails the target at the end.
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/$(1).log 2>&1
+
 .PHONY: signoff
-signoff: layouts
+signoff: layouts views
 	@mkdir -p $(SIGNOFF_LOG)
-	@failed=""; \
+	@echo "signoff     rsq_bank rsq_probe"
+	@$(call signoff_level,rsq_bank) & bank=$$!; \
+	$(call signoff_level,rsq_probe); wait $$bank; \
+	echo "signoff     rsq_top"; \
+	$(call signoff_level,rsq_top); \
+	failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    echo "signoff     $$level"; \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/$$level.log 2>&1; \
-	    tail -n 1 $(SIGNOFF_LOG)/$$level.log; \
+	    printf '%-11s %s\n' $$level "$$(tail -n 1 $(SIGNOFF_LOG)/$$level.log)"; \
 	    tail -n 1 $(SIGNOFF_LOG)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
