@@ -1,7 +1,7 @@
 # ============================================================================
 # rsq_top.toml : sign-off configuration of the Tazawa-RSQ top level
 # ============================================================================
-include = "signoff/rsq_top.limits.toml"
+include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top.common.toml"]
 name    = "rsq_top-$revision"
 design  = "designs/rsq_top.json"
 
@@ -13,96 +13,3 @@ synth = "build/rsq_top/$revision/synth.v"
 def   = "build/rsq_top/$revision/final.def"
 gds   = "build/rsq_top/$revision/final.gds"
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/rsq_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rsq_top.shift.sdc"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-# ---- port budgets of the partition's own constraints ------------------------
-[[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_clk"
-driver = "BUFx8_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6
-
-# ---- scan ---------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in and stitched by location after the first global placement"
-
-# ---- asynchronous resets --------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_clock_reset.u_rst_core_sync.sync_stage1"]
-modes  = ["func"]
-reason = "rst_core_n comes from outside and is taken into clk by a two-stage synchronizer before any register sees it"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_axi_n"]
-to     = ["u_clock_reset.u_rst_axi_sync.sync_stage1"]
-modes  = ["func"]
-reason = "rst_axi_n comes from outside and is taken into clk by a two-stage synchronizer before any register sees it"
-
-# ---- inputs that the registers do not read ------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_arprot", "axi_awprot"]
-reason = "the register file makes no distinction of privilege, security or access type"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "CTRL's fields all lie in byte 0, and every other register ignores the strobes"
-
-# ---- hardened partitions --------------------------------------------------------
-# Abstracts and timing views of the routed partitions, each corner's view
-# written in a session of its own from constraints without port drivers
-[[macro]]
-name = "rsq_bank"
-lef  = "build/rsq_top/$revision/views/rsq_bank.lef"
-gds  = "build/rsq_bank/$revision/final.gds"
-lib  = { SS = "build/rsq_top/$revision/views/rsq_bank_SS.lib", TT = "build/rsq_top/$revision/views/rsq_bank_TT.lib", FF = "build/rsq_top/$revision/views/rsq_bank_FF.lib" }
-
-[[macro]]
-name = "rsq_probe"
-lef  = "build/rsq_top/$revision/views/rsq_probe.lef"
-gds  = "build/rsq_probe/$revision/final.gds"
-lib  = { SS = "build/rsq_top/$revision/views/rsq_probe_SS.lib", TT = "build/rsq_top/$revision/views/rsq_probe_TT.lib", FF = "build/rsq_top/$revision/views/rsq_probe_FF.lib" }
