@@ -63,7 +63,8 @@ partition's current at one point, so it could not judge the release band.
 4 Attempts
 ==========
 
-The following table lists each layout of this fix.
+The following table lists each layout of this fix. Run 1 ran on commit
+fb0162e with its grid change not yet committed, and run 2 is commit 80db98a.
 
 ======  =======================================================  ==========================================
 Run     Change                                                   Result

@@ -26,6 +26,10 @@ f1db175 rsq_top     groute     15,017 (own)    -51.5     n/a        -22.1    0  
 b8cb060 rsq_bank    route      16,965          +8.5      0          +8.5     0         0     9,718       first-full-pass, section 2
 4205869 rsq_probe   route      31,688          +7.8      0          +3.9     0         0     20,506      first-full-pass, section 2
 7e0f4ff rsq_top     route      18,428 (own)    +10.6     0          -5.6     0         0     78,551      first-full-pass, section 3
+fb0162e rsq_top     groute     n/a             -230.1    n/a        n/a      1         n/a   78,551      top-supply, run 1 (stopped in routing)
+80db98a rsq_bank    route      16,906          +5.0      0          +8.7     0         0     9,718       top-supply, run 2; top-hold
+80db98a rsq_probe   route      32,594          +5.8      0          +2.5     0         0     20,506      top-supply, run 2; top-hold
+80db98a rsq_top     route      18,425 (own)    +18.6     0          +16.6    0         0     78,551      top-supply, run 2; top-hold
 ======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
