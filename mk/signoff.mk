@@ -1,46 +1,73 @@
 # ============================================================================
-# signoff.mk : every level to GDS, sign-off and the project's own checks
+# signoff.mk : both revisions to GDS, sign-off and the project's own checks
 # ============================================================================
 
-SIGNOFF_LEVELS := rsq_bank rsq_probe rsq_top
-SIGNOFF_JOBS   ?= 6
+SIGNOFF_JOBS   ?= 5
 SIGNOFF_LOG    := $(BUILD)/signoff-all
+# Revisions that make signoff builds and judges
+SIGNOFF_REVISIONS ?= base eco
 
 # Own checks that follow the layouts, each a make target
-SIGNOFF_CHECKS := scan-shift bench-four-state flat-clock flat-timing-final checks views-check
+SIGNOFF_CHECKS     := scan-shift bench-four-state flat-clock flat-timing-final checks views-check
+SIGNOFF_ECO_CHECKS := eco-check bench-eco scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco views-check-eco
+
+signoff_configs_base := rsq_bank rsq_probe rsq_top
+signoff_configs_eco  := rsq_probe_eco rsq_top_eco
+signoff_checks_base  := $(SIGNOFF_CHECKS)
+signoff_checks_eco   := $(SIGNOFF_ECO_CHECKS)
+
+SIGNOFF_CONFIGS := $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_configs_$(revision)))
+SIGNOFF_ALL_CHECKS := $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_checks_$(revision)))
 
 # ---- layouts ----------------------------------------------------------------
-.PHONY: layouts
+.PHONY: layouts layouts-eco
 layouts:
 	@$(MAKE) --no-print-directory route-rsq_bank route-rsq_probe
 	@$(MAKE) --no-print-directory synth-rsq_top abstracts place-top groute-top cts-top route-top finish-top picture-final-top
 
+# The late change on the routed base probe, and the frozen top around it
+layouts-eco: layouts
+	@$(MAKE) --no-print-directory eco-src eco-probe eco-top
+
 # ---- sign-off -----------------------------------------------------------------
-# The partitions run side by side, then the top, whose levels check reads
-# their runs. Every step runs however the ones before it ended, and any miss
-# fails the target at the end.
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/$(1).log 2>&1
+# The partitions run side by side, then the tops, whose levels check reads
+# the partitions' runs. Every step runs however the ones before it ended, and
+# any miss fails the target at the end.
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/$(1).log 2>&1
+signoff_partitions = $(filter rsq_bank rsq_probe rsq_probe_eco,$(SIGNOFF_CONFIGS))
+signoff_tops       = $(filter rsq_top rsq_top_eco,$(SIGNOFF_CONFIGS))
 
 .PHONY: signoff
-signoff: layouts views
+signoff: layouts views $(if $(filter eco,$(SIGNOFF_REVISIONS)),layouts-eco views-eco)
 	@mkdir -p $(SIGNOFF_LOG)
-	@echo "signoff     rsq_bank rsq_probe"
-	@$(call signoff_level,rsq_bank) & bank=$$!; \
-	$(call signoff_level,rsq_probe); wait $$bank; \
-	echo "signoff     rsq_top"; \
-	$(call signoff_level,rsq_top); \
-	failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    printf '%-11s %s\n' $$level "$$(tail -n 1 $(SIGNOFF_LOG)/$$level.log)"; \
-	    tail -n 1 $(SIGNOFF_LOG)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	@echo "signoff     $(signoff_partitions)"
+	@for config in $(signoff_partitions); do $(call signoff_run,$$config) & done; wait
+	@echo "signoff     $(signoff_tops)"
+	@for config in $(signoff_tops); do $(call signoff_run,$$config) & done; wait
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    printf '%-15s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.log)"; \
+	    tail -n 1 $(SIGNOFF_LOG)/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    echo "check       $$check"; \
+	for check in $(SIGNOFF_ALL_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then \
-	        echo "pass"; \
+	        printf '%-23s pass\n' $$check; \
 	    else \
-	        echo "FAIL, see $(SIGNOFF_LOG)/$$check.log"; failed="$$failed $$check"; \
+	        printf '%-23s FAIL, see %s\n' $$check $(SIGNOFF_LOG)/$$check.log; failed="$$failed $$check"; \
 	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: not met:$$failed"; exit 1; fi; \
-	echo "signoff: every level passed and every check met"
+	echo "signoff: every level of every revision passed and every check met"
+
+# The release bars on every configuration, once make signoff has built all
+.PHONY: signoff-release
+signoff-release:
+	@mkdir -p $(SIGNOFF_LOG)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/$$config \
+	        > $(SIGNOFF_LOG)/$$config.release.log 2>&1; \
+	    printf '%-15s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.release.log)"; \
+	    tail -n 1 $(SIGNOFF_LOG)/$$config.release.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-release: not met:$$failed"; exit 1; fi
