@@ -97,7 +97,25 @@ commit 80db98a. The flat figures come from make flat-clock
 flat-timing-final on the same layouts. The flat worst hold at FF in shift mode
 is now on the top's own axi_rdata outputs.
 
-5 Not Checked Here
+5 Side Effect: Probe Utilization
+================================
+
+The probe's routed cells grew from 5,086 um2 (52.2%, first full pass) to
+5,157.2 um2, which is 52.55% of its frozen core and rounds to 53% against
+the 52% target (make checks, check-utilization). The hold cells on the
+top-port inputs account for 7.3 um2 (91 cells: 9 on mem_ready, 8 on
+l2_wu_ready, 74 on the l2_tu inputs). The rest follows the new release band
+pin rows of the supply fix and the repairs of a new layout. The probe holds
+518 um2 of hold cells in all, most of them on the release bus inputs and
+the scan paths.
+
+One attempt to win back the 11.3 um2 needed was made: power recovery
+(repair_timing -recover_power 100 with a 10 ps setup floor) ahead of the
+probe's hold repair. It saved 2.4 um2 (52.54%), so it was not kept. Lower
+hold margins were not tried, because the probe's sign-off hold slack is
+2.5 ps. The miss stands in signoff/pending.
+
+6 Not Checked Here
 ==================
 
 The whole sign-off runs of this layout are recorded with the clean-checkout

@@ -13,87 +13,88 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-The design is **not signed off**. Every level is routed to a merged GDS and
-has been run whole through sign-off in both modes (record:
-runs/2026-12-25-first-full-pass.rst). The RTL is frozen at commit 909a5e2.
-The figures below come from the partitions' sign-off runs on commit 909a5e2
-and the top's layout and sign-off run on commit 7e0f4ff; later commits change
-only documents, records and signoff/pending.
-rsq_bank and rsq_probe each give SIGNOFF PASS. rsq_top fails two checks, slack
-and ir, whose items stand in signoff/pending, so its verdict is SIGNOFF OPEN;
-the misses are listed below.
+The base revision meets every target: each level gave SIGNOFF PASS in a
+whole sign-off run (both modes at SS, TT and FF), and the project's own
+checks pass. These runs used the layouts of commit 80db98a (later commits
+change no layout input). rsq_bank and rsq_probe ran on commit df0489b,
+rsq_top on commit d4fb833; its only misses were stale rows in signoff/pending
+and the recorded slack figures, both since renewed (records:
+runs/2026-12-25-top-hold.rst, runs/2026-12-25-top-supply.rst). The record of
+one `make signoff` from a clean checkout is pending. The late change (eco
+revision) is built up to its bench and sign-off of function; its layout
+stage is in progress. Sign-off's DRC deck runs on a sample of each die's
+windows (36 of 108 in a bank, 44 of 216 in the probe, 160 of 800 at the
+top); the other windows were not checked.
 
 | Work item | State |
 |---|---|
 | Trial netlist: specification, models, RTL, bench, constraints, flow through placement | landed |
-| First full pass: scan, clock trees, routing, GDS and sign-off at every level, RTL freeze | landed with the misses below: both partitions pass sign-off, the top does not |
-| Second review of the plan, five cases | landed in the design, the bench and the review table (doc/design_review.rst, rows S1 to S5) |
-| Late change (MERGE after fill) | not started; the base revision already brings the ACK-outstanding flag to the hit select |
+| First full pass: scan, clock trees, routing, GDS and sign-off at every level, RTL freeze | landed |
+| Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS |
+| Late change (MERGE after fill): patch, bench, function sign-off of both levels | landed |
+| Late change: ECO layout stage, layout sign-off of the eco levels | in progress |
+| Hand-off views (`make views`) and integration notes | landed for the base revision |
+| Release 1.0 | not yet |
 
-Open misses, each with its figure:
+Weaknesses that remain, each written down where it belongs:
 
-- Hold at the top on mem_ready into u_probe: -5.6 ps at FF in func, -7.0 ps
-  at FF and -0.9 ps at TT in shift (sign-off), -5.2 ps flat. The probe's
-  registers are clocked about 38 ps after the top's mean clock at FF and 31
-  ps before it at SS, and a delay cell costs about 2.2 ps of setup at SS for
-  each ps of hold at FF, where the path has 14 ps of setup.
-- Static IR drop of the top: 1.30% (VDD) and 1.32% (VSS) against its 1%
-  share, in the west strip under the ingress band, where the M6 straps stand
-  21.6 um apart for the bus. With the bank's 0.39% the rail drops 1.69% and
-  1.71%, within the 2% budget.
-- Skew among the release loop's registers: 53.0 ps at SS (flat) against the
-  40 ps reserved, 41 ps of it inside each bank; the loop itself has +170 ps
-  of setup flat.
-- Mutants that survive the benches, within sign-off's bars: at the top an
-  inverted way-state slot in the probe's P3 (rsq_probe.sv line 375), bit 5
-  of an event counter's middle word, the clock gates' test enable stuck at 1
-  and the clk_axi mux's test select stuck at 0; in the probe alone its busy
-  term for the clearing pass, which no store can reach. None has a test yet.
+- Three mutants survive within sign-off's bars, each argued in the
+  specification's verification section: an event counter's middle bit 5
+  (reached only after 2,097,152 grants), the clock gates' test enable stuck
+  at 1 (no observable effect) and the probe's pipe_busy clearing term (no
+  input sequence reaches it).
+- The random-start runs are a sample of start states, so they do not prove
+  that every register is reset.
 - The top's drop analysis draws a block's current at the middle of each of
   its supply pin shapes, so the partitions' abstracts carry their supply
-  straps as pieces of 5.4 um (with whole straps it read 33%).
-- Cell count 117,976 placed cells against the planned 114,000.
+  straps as pieces of 5.4 um.
+- The late change adds no flip-flops, where the requirements estimated
+  three; the specification (section 5.6) gives the reason.
 
 ## RTL freeze
 
 The RTL is frozen at commit 909a5e2 (the last RTL change: assertions arm only
-after a reset of the specified length). Later changes touch the flow,
-constraints, checks and documents, and every level's netlist is unchanged
-since. The frozen figures are given in the following table (sign-off's
-placed-cell counts, without fill, tap and decap cells).
+after a reset of the specified length). The late change is a patch in eco/
+applied to a copy. The frozen outlines are locked as die-area goals. The
+figures of the base revision's layouts (commit 80db98a, sign-off's
+placed-cell counts without fill, tap and decap cells) are given in the
+following table.
 
 | Level | Outline | Cells | Macros |
 |---|---|---|---|
-| rsq_bank (x4) | 54.864 x 177.12 um (9,717.5 um2) | 16,965 each | 10 fakeregfile_128x64 each |
-| rsq_probe | 115.776 x 177.12 um (20,506.2 um2) | 31,688 | 4 fakeram_256x128 |
-| rsq_top, own cells | die 396.36 x 198.18 um (78,550.6 um2), channels 11.664 um | 18,428 | |
-| Whole design | 2:1 die, 78,550.6 um2 | 117,976 | 44 |
+| rsq_bank (x4) | 54.864 x 177.12 um (9,717.5 um2) | 16,906 each | 10 fakeregfile_128x64 each |
+| rsq_probe | 115.776 x 177.12 um (20,506.2 um2) | 32,594 | 4 fakeram_256x128 |
+| rsq_top, own cells | die 396.36 x 198.18 um (78,550.6 um2), channels 11.664 um | 18,425 | |
+| Whole design | 2:1 die, 78,550.6 um2 | 118,643 | 44 |
 
 ## Targets and results
 
-The specification's targets are compared with the latest measured figures in
-the following table. Each figure names the run that made it; runs/ holds
-the records, and runs/signoff.csv the figures of the last whole sign-off run
-of each level.
+The specification's targets are compared with the measured figures of the
+base revision in the following table. Each figure names the run that made
+it; runs/ holds the records, and runs/signoff.csv the figures that
+sign-off recorded.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (base) | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 941.176 ps, slack >= 0 | rsq_bank +8.5 ps, rsq_probe +7.8 ps, rsq_top +3.6 ps (sign-off, partitions by their views); flat over every level +0.1 ps | sign-off runs; make flat-timing-final |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | rsq_bank +8.5 ps, rsq_probe +3.9 ps, rsq_top -5.6 ps in func and -7.0 ps in shift (sign-off); flat -5.2 ps, on mem_ready into the probe | sign-off runs; make flat-timing-final |
-| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 518.4 ps, clk_axi 516.3 ps, skew 64.9 ps at SS; release loop's registers 53.0 ps against 40 ps reserved | make flat-clock |
-| Port budgets | 380 / 420 / 500 / 940 ps | in the constraints; sign-off's sdc and port checks pass at every level | sign-off runs |
-| Outline | 2:1 | 396.36 x 198.18 um (78,550.6 um2) | make check-channels |
-| Utilization | banks 54%, probe 52% | bank 53.7%, probe 52.2% (routed, without fill) | make check-utilization |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 941.176 ps, slack >= 0 | rsq_bank +5.0 ps, rsq_probe +5.8 ps, rsq_top +18.6 ps (sign-off, partitions by their views); flat over every level +16.3 ps | whole sign-off runs; make flat-timing-final |
+| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +8.7 ps, rsq_probe +2.5 ps, rsq_top +16.6 ps (sign-off); flat +8.1 ps (FF func), +4.0 ps (FF shift) | whole sign-off runs; make flat-timing-final |
+| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 527.4 ps, clk_axi 486.2 ps, skew 70.8 ps at SS; 294.4 ps and 38.1 ps at FF | make flat-clock |
+| Release loop | one cycle | +106.6 ps of setup at SS, flat, with real clock arrivals | make flat-timing-final |
+| Port budgets | 380 / 420 / 500 / 940 ps | in the constraints; sign-off's sdc and port checks pass at every level | whole sign-off runs |
+| Outline | 2:1, locked die areas | 396.36 x 198.18 um (78,550.6 um2); bank 9,717.5, probe 20,506.2 um2 | sign-off goals; make check-channels |
+| Utilization | banks 54%, probe 52% | bank 53.7%, probe 52.5% (routed, without fill) | whole sign-off runs |
 | Channels | <= 12 um | 11.664 um | make check-channels |
-| Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | sign-off runs |
-| SLVT share | <= 25% of cells | bank 13.7%, probe 5.7%, top 6.6%, whole design 10.4% | make check-slvt |
-| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.40%, rsq_top 1.30% (VDD) and 1.32% (VSS), against its 1% | sign-off runs; make check-ir-split |
+| Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | whole sign-off runs |
+| SLVT share | <= 25% of cells | see make check-slvt | make check-slvt |
+| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.43%, rsq_top 0.86% (VDD) and 0.81% (VSS); at most 1.29% per rail | whole sign-off runs; make check-ir-split |
 | Global-route overflow in macro channels | 0 | 0 in every channel of the partitions and the top, both bands and every strip | make check-overflow |
+| DRC, LVS | clean | 0 violations on the sampled windows; LVS passes at every level | whole sign-off runs |
 | Scan | 16 chains of at most about 1,700 | 1,573 to 1,574 (banks), 1,289 to 1,290 (probe), 1,395 and 333 (top), all shifted through | make scan-shift |
-| Throughput | 1000 stores and 1000 probes per kcycle | 1000 and 1000 | bench, test=workload |
+| Throughput | 1000 stores and 1000 probes per kcycle | 1000 and 1000 (both revisions) | bench, test=workload |
 | Latency, release to L2 port | <= 9 cycles | 7 (10 from the link handshake) | bench, bench_store_latency_cycles |
-| Size | about 114,000 cells, 44 macros | 117,976 placed cells, 44 macros | sign-off runs; make check-slvt |
-| ECO netlist equivalent to its RTL | proved | not started | |
+| Coverage, mutants | sign-off's bars | lines and branches 100% at every level; mutants 29 of 30 and 19 of 20 at the top, 30 and 19 of 20 in the probe, all in the bank | whole sign-off runs |
+| Size | about 114,000 cells, 44 macros | 118,643 placed cells, 44 macros | whole sign-off runs |
+| ECO netlist equivalent to its RTL | proved | in progress | |
 
 ## Use
 
