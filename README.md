@@ -13,9 +13,11 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-The base revision meets every target: each level gave SIGNOFF PASS in a
-whole sign-off run (both modes at SS, TT and FF), and the project's own
-checks pass. These runs used the layouts of commit 80db98a (later commits
+The design is **not signed off**. In the base revision each level gave
+SIGNOFF PASS in a whole sign-off run (both modes at SS, TT and FF), and the
+project's own checks pass except one: the probe's routed cells fill 52.55%
+of its frozen core, which rounds to 53% against its 52% target (listed in
+signoff/pending). These runs used the layouts of commit 80db98a (later commits
 change no layout input). rsq_bank and rsq_probe ran on commit df0489b,
 rsq_top on commit d4fb833; its only misses were stale rows in signoff/pending
 and the recorded slack figures, both since renewed (records:
@@ -30,7 +32,7 @@ top); the other windows were not checked.
 |---|---|
 | Trial netlist: specification, models, RTL, bench, constraints, flow through placement | landed |
 | First full pass: scan, clock trees, routing, GDS and sign-off at every level, RTL freeze | landed |
-| Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS |
+| Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS, probe utilization open |
 | Late change (MERGE after fill): patch, bench, function sign-off of both levels | landed |
 | Late change: ECO layout stage, layout sign-off of the eco levels | in progress |
 | Hand-off views (`make views`) and integration notes | landed for the base revision |
@@ -82,10 +84,10 @@ sign-off recorded.
 | Release loop | one cycle | +106.6 ps of setup at SS, flat, with real clock arrivals | make flat-timing-final |
 | Port budgets | 380 / 420 / 500 / 940 ps | in the constraints; sign-off's sdc and port checks pass at every level | whole sign-off runs |
 | Outline | 2:1, locked die areas | 396.36 x 198.18 um (78,550.6 um2); bank 9,717.5, probe 20,506.2 um2 | sign-off goals; make check-channels |
-| Utilization | banks 54%, probe 52% | bank 53.7%, probe 52.5% (routed, without fill) | whole sign-off runs |
+| Utilization | banks 54%, probe 52% | bank 53.66%, probe 52.55% (MISS, rounds to 53%) | make check-utilization |
 | Channels | <= 12 um | 11.664 um | make check-channels |
 | Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | whole sign-off runs |
-| SLVT share | <= 25% of cells | see make check-slvt | make check-slvt |
+| SLVT share | <= 25% of cells | bank 12.8%, probe 3.6%, top 3.8%, whole design 8.9% | make check-slvt |
 | Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.43%, rsq_top 0.86% (VDD) and 0.81% (VSS); at most 1.29% per rail | whole sign-off runs; make check-ir-split |
 | Global-route overflow in macro channels | 0 | 0 in every channel of the partitions and the top, both bands and every strip | make check-overflow |
 | DRC, LVS | clean | 0 violations on the sampled windows; LVS passes at every level | whole sign-off runs |
