@@ -4,51 +4,51 @@ rsq_bank-base,bench_one_source_stores_per_kcycle,1000
 rsq_bank-base,bench_probes_per_kcycle,1000
 rsq_bank-base,bench_store_latency_cycles,10
 rsq_bank-base,bench_stores_per_kcycle,1000
-rsq_bank-base,cell_area_um2,2363.49
+rsq_bank-base,cell_area_um2,2357.24
 rsq_bank-base,core_area_um2,9717.51
 rsq_bank-base,die_area_um2,9717.51
 rsq_bank-base,excepted_endpoints,0
 rsq_bank-base,exceptions,2
-rsq_bank-base,hold_slack_ns,0.008517
+rsq_bank-base,hold_slack_ns,0.008718
 rsq_bank-base,period_ns,0.941176
-rsq_bank-base,power_mw,78.6804
-rsq_bank-base,setup_slack_ns,0.008455
+rsq_bank-base,power_mw,78.5558
+rsq_bank-base,setup_slack_ns,0.004959
 rsq_bank-base,synth_cells,11530
 rsq_bank-base,timed_endpoints,15928
-rsq_bank-base,wire_length_um,140586
+rsq_bank-base,wire_length_um,138094
 rsq_probe-base,bench_one_bank_stores_per_kcycle,1000
 rsq_probe-base,bench_one_source_stores_per_kcycle,1000
 rsq_probe-base,bench_probes_per_kcycle,1000
 rsq_probe-base,bench_store_latency_cycles,10
 rsq_probe-base,bench_stores_per_kcycle,1000
-rsq_probe-base,cell_area_um2,4996.77
+rsq_probe-base,cell_area_um2,5062.18
 rsq_probe-base,core_area_um2,20506.2
 rsq_probe-base,die_area_um2,20506.2
 rsq_probe-base,excepted_endpoints,0
 rsq_probe-base,exceptions,2
-rsq_probe-base,hold_slack_ns,0.003934
+rsq_probe-base,hold_slack_ns,0.002539
 rsq_probe-base,period_ns,0.941176
-rsq_probe-base,power_mw,37.2687
-rsq_probe-base,setup_slack_ns,0.007809
+rsq_probe-base,power_mw,37.3293
+rsq_probe-base,setup_slack_ns,0.00577
 rsq_probe-base,synth_cells,19845
 rsq_probe-base,timed_endpoints,34564
-rsq_probe-base,wire_length_um,262506
+rsq_probe-base,wire_length_um,261781
 rsq_top-base,bench_one_bank_stores_per_kcycle,1000
 rsq_top-base,bench_one_source_stores_per_kcycle,1000
 rsq_top-base,bench_probes_per_kcycle,1000
 rsq_top-base,bench_store_latency_cycles,10
 rsq_top-base,bench_stores_per_kcycle,1000
-rsq_top-base,cell_area_um2,2142.02
+rsq_top-base,cell_area_um2,2117.05
 rsq_top-base,core_area_um2,78550.6
 rsq_top-base,die_area_um2,78550.6
 rsq_top-base,excepted_endpoints,18
 rsq_top-base,exceptions,10
-rsq_top-base,hold_slack_ns,-0.007045
+rsq_top-base,hold_slack_ns,0.016637
 rsq_top-base,max_delays_ns,10.9412
 rsq_top-base,multicycles,3
 rsq_top-base,period_ns,0.941176
-rsq_top-base,power_mw,367.415
-rsq_top-base,setup_slack_ns,0.003599
+rsq_top-base,power_mw,366.935
+rsq_top-base,setup_slack_ns,0.01862
 rsq_top-base,synth_cells,8568
 rsq_top-base,timed_endpoints,15870
-rsq_top-base,wire_length_um,748838
+rsq_top-base,wire_length_um,736908
