@@ -1,0 +1,423 @@
+# ============================================================================
+# route.tcl : eco edits on the routed base, placed and routed in place
+# ============================================================================
+source flow/load.tcl
+set base_dir [setting ECO_BASE_DIR [file join [setting BUILD build] $level base]]
+
+# The port budgets count from the registers' mean clock arrival once the tree
+# is marked built.
+set ::clock_tree_built 1
+read_timing_views $timing_corners
+read_db $base_dir/final.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_layer
+source $build_dir/eco/patch.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc net_named {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    return $net
+}
+
+proc inst_named {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "no instance $name" }
+    return $inst
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+# Nets whose pins change lose their wires before the incremental route
+set touched {}
+proc touch {net} {
+    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+# ---- start state -----------------------------------------------------------
+# Every cell of the base keeps its place; the hit select's centre seeds the
+# places of the new cells.
+set hit_x 0
+set hit_y 0
+set hit_count 0
+foreach inst [$block getInsts] {
+    if {![string match $change_cells [$inst getName]]} continue
+    lassign [centre $inst] x y
+    set hit_x [expr {$hit_x + $x}]
+    set hit_y [expr {$hit_y + $y}]
+    incr hit_count
+}
+if {!$hit_count} { error "no cell matches $change_cells" }
+set hit_x [expr {$hit_x / $hit_count}]
+set hit_y [expr {$hit_y / $hit_count}]
+
+remove_fillers
+set base_cells {}
+foreach inst [$block getInsts] { dict set base_cells [$inst getName] 1 }
+global_route -start_incremental
+
+# ---- netlist edits ---------------------------------------------------------
+foreach name $eco_nets { odb::dbNet_create $block $name }
+
+set new_cells {}
+foreach entry [concat $eco_cells [lmap flop $eco_flops { list [lindex $flop 0] [lindex $flop 1] [lindex $flop 3] }]] {
+    lassign $entry name master_name pins
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "no cell $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $pins {
+        set net [net_named $net_name]
+        [$inst findITerm $pin] connect $net
+        touch $net
+    }
+    lappend new_cells $inst
+}
+
+foreach entry $eco_rewired {
+    lassign $entry inst_name pin net_name
+    set iterm [[inst_named $inst_name] findITerm $pin]
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [net_named $net_name]
+    touch [net_named $net_name]
+}
+
+foreach name $eco_swept {
+    set inst [inst_named $name]
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    odb::dbInst_destroy $inst
+}
+
+# ---- places ----------------------------------------------------------------
+# Each new cell starts at the mean of the cells it connects to, repeated so
+# that chains of new cells settle between their ends. Nets of many pins (the
+# clock and scan enable trees) are left out of the mean.
+proc place_new_cells {cells x0 y0} {
+    foreach inst $cells {
+        set where($inst) [list $x0 $y0]
+        $inst setLocation $x0 $y0
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+        foreach inst $cells {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+                set others [$net getITerms]
+                if {[llength $others] > 16} continue
+                foreach other $others {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} continue
+                    if {[info exists where($other_inst)]} {
+                        lassign $where($other_inst) x y
+                    } else {
+                        lassign [centre $other_inst] x y
+                    }
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+            if {$count} { set where($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+        }
+    }
+    foreach inst $cells {
+        lassign $where($inst) x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+}
+place_new_cells $new_cells $hit_x $hit_y
+
+# ---- clock and scan of new flip-flops ----------------------------------------
+# A new flip-flop joins the nearest leaf of its clock's tree that has fewer
+# sinks than the fullest leaf, so that no clock buffer is added. It takes the
+# scan enable of its nearest scan flip-flop and enters the chain behind that
+# flip-flop.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return [$iterm getNet] } }
+    return "NULL"
+}
+
+proc clock_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { incr count }
+    }
+    return $count
+}
+
+# Root of a leaf: the clock port, or the clock gate whose output leads to it
+proc clock_root {net} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [clock_driver $net]
+        if {$driver eq ""} { return "" }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [input_net $driver]
+    }
+    return ""
+}
+
+proc scan_flops {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+        set inst
+    }
+}
+
+proc distance {first second} {
+    lassign [centre $first] x0 y0
+    lassign [centre $second] x1 y1
+    expr {abs($x0 - $x1) + abs($y0 - $y1)}
+}
+
+# The pin that takes the scan chain on from a flip-flop's output, and the net
+# in front of it: {pin iterm net} or {port bterm net}. The routed repair also
+# leads chains through buffers and inverter pairs of the logic.
+proc chain_successor {inst} {
+    set stack [list [output_net $inst]]
+    set found {}
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} {
+                lappend found [list pin $iterm $net]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend stack [output_net $load]
+            }
+        }
+        foreach bterm [$net getBTerms] { lappend found [list port $bterm $net] }
+    }
+    return $found
+}
+
+if {[llength $eco_flops]} {
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set sinks [clock_sinks $net]
+        if {!$sinks} continue
+        dict lappend leaves [clock_root $net] [list $net $driver $sinks]
+    }
+    set scan_cells [scan_flops]
+}
+set report [open $build_dir/reports/eco_flops.rpt w]
+foreach entry $eco_flops {
+    lassign $entry name master_name root
+    set flop [inst_named $name]
+    if {![dict exists $leaves $root]} { error "no clock leaf under $root for $name" }
+    set fullest 0
+    foreach leaf [dict get $leaves $root] { set fullest [expr {max($fullest, [lindex $leaf 2])}] }
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf net driver sinks
+        if {$sinks >= $fullest} continue
+        set gap [distance $flop $driver]
+        if {$best eq "" || $gap < $best_gap} { set best $leaf; set best_gap $gap }
+    }
+    if {$best eq ""} { error "every leaf under $root is full" }
+    set clock_net [lindex $best 0]
+    [$flop findITerm CLK] connect $clock_net
+    touch $clock_net
+
+    set nearest ""
+    foreach other $scan_cells {
+        if {$other eq $flop || [[$other findITerm SI] getNet] eq "NULL"} continue
+        set successor [chain_successor $other]
+        if {[llength $successor] != 1 || [lindex $successor 0 0] ne "pin"} continue
+        set gap [distance $flop $other]
+        if {$nearest eq "" || $gap < $nearest_gap} { set nearest $other; set nearest_gap $gap; set next $successor }
+    }
+    if {$nearest eq ""} { error "no scan flip-flop to follow for $name" }
+    set enable [[$nearest findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable
+    touch $enable
+    lassign [lindex $next 0] kind successor_pin feed
+    $successor_pin disconnect
+    $successor_pin connect [output_net $flop]
+    [$flop findITerm SI] connect $feed
+    touch $feed
+    lappend scan_cells $flop
+    puts $report [format "%-40s clock %-24s (%d sinks) after %s" $name [$clock_net getName] \
+        [expr {[lindex $best 2] + 1}] [$nearest getName]]
+}
+close $report
+
+# ---- removed flip-flops ----------------------------------------------------
+# The patch has closed their scan chains over them and given their readers
+# a constant.
+foreach name $eco_gone {
+    set flop [inst_named $name]
+    foreach iterm [$flop getITerms] { touch [$iterm getNet] }
+    odb::dbInst_destroy $flop
+}
+
+# ---- dead nets -------------------------------------------------------------
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { dict unset touched $name; continue }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+connect_supplies
+
+# ---- legal placement ---------------------------------------------------------
+# The base cells are locked while the new ones find sites beside them.
+proc lock_base_cells {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::base_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    return $held
+}
+
+proc release_cells {held} {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+set held [lock_base_cells]
+detailed_placement
+release_cells $held
+check_placement -verbose
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+
+# ---- routing ---------------------------------------------------------------
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
+
+# ---- repair ----------------------------------------------------------------
+# Timing is repaired on the extracted wires as in the base flow, with the base
+# cells locked, so that only new cells are sized and placed. The hold margin
+# is 0 here: at the base's 4 ps the repair added about 1,100 hold buffers on
+# paths that the base already left just under that margin.
+proc repair_routed_cells {locked} {
+    global routed_setup slew_option hold_cells build_dir
+    unset_dont_use [get_lib_cells $hold_cells]
+    set held [expr {$locked ? [lock_base_cells] : {}}]
+    repair_routed 6 $routed_setup 0.0 [concat -case_ports $slew_option] {} \
+        [list -output_drc $build_dir/reports/route.drc]
+    release_cells $held
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
+# Cells on paths that still miss setup take the SLVT flavour, base cells
+# too. The flavours share their layout, so no wire changes.
+proc swap_late_cells {} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set count 0
+        set seen {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+            foreach point [get_property $path_end points] {
+                set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(ICG|HB)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+                set fast [$db findMaster ${stem}SL]
+                if {$fast eq "NULL"} continue
+                $inst swapMaster $fast
+                incr count
+            }
+        }
+        incr swapped $count
+        if {!$count} break
+    }
+    return $swapped
+}
+
+set slew_option [expr {[info exists slew_margin] ? [list -slew_margin $slew_margin] : {}}]
+lassign $routed_margins routed_setup routed_hold
+source $::env(PNR_HOOKS)
+repair_routed_cells 1
+extract_parasitics -for_timing
+set swapped [swap_late_cells]
+puts "swapped $swapped cells to SLVT; setup slack [sta::worst_slack -max], hold slack [sta::worst_slack -min]"
+repair_routed_cells 1
+
+# What is still late may size base cells, and move their neighbours
+extract_parasitics -for_timing
+if {[sta::worst_slack -max] < 0} { repair_routed_cells 0 }
+
+connect_supplies
+check_supplies route
+check_macros route
+
+# ---- scan chains -------------------------------------------------------------
+set report [open $build_dir/reports/scan_chains.rpt w]
+set index 0
+while {[$block findBTerm "$scan_in_port\[$index\]"] ne "NULL"} {
+    set members {}
+    set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+    set stack [list $net]
+    set visited {}
+    set first ""
+    set last ""
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} {
+                if {$first eq ""} { set first [$load getName] }
+                set last [$load getName]
+                lappend members $load
+                lappend stack [output_net $load]
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend stack [output_net $load]
+            }
+        }
+    }
+    puts $report [format "chain %d  %5d flip-flops  %s -> %s" $index [llength $members] $first $last]
+    incr index
+}
+close $report
+
+save_stage route
