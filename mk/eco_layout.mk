@@ -44,7 +44,8 @@ $(PROBE_ECO_DIR)/eco_patch.done: $(PROBE_ECO_PATCH_INPUTS)
 	    || { tail -n 30 $(PROBE_ECO_DIR)/logs/eco_patch.log; exit 1; }
 	@touch $@
 
-$(PROBE_ECO_DIR)/eco_route.done: $(PROBE_ECO_DIR)/eco_patch.done flow/eco/route.tcl tools/pnr_hooks.tcl
+$(PROBE_ECO_DIR)/eco_route.done: $(PROBE_ECO_DIR)/eco_patch.done flow/eco/route.tcl tools/pnr_hooks.tcl \
+                                  constraints/rsq_probe.eco.sdc
 	@echo "eco_route rsq_probe"
 	@$(PROBE_ECO_STAGE) $(PNR) flow/eco/route.tcl > $(PROBE_ECO_DIR)/logs/eco_route.log 2>&1 \
 	    || { tail -n 30 $(PROBE_ECO_DIR)/logs/eco_route.log; exit 1; }

@@ -2,14 +2,9 @@
 # late change removed (logic left without loads) or moved, and its new flip-flops
 [frozen]
 except = [
-    "_16367_",
-    "_16373_",
-    "_16668_",
     "_17324_",
     "_17346_",
-    "_17349_",
     "_17360_",
-    "_17362_",
     "_17881_",
     "_17902_",
     "_17903_",
@@ -32,8 +27,7 @@ except = [
     "_17928_",
     "_17937_",
     "_17938_",
-    "_17956_",
-    "_17960_",
+    "_17953_",
     "_17973_",
     "_17975_",
     "_17976_",
@@ -44,7 +38,8 @@ except = [
     "_17981_",
     "_17982_",
     "_17983_",
-    "_17987_",
+    "_17992_",
+    "_17993_",
     "_18004_",
     "_18006_",
     "_18009_",
@@ -58,10 +53,8 @@ except = [
     "_18017_",
     "_18018_",
     "_18019_",
+    "_18033_",
     "_18050_",
-    "_18071_",
-    "_18082_",
-    "_18097_",
     "_18473_",
     "_18478_",
     "_18479_",
@@ -77,7 +70,6 @@ except = [
     "_18512_",
     "_18513_",
     "_18514_",
-    "_18516_",
     "_18519_",
     "_18520_",
     "_18521_",
@@ -98,8 +90,6 @@ except = [
     "_18561_",
     "_18562_",
     "_18563_",
-    "_18618_",
-    "_18644_",
     "_18824_",
     "_18826_",
     "_18827_",
@@ -118,10 +108,7 @@ except = [
     "_19376_",
     "_19382_",
     "_19383_",
-    "_21656_",
-    "_22391_",
-    "_22859_",
-    "_23571_",
+    "_21099_",
     "_24215_",
     "_24216_",
     "_24217_",
@@ -152,20 +139,19 @@ except = [
     "_24265_",
     "_24266_",
     "_24267_",
+    "_24274_",
     "_24277_",
     "_24345_",
-    "_24346_",
     "_24360_",
     "_24361_",
     "_24362_",
     "_24363_",
-    "_24366_",
-    "_24401_",
+    "_24372_",
+    "_24376_",
     "_24419_",
     "_24420_",
     "_24466_",
     "_24467_",
-    "_24470_",
     "_24489_",
     "_24514_",
     "_24515_",
@@ -339,50 +325,22 @@ except = [
     "_24828_",
     "_24909_",
     "_24992_",
-    "_24998_",
     "clkbuf_9_10__f_clk",
     "clkgate_enable5317",
     "clkgate_enable5323",
     "clkgate_enable5327",
-    "hold10417",
-    "hold11283",
-    "hold11284",
-    "hold11670",
-    "hold11727",
-    "hold12013",
-    "hold12134",
     "hold12233",
-    "hold12614",
-    "hold12957",
-    "hold12982",
     "hold5956",
-    "hold6276",
-    "hold6969",
-    "hold7573",
-    "hold7987",
-    "hold8026",
-    "hold9073",
-    "input3129",
-    "input3325",
-    "input3359",
-    "output4246",
-    "output4379",
-    "output4512",
-    "output4523",
-    "output4559",
-    "output4630",
-    "r3_line[4]$_DFF_P_",
+    "input2931",
+    "r3_line[0]$_DFF_P_",
+    "r3_line[1]$_DFF_P_",
     "r3_line[5]$_DFF_P_",
-    "rebuffer1312",
-    "rebuffer1318",
     "rebuffer1439",
     "rebuffer1452",
     "rebuffer1476",
-    "rebuffer1982",
     "rebuffer2351",
     "rebuffer2406",
-    "rebuffer314",
-    "rebuffer4834",
+    "rebuffer4930",
     "rebuffer4974",
     "rebuffer4979",
     "rebuffer4993",
@@ -399,7 +357,7 @@ except = [
     "rebuffer5413",
     "rebuffer5414",
     "rebuffer683",
-    "remap5417",
+    "remap5436",
     "remap5437",
     "remap5476",
     "remap5477",
@@ -425,48 +383,14 @@ except = [
     "u_hit_select/_370_",
     "u_hit_select/_371_",
     "u_hit_select/_372_",
-    "u_input_buffer.g_entry[0].data_q[273]$_DFF_P_",
-    "u_input_buffer.g_entry[0].data_q[456]$_DFF_P_",
-    "u_input_buffer.g_entry[0].line_q[23]$_DFF_P_",
-    "u_input_buffer.g_entry[0].mask_q[57]$_DFF_P_",
-    "u_input_buffer.g_entry[1].data_q[166]$_DFF_P_",
-    "u_input_buffer.g_entry[1].line_q[0]$_DFF_P_",
-    "u_input_buffer.g_entry[1].mask_q[2]$_DFF_P_",
-    "u_input_buffer.g_entry[1].mask_q[30]$_DFF_P_",
-    "u_input_buffer.g_entry[1].mask_q[55]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[143]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[159]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[170]$_DFF_P_",
     "u_input_buffer.g_entry[2].data_q[2]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[368]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[371]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[429]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[444]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[452]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[453]$_DFF_P_",
-    "u_input_buffer.g_entry[2].data_q[482]$_DFF_P_",
-    "u_input_buffer.g_entry[2].line_q[27]$_DFF_P_",
-    "u_input_buffer.g_entry[2].mask_q[31]$_DFF_P_",
-    "u_input_buffer.g_entry[2].mask_q[55]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[15]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[17]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[391]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[393]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[398]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[439]$_DFF_P_",
-    "u_input_buffer.g_entry[3].data_q[469]$_DFF_P_",
-    "u_input_buffer.g_entry[3].line_q[14]$_DFF_P_",
-    "u_output.mem_data[404]$_DFF_P_",
-    "u_update.pipe_set[4]$_DFFE_PP_",
-    "u_update.pipe_set[7]$_DFFE_PP_",
-    "u_wait_queue.g_entry[0].data_q[486]$_DFF_P_",
+    "u_update.pipe_set[0]$_DFFE_PP_",
     "u_wait_queue.g_entry[0].line_q[1]$_DFF_P_",
-    "u_wait_queue.g_entry[0].line_q[6]$_DFF_P_",
+    "u_wait_queue.g_entry[1].data_q[132]$_DFF_P_",
+    "u_wait_queue.g_entry[1].line_q[0]$_DFF_P_",
     "u_wait_queue.g_entry[1].line_q[1]$_DFF_P_",
-    "u_wait_queue.g_entry[1].line_q[6]$_DFF_P_",
+    "u_wait_queue.g_entry[1].line_q[2]$_DFF_P_",
     "u_wait_queue.g_entry[2].line_q[1]$_DFF_P_",
-    "u_wait_queue.g_entry[2].line_q[6]$_DFF_P_",
-    "u_wait_queue.g_entry[3].data_q[76]$_DFF_P_",
     "u_wait_queue.g_entry[3].line_q[1]$_DFF_P_",
     "u_wait_queue.g_entry[3].line_q[6]$_DFF_P_",
     "u_wait_queue.same_line[0][0]$_DFFE_PP_",
