@@ -1477,8 +1477,11 @@ clock paths (set_max_transition -clock_path), so clock slew needs no check of
 its own beyond the Liberty limits that sign-off applies.
 
 Detailed placement also reports the SLVT share of each level. The late
-change's limits (cells moved, flip-flops added, frozen pins and clock tree)
-have no check yet.
+change's limits are checked by make eco-check: base cells moved against the
+base placement (at most 400), flip-flops added (none) and patch gates, the
+eco probe's pins against the base abstract, and the chain lengths. Its
+self-test (make eco-check-selftest) fails on four bad inputs. Sign-off's
+frozen check holds the pins, outline, clock tree and placement as well.
 
 The four-state runs start from all-unknown state and are judged from the
 eighth cycle of each reset on. They leave out lnk_credit_source, the data
