@@ -30,6 +30,9 @@ fb0162e rsq_top     groute     n/a             -230.1    n/a        n/a      1  
 80db98a rsq_bank    route      16,906          +5.0      0          +8.7     0         0     9,718       top-supply, run 2; top-hold
 80db98a rsq_probe   route      32,594          +5.8      0          +2.5     0         0     20,506      top-supply, run 2; top-hold
 80db98a rsq_top     route      18,425 (own)    +18.6     0          +16.6    0         0     78,551      top-supply, run 2; top-hold
+f3ffc3e probe eco   ECO route  32,834          +6.5      0          +2.1     n/a       0     20,506      eco, first layout (top eco -7.1 ps)
+214598c probe eco   ECO route  32,830          +6.5      0          +2.1     n/a       0     20,506      eco, section 3
+214598c top eco     frozen     18,425 (own)    +3.0      0          +16.6    0         0     78,551      eco, section 4
 ======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
