@@ -103,16 +103,22 @@ sign-off recorded.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (the test command): lock, design, bench, coverage and mutants at every level, the bank's flow to scan stitching with the equivalence proof, the floorplan check, and early sign-off of every level's constraints |
-| `make signoff` | Every level from a clean checkout to GDS, sign-off run whole on each level, then the project's own checks below; fails on any verdict but SIGNOFF PASS and on any miss |
+| `make signoff` | Both revisions from a clean checkout to GDS and hand-off views, sign-off run whole on every level of each (`SIGNOFF_REVISIONS=base` for one), then the project's own checks on both hierarchies; fails on any verdict but SIGNOFF PASS and on any miss |
+| `make signoff-release` | Sign-off's release bars on every configuration, after `make signoff` |
 | `make layouts` | The partitions to GDS (`make route-rsq_bank route-rsq_probe`), then the top (`make synth-rsq_top abstracts place-top groute-top cts-top route-top finish-top`) |
+| `make layouts-eco` | The late change: the patched sources (`make eco-src`), the ECO on the routed base probe (`make eco-probe`) and the frozen top with the eco probe (`make eco-top`) |
+| `make views`, `make views-eco` | The hand-off views of each revision in build/views/REVISION (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode and corner), and `views-check` to hold them complete |
 | `make bench` | Every bench run of the top-level bench in the simulator |
+| `make bench-eco` | The bench of the eco revision, with the late change's cases |
 | `make bench-bank` | The bench of the bank alone, which is also the bank's extra sign-off bench |
-| `make bench-four-state` | Four-state runs in which no control output may be unknown after reset |
+| `make bench-four-state` | Four-state runs in which no control output may be unknown after reset, and runs from random two-state start states checked against the reference model |
 | `make scan-shift` | A scan shift through every chain of the final netlists, with each chain's length |
 | `make flat-clock` | Clock insertion delay and skew over every level's final netlist and parasitics, flat |
 | `make flat-timing-final` | Setup, hold and the release loop over every level's final netlist and parasitics, flat |
 | `make checks` | Utilization, channels and outline, pin edges, SLVT share, global-route overflow and IR-drop split |
-| `make checks-selftest scan-shift-selftest flat-selftest bench-four-state-selftest` | Each of the project's own checks on a bad input, which must fail |
+| `make eco-check` | The late change's limits: base cells moved, flip-flops and gates added, pins against the base abstract, chain lengths |
+| `make scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco` | The same checks on the eco hierarchy |
+| `make checks-selftest scan-shift-selftest flat-selftest bench-four-state-selftest bench-random-start-selftest bench-eco-selftest eco-check-selftest` | Each of the project's own checks on a bad input, which must fail |
 | `make bench-combine` | The workload at COMBINE_ENTRIES 1, 2 and 3 |
 | `make model` | The two protocol models (outside CI, about three minutes) |
 
@@ -128,11 +134,12 @@ in [tools/README.rst](tools/README.rst). Build output goes to `build/`.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
+| eco/ | The late change as patches to the RTL, bench and reference model, and its bench cases |
 | tb/ | Self-checking bench rsq_tb, reference model, behavioral SRAM models |
 | model/ | Murphi models of the L2 protocol and the probe pipeline |
 | doc/ | Specification, interface, design review, integration notes |
 | constraints/ | SDC by level and mode |
-| flow/ | Layout scripts, one per stage, and per-level settings |
+| flow/ | Layout scripts, one per stage, and per-level settings; flow/top the top level, flow/eco the ECO stage, flow/views the hand-off views |
 | signoff/ | Sign-off configurations, locked limits, open items (signoff/pending) |
 | designs/ | Design descriptions for sign-off (generated) |
 | scripts/ | The project's own checks and generators |
