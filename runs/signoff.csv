@@ -83,7 +83,7 @@ rsq_top-eco,hold_slack_ns,0.016637
 rsq_top-eco,max_delays_ns,10.9412
 rsq_top-eco,multicycles,3
 rsq_top-eco,period_ns,0.941176
-rsq_top-eco,power_mw,329.605
+rsq_top-eco,power_mw,367.011
 rsq_top-eco,setup_slack_ns,0.00304
 rsq_top-eco,synth_cells,8568
 rsq_top-eco,timed_endpoints,15870
