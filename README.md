@@ -13,30 +13,28 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-The design is **not signed off**. In the base revision each level gave
-SIGNOFF PASS in a whole sign-off run (both modes at SS, TT and FF), and the
-project's own checks pass except one: the probe's routed cells fill 52.55%
-of its frozen core, which rounds to 53% against its 52% target (listed in
-signoff/pending). These runs used the layouts of commit 80db98a (later commits
-change no layout input). rsq_bank and rsq_probe ran on commit df0489b,
-rsq_top on commit d4fb833; its only misses were stale rows in signoff/pending
-and the recorded slack figures, both since renewed (records:
-runs/2026-12-25-top-hold.rst, runs/2026-12-25-top-supply.rst). The record of
-one `make signoff` from a clean checkout is pending. The late change (eco
-revision) is built up to its bench and sign-off of function; its layout
-stage is in progress. Sign-off's DRC deck runs on a sample of each die's
-windows (36 of 108 in a bank, 44 of 216 in the probe, 160 of 800 at the
-top); the other windows were not checked.
+The design is **not signed off**. A clean checkout of commit 214598c ran
+`make signoff` for both revisions (record: runs/2026-12-25-clean-signoff.rst).
+In the base revision rsq_bank, rsq_probe and rsq_top each gave SIGNOFF PASS,
+and every project check passed except one: the probe's routed cells fill
+52.55% of its frozen core, which rounds to 53% against its 52% target
+(signoff/pending). In the eco revision every design check of both levels
+passed, but both verdicts failed on the project's records and settings
+(unrecorded figures, and a frozen table on a top that is unchanged byte for
+byte); commits fab16a5 and c72a98e correct them, and both eco configurations
+run again on the same layouts. The release bars (`make signoff-release`)
+have passed on rsq_bank so far. Release 1.0 is not declared. Sign-off's DRC
+deck runs on a sample of each die's windows (36 of 108 in a bank, 44 of 216
+in the probe, 160 of 800 at the top); the other windows were not checked.
 
 | Work item | State |
 |---|---|
 | Trial netlist: specification, models, RTL, bench, constraints, flow through placement | landed |
 | First full pass: scan, clock trees, routing, GDS and sign-off at every level, RTL freeze | landed |
 | Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS, probe utilization open |
-| Late change (MERGE after fill): patch, bench, function sign-off of both levels | landed |
-| Late change: ECO layout stage, layout sign-off of the eco levels | in progress |
-| Hand-off views (`make views`) and integration notes | landed for the base revision |
-| Release 1.0 | not yet |
+| Late change (MERGE after fill): patch, bench, ECO on the routed base probe, frozen top | landed; every design check passes, verdicts rerun after record fixes |
+| Hand-off views (`make views`, `make views-eco`) and integration notes | landed for both revisions |
+| Release 1.0 | not declared: eco verdicts rerunning, release bars run on rsq_bank only |
 
 Weaknesses that remain, each written down where it belongs:
 
@@ -96,7 +94,8 @@ sign-off recorded.
 | Latency, release to L2 port | <= 9 cycles | 7 (10 from the link handshake) | bench, bench_store_latency_cycles |
 | Coverage, mutants | sign-off's bars | lines and branches 100% at every level; mutants 29 of 30 and 19 of 20 at the top, 30 and 19 of 20 in the probe, all in the bank | whole sign-off runs |
 | Size | about 114,000 cells, 44 macros | 118,643 placed cells, 44 macros | whole sign-off runs |
-| ECO netlist equivalent to its RTL | proved | in progress | |
+| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen | 39 base cells moved, no flip-flop added, 503 patch gates (the requirements estimated 60 to 120), pins equal to the base abstract, probe clock tree and placement held by sign-off's frozen check; eco top setup +3.0 ps (sign-off), +2.4 ps flat | make eco-check; clean run, rsq_probe_eco and rsq_top_eco |
+| ECO netlist equivalent to its RTL | proved | the eco probe's final netlist proved against the patched RTL's synthesis (7,731 registers), and against the patched RTL | clean run, rsq_probe_eco equiv and rtl |
 
 ## Use
 
