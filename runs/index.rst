@@ -11,9 +11,9 @@ newest last, with a record beside this file. Timing is at SS (setup) and FF
 (hold) with 5% OCV and 28 ps / 10 ps uncertainty; before the clock tree the
 clocks are ideal. Overflow is the global route's, DRC the router's count.
 
-======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
+======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 Commit  Level       Stage      Cells           WNS (ps)  TNS (ps)   Hold     Overflow  DRC   Area (um2)  Record
-======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
+======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 4d39dd3 rsq_bank    placement  15,521          +15.0     0          n/a      0         n/a   10,406      partition-placement, section 1
 4d39dd3 rsq_probe   placement  26,631          -43.9     -487.6     n/a      n/a       n/a   17,369      partition-placement, section 1
 3977e48 rsq_top     groute     6,693 (own)     n/a       n/a        n/a      36,961    n/a   76,425      top-global-route
@@ -33,7 +33,7 @@ fb0162e rsq_top     groute     n/a             -230.1    n/a        n/a      1  
 f3ffc3e probe eco   ECO route  32,834          +6.5      0          +2.1     n/a       0     20,506      eco, first layout (top eco -7.1 ps)
 214598c probe eco   ECO route  32,830          +6.5      0          +2.1     n/a       0     20,506      eco, section 3
 214598c top eco     frozen     18,425 (own)    +3.0      0          +16.6    0         0     78,551      eco, section 4
-======  ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
+======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
 From the first full pass on, cells are sign-off's placed cells without fill,
