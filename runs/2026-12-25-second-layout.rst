@@ -2,9 +2,9 @@
 .. 2026-12-25-second-layout.rst : ingress band pins, bank re-route, top
 .. ===========================================================================
 
-==================================================================
+=======================================================================
 Run record: ingress band pins, bank at its target, top without overflow
-==================================================================
+=======================================================================
 
 1 Top on the real partitions
 ============================

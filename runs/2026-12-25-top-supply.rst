@@ -23,15 +23,15 @@ The sign-off drop map (the voltage at every supply pin) was binned by area.
 Every area above 4 mV is given in the following table. The gaps are the west
 strip (gap 0), the channels and the east strip; the VSS map is alike.
 
-=====================================  ==========  ============================
-Area                                   VDD drop    Where the current is drawn
-=====================================  ==========  ============================
-West strip, ingress band               9.09 mV     top's ingress repeaters
-Channel bank0 to bank1, ingress band   8.80 mV     top's ingress repeaters
-Channel bank1 to bank2, ingress band   5.19 mV     top's ingress repeaters
-Over bank0 to bank3, release band      7.34 to 8.88 mV  banks' supply pins
-East strip, release band               6.24 mV     top's cells
-=====================================  ==========  ============================
+=====================================  ================  ============================
+Area                                   VDD drop          Where the current is drawn
+=====================================  ================  ============================
+West strip, ingress band               9.09 mV           top's ingress repeaters
+Channel bank0 to bank1, ingress band   8.80 mV           top's ingress repeaters
+Channel bank1 to bank2, ingress band   5.19 mV           top's ingress repeaters
+Over bank0 to bank3, release band      7.34 to 8.88 mV   banks' supply pins
+East strip, release band               6.24 mV           top's cells
+=====================================  ================  ============================
 
 Two causes stand out. In the ingress band the M6 straps stood 21.6 um apart
 to leave the bus its tracks. The repeaters crowd the west strip and the first
