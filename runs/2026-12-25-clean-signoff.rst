@@ -116,7 +116,21 @@ views and are estimates.
 
 Both eco configurations run again in the same clone at commit c72a98e, the
 eco probe first and then the eco top, whose levels and power read the eco
-probe's run. Their verdicts are added to this record when they end.
+probe's run. The eco probe's rerun gave the following lines.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 201 s
+    PASS  frozen       5 of 5 items passed, 236 s
+    PASS  drc          3 of 3 items passed, 970 s
+            note: the deck ran on 44 of the die's 216 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 984 s
+            note: survivor 101 (control): ... '!cleared' stuck at 0 in '!cleared || pipe_read', in the logic of pipe_busy
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rsq_probe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The eco top's rerun was still running when this record was last written.
 
 6 Not Checked
 =============

@@ -21,8 +21,8 @@ and every project check passed except one: the probe's routed cells fill
 (signoff/pending). In the eco revision every design check of both levels
 passed, but both verdicts failed on the project's records and settings
 (unrecorded figures, and a frozen table on a top that is unchanged byte for
-byte); commits fab16a5 and c72a98e correct them, and both eco configurations
-run again on the same layouts. The release bars (`make signoff-release`)
+byte); commits fab16a5 and c72a98e correct them. Run again on the same layouts,
+rsq_probe_eco gives SIGNOFF PASS; the eco top's rerun is in progress. The release bars (`make signoff-release`)
 have passed on rsq_bank so far. Release 1.0 is not declared. Sign-off's DRC
 deck runs on a sample of each die's windows (36 of 108 in a bank, 44 of 216
 in the probe, 160 of 800 at the top); the other windows were not checked.
