@@ -22,8 +22,8 @@ and every project check passed except one: the probe's routed cells fill
 passed, but both verdicts failed on the project's records and settings
 (unrecorded figures, and a frozen table on a top that is unchanged byte for
 byte); commits fab16a5 and c72a98e correct them. Run again on the same layouts,
-rsq_probe_eco gives SIGNOFF PASS; the eco top's rerun is in progress. The release bars (`make signoff-release`)
-have passed on rsq_bank so far. Release 1.0 is not declared. Sign-off's DRC
+rsq_probe_eco and rsq_top_eco each give SIGNOFF PASS. The release bars (`signoff run --release`)
+have passed on rsq_bank and rsq_probe so far. Release 1.0 is not declared. Sign-off's DRC
 deck runs on a sample of each die's windows (36 of 108 in a bank, 44 of 216
 in the probe, 160 of 800 at the top); the other windows were not checked.
 
@@ -32,9 +32,9 @@ in the probe, 160 of 800 at the top); the other windows were not checked.
 | Trial netlist: specification, models, RTL, bench, constraints, flow through placement | landed |
 | First full pass: scan, clock trees, routing, GDS and sign-off at every level, RTL freeze | landed |
 | Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS, probe utilization open |
-| Late change (MERGE after fill): patch, bench, ECO on the routed base probe, frozen top | landed; every design check passes, verdicts rerun after record fixes |
+| Late change (MERGE after fill): patch, bench, ECO on the routed base probe, frozen top | landed; rsq_probe_eco and rsq_top_eco SIGNOFF PASS, probe utilization open |
 | Hand-off views (`make views`, `make views-eco`) and integration notes | landed for both revisions |
-| Release 1.0 | not declared: eco verdicts rerunning, release bars run on rsq_bank only |
+| Release 1.0 | not declared: the release bars have run on rsq_bank and rsq_probe only |
 
 Weaknesses that remain, each written down where it belongs:
 
