@@ -147,10 +147,28 @@ at commit 214598c, the eco levels in the reruns at commit c72a98e. The own
 checks of both hierarchies ran within make signoff, and the eco checks were
 not repeated after the reruns, since no layout changed.
 
-6 Not Checked
-=============
+6 Release Bars
+==============
+
+signoff run --release then ran on every configuration, on the same
+layouts, each into a folder of its own. The verdicts are given below.
+
+::
+
+    SIGNOFF PASS rsq_bank-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsq_probe-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsq_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rsq_probe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rsq_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The base levels' release runs used the working tree's build, whose layouts
+are bit for bit those of the clean checkout; the eco levels' ran in the
+clean clone at commit c72a98e.
+
+7 Open and Not Checked
+======================
 
 The probe's utilization misses its target in both revisions (52.55% base,
-52.63% eco) and stands in signoff/pending. The release bars (signoff run
---release) gave SIGNOFF PASS on rsq_bank and rsq_probe; those of rsq_top and
-both eco levels were running when this record was last written.
+52.63% eco) and stands in signoff/pending. The DRC deck's other windows
+(section 4) were not checked, and paths through the SRAM macros rest on
+typical-only views.

@@ -13,19 +13,24 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-The design is **not signed off**. A clean checkout of commit 214598c ran
-`make signoff` for both revisions (record: runs/2026-12-25-clean-signoff.rst).
-In the base revision rsq_bank, rsq_probe and rsq_top each gave SIGNOFF PASS,
-and every project check passed except one: the probe's routed cells fill
-52.55% of its frozen core, which rounds to 53% against its 52% target
-(signoff/pending). In the eco revision every design check of both levels
-passed, but both verdicts failed on the project's records and settings
-(unrecorded figures, and a frozen table on a top that is unchanged byte for
-byte); commits fab16a5 and c72a98e correct them. Run again on the same layouts,
-rsq_probe_eco and rsq_top_eco each give SIGNOFF PASS. The release bars (`signoff run --release`)
-have passed on rsq_bank and rsq_probe so far. Release 1.0 is not declared. Sign-off's DRC
-deck runs on a sample of each die's windows (36 of 108 in a bank, 44 of 216
-in the probe, 160 of 800 at the top); the other windows were not checked.
+**Release 1.0** delivers both revisions: base, and eco (the late change,
+MERGE after fill, as an ECO on the routed base probe). The design is **not
+signed off**, because one project check misses: the probe's routed cells
+fill 52.55% of its frozen core (52.63% in the eco revision), which rounds to
+53% against its 52% target (signoff/pending).
+
+A clean checkout of commit 214598c ran `make signoff` for both revisions
+(record: runs/2026-12-25-clean-signoff.rst). rsq_bank, rsq_probe and rsq_top
+each gave SIGNOFF PASS, and every other project check of both hierarchies
+passed. The eco levels passed every design check but failed on the
+project's records and settings (unrecorded figures, and a frozen table on a
+top that is unchanged byte for byte). Commits fab16a5 and c72a98e correct
+them, and run again on the same layouts in that clone, rsq_probe_eco and
+rsq_top_eco each give SIGNOFF PASS. Sign-off's release bars (`signoff run
+--release`) gave SIGNOFF PASS on all five configurations. The commits since
+c72a98e change only documents and records. Sign-off's DRC deck runs on a
+sample of each die's windows (36 of 108 in a bank, 44 of 216 in the probe,
+160 of 800 at the top); the other windows were not checked.
 
 | Work item | State |
 |---|---|
@@ -34,7 +39,7 @@ in the probe, 160 of 800 at the top); the other windows were not checked.
 | Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS, probe utilization open |
 | Late change (MERGE after fill): patch, bench, ECO on the routed base probe, frozen top | landed; rsq_probe_eco and rsq_top_eco SIGNOFF PASS, probe utilization open |
 | Hand-off views (`make views`, `make views-eco`) and integration notes | landed for both revisions |
-| Release 1.0 | not declared: the release bars have run on rsq_bank and rsq_probe only |
+| Release 1.0 | this commit: both revisions, release bars passed on all five configurations, not signed off (probe utilization) |
 
 Weaknesses that remain, each written down where it belongs:
 
