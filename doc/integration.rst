@@ -261,23 +261,20 @@ drop of the partition under it must sum to at most 2% on each rail. The
 chip's own grid is budgeted apart from it. The figures are given in the
 following table.
 
-========= ======= ============= ============= =================================================
+========= ======= ============= ============= ===============================================
 Level     Limit   VDD           VSS           Source
-========= ======= ============= ============= =================================================
-rsq_top   1%      0.43%         0.39%         Sign-off with slack, ir and clocks only, on the
-                  (2.98 mV)     (2.73 mV)     layouts of commit 80db98a (runs/, top supply
-                                              record)
-rsq_bank  1%      own run       own run       The bank's whole sign-off run, recorded
-                                              separately
-rsq_probe 1%      own run       own run       The probe's whole sign-off run, recorded
-                                              separately
-========= ======= ============= ============= =================================================
+========= ======= ============= ============= ===============================================
+rsq_top   1%      0.86%         0.81%         The top's whole sign-off run in the clean
+                  (6.05 mV)     (5.65 mV)     checkout, each partition drawn with its own
+                                              run's power
+rsq_bank  1%      0.36%         0.39%         The bank's whole sign-off run
+rsq_probe 1%      0.41%         0.43%         The probe's whole sign-off run
+========= ======= ============= ============= ===============================================
 
-The top's figures hold the top's own cells only. In that run the drop
-analysis gave each partition 0 W, so the current that reaches the banks and
-the probe through the top's grid is not in them. The top's whole sign-off
-run, which counts each partition with its own run's power, gives the top's
-share for the split, and its record holds it.
+The worst drop of the top lies at the banks' supply pins under the release
+band. Each rail of the top and the partition under it drops at most 1.29%
+(probe and top, VDD), within the 2% budget. The figures are those of the
+clean-checkout sign-off record and of make checks (check-ir-split).
 
 9 Scan
 ======
