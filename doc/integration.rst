@@ -272,8 +272,8 @@ rsq_probe 1%      0.41%         0.43%         The probe's whole sign-off run
 ========= ======= ============= ============= ===============================================
 
 The worst drop of the top lies at the banks' supply pins under the release
-band. Each rail of the top and the partition under it drops at most 1.29%
-(probe and top, VDD), within the 2% budget. The figures are those of the
+band. Each rail of the top and the partition under it drops at most 1.27%
+(probe and top, VDD: 0.41% and 0.86%), within the 2% budget. The figures are those of the
 clean-checkout sign-off record and of make checks (check-ir-split).
 
 9 Scan

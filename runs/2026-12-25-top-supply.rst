@@ -102,8 +102,8 @@ Top's own cells            18,428             18,425
 
 The worst drop now lies at the banks' supply pins under the release band
 (5.0 to 6.1 mV), where the straps stand 10.8 um apart. With the probe's own
-0.43% and the banks' 0.39%, each rail drops at most 1.29%, within the 2%
-budget.
+drop (0.41% VDD, 0.43% VSS) and a bank's (0.36%, 0.39%), each rail drops at
+most 1.27% (make checks, check-ir-split), within the 2% budget.
 
 6 Not Checked Here
 ==================

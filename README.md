@@ -91,7 +91,7 @@ sign-off recorded.
 | Channels | <= 12 um | 11.664 um | make check-channels |
 | Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | whole sign-off runs |
 | SLVT share | <= 25% of cells | bank 12.8%, probe 3.6%, top 3.8%, whole design 8.9% | make check-slvt |
-| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.43%, rsq_top 0.86% (VDD) and 0.81% (VSS); at most 1.29% per rail | whole sign-off runs; make check-ir-split |
+| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.43%, rsq_top 0.86% (VDD) and 0.81% (VSS); at most 1.27% per rail | whole sign-off runs; make check-ir-split |
 | Global-route overflow in macro channels | 0 | 0 in every channel of the partitions and the top, both bands and every strip | make check-overflow |
 | DRC, LVS | clean | 0 violations on the sampled windows; LVS passes at every level | whole sign-off runs |
 | Scan | 16 chains of at most about 1,700 | 1,573 to 1,574 (banks), 1,289 to 1,290 (probe), 1,395 and 333 (top), all shifted through | make scan-shift |
