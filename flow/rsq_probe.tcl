@@ -152,6 +152,12 @@ set clock_layers    M4-M5
 # east macro column a few picoseconds off, so both are mended once more on
 # the routed wires.
 set routed_margins  {10.0 4.0}
+# Most hold cells sit on scan paths between neighbours on different clock
+# leaves, sized on estimated wires and clock arrivals. On the routed design
+# about a third of them are not needed, so they are trimmed to a hold slack
+# of 10 ps, the routed margin above and 6 ps for the lower hold that flat
+# timing reads inside a partition.
+set hold_trim_margin 10.0
 # The scan enable's tree, which the functional constraints leave untimed,
 # came out of routing 1 ps over the slew limit.
 set slew_margin     10

@@ -4,7 +4,6 @@
 except = [
     "_17324_",
     "_17346_",
-    "_17360_",
     "_17881_",
     "_17902_",
     "_17903_",
@@ -38,6 +37,7 @@ except = [
     "_17981_",
     "_17982_",
     "_17983_",
+    "_17984_",
     "_17992_",
     "_17993_",
     "_18004_",
@@ -108,7 +108,9 @@ except = [
     "_19376_",
     "_19382_",
     "_19383_",
+    "_20853_",
     "_21099_",
+    "_21417_",
     "_24215_",
     "_24216_",
     "_24217_",
@@ -139,13 +141,14 @@ except = [
     "_24265_",
     "_24266_",
     "_24267_",
-    "_24274_",
+    "_24271_",
     "_24277_",
     "_24345_",
     "_24360_",
     "_24361_",
     "_24362_",
     "_24363_",
+    "_24368_",
     "_24372_",
     "_24376_",
     "_24419_",
@@ -168,7 +171,6 @@ except = [
     "_24532_",
     "_24533_",
     "_24534_",
-    "_24535_",
     "_24547_",
     "_24548_",
     "_24549_",
@@ -325,22 +327,22 @@ except = [
     "_24828_",
     "_24909_",
     "_24992_",
-    "clkbuf_9_10__f_clk",
+    "_24998_",
     "clkgate_enable5317",
     "clkgate_enable5323",
     "clkgate_enable5327",
     "hold12233",
-    "hold5956",
+    "hold12412",
     "input2931",
-    "r3_line[0]$_DFF_P_",
-    "r3_line[1]$_DFF_P_",
     "r3_line[5]$_DFF_P_",
     "rebuffer1439",
     "rebuffer1452",
     "rebuffer1476",
     "rebuffer2351",
-    "rebuffer2406",
+    "rebuffer277",
+    "rebuffer2783",
     "rebuffer4930",
+    "rebuffer4934",
     "rebuffer4974",
     "rebuffer4979",
     "rebuffer4993",
@@ -356,8 +358,6 @@ except = [
     "rebuffer5410",
     "rebuffer5413",
     "rebuffer5414",
-    "rebuffer683",
-    "remap5436",
     "remap5437",
     "remap5476",
     "remap5477",
@@ -383,19 +383,21 @@ except = [
     "u_hit_select/_370_",
     "u_hit_select/_371_",
     "u_hit_select/_372_",
+    "u_input_buffer.g_entry[2].data_q[170]$_DFF_P_",
     "u_input_buffer.g_entry[2].data_q[2]$_DFF_P_",
-    "u_update.pipe_set[0]$_DFFE_PP_",
+    "u_input_buffer.g_entry[2].data_q[371]$_DFF_P_",
+    "u_input_buffer.g_entry[2].line_q[23]$_DFF_P_",
+    "u_input_buffer.read_pointer[0]$_DFFE_PP_",
+    "u_update.pipe_set[6]$_DFFE_PP_",
     "u_wait_queue.g_entry[0].line_q[1]$_DFF_P_",
     "u_wait_queue.g_entry[1].data_q[132]$_DFF_P_",
-    "u_wait_queue.g_entry[1].line_q[0]$_DFF_P_",
     "u_wait_queue.g_entry[1].line_q[1]$_DFF_P_",
     "u_wait_queue.g_entry[1].line_q[2]$_DFF_P_",
-    "u_wait_queue.g_entry[2].line_q[1]$_DFF_P_",
+    "u_wait_queue.g_entry[3].data_q[76]$_DFF_P_",
+    "u_wait_queue.g_entry[3].data_q[83]$_DFF_P_",
     "u_wait_queue.g_entry[3].line_q[1]$_DFF_P_",
-    "u_wait_queue.g_entry[3].line_q[6]$_DFF_P_",
     "u_wait_queue.same_line[0][0]$_DFFE_PP_",
     "u_wait_queue.same_line[1][1]$_DFFE_PP_",
     "u_wait_queue.same_line[2][2]$_DFFE_PP_",
     "u_wait_queue.same_line[3][3]$_DFFE_PP_",
-    "u_wait_queue.state[3][2]$_DFF_P_",
 ]

@@ -328,13 +328,17 @@ detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
 # ---- repair ----------------------------------------------------------------
 # Timing is repaired on the extracted wires as in the base flow, with the base
 # cells locked, so that only new cells are sized and placed. The hold margin
-# is 0 here: at the base's 4 ps the repair added about 1,100 hold buffers on
-# paths that the base already left just under that margin.
+# is just under 0 here. At the base's 4 ps the repair added about 1,100 hold
+# buffers on paths that the base already left just under that margin, and at
+# 0 it pads some 1,900 endpoints that meet hold narrowly, which puts back the
+# hold cells that the base trimmed.
+set eco_hold_margin -0.01
+
 proc repair_routed_cells {locked} {
-    global routed_setup slew_option hold_cells build_dir
+    global routed_setup slew_option hold_cells build_dir eco_hold_margin
     unset_dont_use [get_lib_cells $hold_cells]
     set held [expr {$locked ? [lock_base_cells] : {}}]
-    repair_routed 6 $routed_setup 0.0 [concat -case_ports $slew_option] {} \
+    repair_routed 6 $routed_setup $eco_hold_margin [concat -case_ports $slew_option] {} \
         [list -output_drc $build_dir/reports/route.drc]
     release_cells $held
     set_dont_use [get_lib_cells $hold_cells]
