@@ -798,6 +798,16 @@ left beside each macro input. Inputs change no earlier than the mean clock
 arrival (minimum delay 0), so hold at a port register needs at most that
 register's skew plus 10 ps.
 
+Hold cells are placed before routing, on estimated wires and clock arrivals,
+and most of the probe's stand on scan paths between neighbours on different
+clock leaves. Many of these paths come out of routing with more delay than
+the estimate gave them. Once the probe is routed and repaired, a hold cell
+whose path keeps 10 ps of hold slack without it is removed, and the others
+are cut to the smallest delay cell where hold keeps 10 ps. The 10 ps are the
+routed repair's margin of 4 ps and 6 ps for the lower hold that flat timing
+can read inside a partition. The routed repair then runs once more. This
+keeps the probe at its utilization target (section 9.1).
+
 7.7 Timing Exceptions
 ---------------------
 
@@ -890,6 +900,11 @@ Width at the target                     54.46 um            115.41 um
 Outline                                 54.864 x 177.12 um  115.776 x 177.12 um
 Utilization of the routed layout        53.7%               52.2%
 ======================================= =================== ===================
+
+The last row is that of the layouts at the freeze. Later repairs added cells
+to the probe, and the hold trim of section 7.6 took more out, so that its
+routed layout now holds 51.95% of the core (52.01% in the eco revision). The
+bank's holds 53.66%.
 
 The top's floorplan script places the partitions from their outlines. The
 banks stand 66.528 um apart (a bank's width and 12 um, snapped down to the

@@ -33,6 +33,10 @@ fb0162e rsq_top     groute     n/a             -230.1    n/a        n/a      1  
 f3ffc3e probe eco   ECO route  32,834          +6.5      0          +2.1     n/a       0     20,506      eco, first layout (top eco -7.1 ps)
 214598c probe eco   ECO route  32,830          +6.5      0          +2.1     n/a       0     20,506      eco, section 3
 214598c top eco     frozen     18,425 (own)    +3.0      0          +16.6    0         0     78,551      eco, section 4
+71ab256 rsq_probe   route      30,700          +6.3      0          +2.2     0         0     20,506      probe-utilization (hold trim)
+71ab256 probe eco   ECO route  30,857          +5.8      0          +1.7     n/a       0     20,506      probe-utilization, section 3
+71ab256 rsq_top     route      18,096 (own)    +20.6     0          +17.4    0         0     78,551      probe-utilization, section 4
+71ab256 top eco     frozen     18,096 (own)    +10.2     0          +8.8     0         0     78,551      probe-utilization, section 4
 ======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
