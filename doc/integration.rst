@@ -84,25 +84,25 @@ clock_FF_shift.rpt). They are late arrivals without derates.
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 Clock     Mode  Sinks  Limit    SS max   SS min   SS skew  FF max   FF min   FF skew
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
-clk       func  21,802 595 ps   527.4 ps 456.6 ps 70.8 ps  294.4 ps 256.3 ps 38.1 ps
-clk_axi   func  333    714 ps   486.2 ps 482.8 ps 3.4 ps   258.6 ps 254.9 ps 3.7 ps
-scan_clk  shift 22,135 none     535.9 ps 465.1 ps 70.8 ps  296.7 ps 256.2 ps 40.5 ps
+clk       func  21,802 595 ps   519.4 ps 455.1 ps 64.3 ps  291.8 ps 252.4 ps 39.5 ps
+clk_axi   func  333    714 ps   490.4 ps 486.5 ps 3.9 ps   263.1 ps 260.8 ps 2.3 ps
+scan_clk  shift 22,135 none     526.9 ps 462.6 ps 64.3 ps  293.8 ps 254.3 ps 39.5 ps
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 
-The latest clk sinks at SS are in the probe (u_probe, 527.4 ps) and the
-earliest in u_bank3 (456.6 ps). The clk_axi tree is balanced to the top's clk
+The latest clk sinks at SS are the clock pins of u_bank2's SRAMs (519.4 ps)
+and the earliest are in u_bank1 (455.1 ps). The clk_axi tree is balanced to the top's clk
 registers.
 
 The port budgets of section 6 count from the mean clock arrival at the block's
-registers. Sign-off measured that mean on the layouts of commit 80db98a
-(runs/, top supply record) at the values given in the following table.
+registers. Sign-off measured that mean on the layouts of commit 71ab256
+(runs/, probe utilization record) at the values given in the following table.
 
 ========= ===== ======== ======== ========
 Clock     Mode  SS       TT       FF
 ========= ===== ======== ======== ========
-clk       func  491.3 ps 349.2 ps 268.3 ps
-clk_axi   func  489.2 ps 343.7 ps 261.2 ps
-scan_clk  shift 499.7 ps 352.3 ps 268.2 ps
+clk       func  485.7 ps 341.8 ps 260.4 ps
+clk_axi   func  495.7 ps 351.3 ps 269.1 ps
+scan_clk  shift 492.8 ps 344.9 ps 261.0 ps
 ========= ===== ======== ======== ========
 
 4 clk_axi_phase

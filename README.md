@@ -13,33 +13,36 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-**Release 1.0** delivers both revisions: base, and eco (the late change,
-MERGE after fill, as an ECO on the routed base probe). The design is **not
-signed off**, because one project check misses: the probe's routed cells
-fill 52.55% of its frozen core (52.63% in the eco revision), which rounds to
-53% against its 52% target (signoff/pending).
+**Release 1.1** delivers both revisions: base, and eco (the late change,
+MERGE after fill, as an ECO on the routed base probe). Every level of both
+revisions gives SIGNOFF PASS and every project check passes, so the design
+is **signed off**. Release 1.0 (tag release-1.0) was not signed off, because
+the probe's routed cells filled 52.55% of its frozen core against the 52%
+target. Release 1.1 trims the probe's hold cells once it is routed (record:
+runs/2026-12-25-probe-utilization.rst), which brings the probe to 51.95%
+(52.01% in the eco revision). The ECO's hold repair no longer pads the
+paths that the trim left with enough hold.
 
-A clean checkout of commit 214598c ran `make signoff` for both revisions
-(record: runs/2026-12-25-clean-signoff.rst). rsq_bank, rsq_probe and rsq_top
-each gave SIGNOFF PASS, and every other project check of both hierarchies
-passed. The eco levels passed every design check but failed on the
-project's records and settings (unrecorded figures, and a frozen table on a
-top that is unchanged byte for byte). Commits fab16a5 and c72a98e correct
-them, and run again on the same layouts in that clone, rsq_probe_eco and
-rsq_top_eco each give SIGNOFF PASS. Sign-off's release bars (`signoff run
---release`) gave SIGNOFF PASS on all five configurations. The commits since
-c72a98e change only documents and records. Sign-off's DRC deck runs on a
-sample of each die's windows (36 of 108 in a bank, 44 of 216 in the probe,
-160 of 800 at the top); the other windows were not checked.
+A clean checkout of commit eb0c669 ran `make signoff` for both revisions in
+90 min (record: runs/2026-12-25-release-1.1.rst). rsq_bank, rsq_probe,
+rsq_top, rsq_probe_eco and rsq_top_eco each gave SIGNOFF PASS, and every
+project check of both hierarchies passed. Sign-off's release bars (`signoff
+run --release`) gave SIGNOFF PASS on all five configurations, on the same
+layouts. The commits after eb0c669 change only documents and records. The
+figures below are those of the layouts of commit 71ab256, which the clean
+checkout rebuilt bit for bit. Sign-off's DRC deck runs on a sample of each
+die's windows (36 of 108 in a bank, 44 of 216 in the probe, 160 of 800 at the
+top); the other windows were not checked.
 
 | Work item | State |
 |---|---|
 | Trial netlist: specification, models, RTL, bench, constraints, flow through placement | landed |
 | First full pass: scan, clock trees, routing, GDS and sign-off at every level, RTL freeze | landed |
-| Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs | landed; every level SIGNOFF PASS, probe utilization open |
-| Late change (MERGE after fill): patch, bench, ECO on the routed base probe, frozen top | landed; rsq_probe_eco and rsq_top_eco SIGNOFF PASS, probe utilization open |
+| Closure of the base revision: top hold, top supply, release loop reserve, surviving mutants, specification gaps, random-start runs, probe utilization | landed; every level SIGNOFF PASS, every project check met |
+| Late change (MERGE after fill): patch, bench, ECO on the routed base probe, frozen top | landed; rsq_probe_eco and rsq_top_eco SIGNOFF PASS, every project check met |
 | Hand-off views (`make views`, `make views-eco`) and integration notes | landed for both revisions |
-| Release 1.0 | this commit: both revisions, release bars passed on all five configurations, not signed off (probe utilization) |
+| Release 1.0 | tag release-1.0 (first stated in c1bdfcc): both revisions, release bars passed on all five configurations, not signed off (probe utilization) |
+| Release 1.1 | this commit: the probe's hold trim, both revisions signed off, release bars passed on all five configurations |
 
 Weaknesses that remain, each written down where it belongs:
 
@@ -55,22 +58,25 @@ Weaknesses that remain, each written down where it belongs:
   straps as pieces of 5.4 um.
 - The late change adds no flip-flops, where the requirements estimated
   three; the specification (section 5.6) gives the reason.
+- The probe's hold trim leaves many paths with about 10 ps of hold in the
+  probe alone, so flat hold at FF is now +4.4 ps (func) and +2.1 ps
+  (shift), against +8.1 ps and +4.0 ps before it.
 
 ## RTL freeze
 
 The RTL is frozen at commit 909a5e2 (the last RTL change: assertions arm only
 after a reset of the specified length). The late change is a patch in eco/
 applied to a copy. The frozen outlines are locked as die-area goals. The
-figures of the base revision's layouts (commit 80db98a, sign-off's
+figures of the base revision's layouts (commit 71ab256, sign-off's
 placed-cell counts without fill, tap and decap cells) are given in the
 following table.
 
 | Level | Outline | Cells | Macros |
 |---|---|---|---|
 | rsq_bank (x4) | 54.864 x 177.12 um (9,717.5 um2) | 16,906 each | 10 fakeregfile_128x64 each |
-| rsq_probe | 115.776 x 177.12 um (20,506.2 um2) | 32,594 | 4 fakeram_256x128 |
-| rsq_top, own cells | die 396.36 x 198.18 um (78,550.6 um2), channels 11.664 um | 18,425 | |
-| Whole design | 2:1 die, 78,550.6 um2 | 118,643 | 44 |
+| rsq_probe | 115.776 x 177.12 um (20,506.2 um2) | 30,700 | 4 fakeram_256x128 |
+| rsq_top, own cells | die 396.36 x 198.18 um (78,550.6 um2), channels 11.664 um | 18,096 | |
+| Whole design | 2:1 die, 78,550.6 um2 | 116,420 | 44 |
 
 ## Targets and results
 
@@ -81,16 +87,16 @@ sign-off recorded.
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 941.176 ps, slack >= 0 | rsq_bank +5.0 ps, rsq_probe +5.8 ps, rsq_top +18.6 ps (sign-off, partitions by their views); flat over every level +16.3 ps | whole sign-off runs; make flat-timing-final |
-| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +8.7 ps, rsq_probe +2.5 ps, rsq_top +16.6 ps (sign-off); flat +8.1 ps (FF func), +4.0 ps (FF shift) | whole sign-off runs; make flat-timing-final |
-| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 527.4 ps, clk_axi 486.2 ps, skew 70.8 ps at SS; 294.4 ps and 38.1 ps at FF | make flat-clock |
-| Release loop | one cycle | +106.6 ps of setup at SS, flat, with real clock arrivals | make flat-timing-final |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 941.176 ps, slack >= 0 | rsq_bank +5.0 ps, rsq_probe +6.3 ps, rsq_top +17.2 ps (sign-off, partitions by their views); flat over every level +12.9 ps | whole sign-off runs; make flat-timing-final |
+| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +8.7 ps, rsq_probe +2.2 ps, rsq_top +17.4 ps (sign-off); flat +4.4 ps (FF func), +2.1 ps (FF shift) | whole sign-off runs; make flat-timing-final |
+| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 519.4 ps, clk_axi 490.4 ps, skew 64.3 ps at SS; 291.8 ps and 39.5 ps at FF | make flat-clock |
+| Release loop | one cycle | +138.1 ps of setup at SS, flat, with real clock arrivals | make flat-timing-final |
 | Port budgets | 380 / 420 / 500 / 940 ps | in the constraints; sign-off's sdc and port checks pass at every level | whole sign-off runs |
 | Outline | 2:1, locked die areas | 396.36 x 198.18 um (78,550.6 um2); bank 9,717.5, probe 20,506.2 um2 | sign-off goals; make check-channels |
-| Utilization | banks 54%, probe 52% | bank 53.66%, probe 52.55% (MISS, rounds to 53%) | make check-utilization |
+| Utilization | banks 54%, probe 52% | bank 53.66%, probe 51.95% (eco 52.01%) | make check-utilization |
 | Channels | <= 12 um | 11.664 um | make check-channels |
 | Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | whole sign-off runs |
-| SLVT share | <= 25% of cells | bank 12.8%, probe 3.6%, top 3.8%, whole design 8.9% | make check-slvt |
+| SLVT share | <= 25% of cells | bank 12.8%, probe 3.9%, top 4.9%, whole design 9.2% | make check-slvt |
 | Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.43%, rsq_top 0.86% (VDD) and 0.81% (VSS); at most 1.27% per rail | whole sign-off runs; make check-ir-split |
 | Global-route overflow in macro channels | 0 | 0 in every channel of the partitions and the top, both bands and every strip | make check-overflow |
 | DRC, LVS | clean | 0 violations on the sampled windows; LVS passes at every level | whole sign-off runs |
@@ -98,8 +104,8 @@ sign-off recorded.
 | Throughput | 1000 stores and 1000 probes per kcycle | 1000 and 1000 (both revisions) | bench, test=workload |
 | Latency, release to L2 port | <= 9 cycles | 7 (10 from the link handshake) | bench, bench_store_latency_cycles |
 | Coverage, mutants | sign-off's bars | lines and branches 100% at every level; mutants 29 of 30 and 19 of 20 at the top, 30 and 19 of 20 in the probe, all in the bank | whole sign-off runs |
-| Size | about 114,000 cells, 44 macros | 118,643 placed cells, 44 macros | whole sign-off runs |
-| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen | 39 base cells moved, no flip-flop added, 503 patch gates (the requirements estimated 60 to 120), pins equal to the base abstract, probe clock tree and placement held by sign-off's frozen check; eco top setup +3.0 ps (sign-off), +2.4 ps flat | make eco-check; clean run, rsq_probe_eco and rsq_top_eco |
+| Size | about 114,000 cells, 44 macros | 116,420 placed cells, 44 macros | whole sign-off runs |
+| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen | 42 base cells moved, no flip-flop added, 503 patch gates (the requirements estimated 60 to 120), pins equal to the base abstract, probe clock tree and placement held by sign-off's frozen check; eco top setup +10.2 ps (sign-off), +5.3 ps flat | make eco-check; clean run, rsq_probe_eco and rsq_top_eco |
 | ECO netlist equivalent to its RTL | proved | the eco probe's final netlist proved against the patched RTL's synthesis (7,731 registers), and against the patched RTL | clean run, rsq_probe_eco equiv and rtl |
 
 ## Use
