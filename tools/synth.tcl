@@ -30,11 +30,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # A module that a later change reworks stays a module, so that its cells
-# carry the instance name into the layout. Kept with the ports of the text
-# (-in_place), the hit select cost the probe about 50 ps; kept plainly, it may
-# lose unread and constant ports.
+# carry the instance name into the layout. Kept plainly, a module may lose
+# unread and constant ports, and the logic that only they read. A module of
+# kept_modules_with_ports keeps every port of the text (-in_place), so that
+# what drives an input that this revision leaves unread stays in the netlist.
 if {[info exists kept_modules]} {
     foreach module $kept_modules { set_keep_hierarchy $module }
+}
+if {[info exists kept_modules_with_ports]} {
+    foreach module $kept_modules_with_ports { set_keep_hierarchy -in_place $module }
 }
 
 # ---- design ----------------------------------------------------------------
