@@ -2,6 +2,7 @@
 # detail_place.tcl : port buffers, repair and legal placement
 # ============================================================================
 source flow/load.tcl
+source flow/spares.tcl
 load_stage scan_stitch
 
 # ---- repair ----------------------------------------------------------------
@@ -54,6 +55,24 @@ close $report
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
     > $build_dir/reports/detail_place.paths.rpt
 report_cell_usage > $build_dir/reports/detail_place.cells.rpt
+
+# ---- late change folded into spares -------------------------------------------
+# Placement and repair above saw the late change. Its cells now become spares
+# where they stand, and this revision's netlist returns.
+if {[info exists late_change_instance] && $late_change_fold eq "detail_place"} {
+    set late_setup [sta::worst_slack -max]
+    lassign [fold_late_change $build_dir/late] restored folded
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    set report [open $build_dir/reports/late_change.fold.rpt w]
+    puts $report [format "%-36s %10.1f ps" "worst setup slack, late change" $late_setup]
+    puts $report [format "%-36s %10.1f ps" "worst setup slack, this revision" [sta::worst_slack -max]]
+    puts $report [format "%-36s %10d" "pins restored" $restored]
+    puts $report [format "%-36s %10d" "cells folded into spares" $folded]
+    close $report
+    check_constraints detail_place
+}
 
 save_stage detail_place
 write_layout detail_place

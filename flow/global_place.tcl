@@ -2,7 +2,8 @@
 # global_place.tcl : timing-driven global placement and repair
 # ============================================================================
 source flow/load.tcl
-load_stage scan_swap
+source flow/spares.tcl
+load_stage [expr {[info exists late_change_instance] ? "late_change" : "scan_swap"}]
 
 # ---- logic columns ---------------------------------------------------------
 # Where a level sets column_cells, every cell is given to the rows between
@@ -153,6 +154,14 @@ if {[info exists change_cells]} {
 }
 
 dict for {side region} $column_regions { odb::dbRegion_destroy $region }
+
+# ---- spare cells -------------------------------------------------------------
+# Each pool stands around the mean place of the cells it serves, found by
+# their names; legalisation in the detailed placement stage gives them sites.
+set spare_counts [place_spare_pools $spare_pools]
+set report [open $build_dir/reports/spares.rpt w]
+dict for {key count} $spare_counts { puts $report [format "%-24s %5d" $key $count] }
+close $report
 
 # ---- repair ----------------------------------------------------------------
 # The scan enable is under case analysis in the functional constraints, and

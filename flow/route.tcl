@@ -158,9 +158,58 @@ if {[info exists hold_trim_margin]} {
     check_placement -verbose
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
-    repair_routed 6 $routed_setup $routed_hold [concat -case_ports $slew_option] {} \
-        [list -output_drc $build_dir/reports/route.drc]
+    # The routed repair's rounds aim at the setup margin, and each also pads
+    # hold, so a round runs only where the trim left a path short.
+    extract_parasitics -for_timing
+    set trim_setup [sta::worst_slack -max]
+    set trim_hold [sta::worst_slack -min]
+    set trim_margin [expr {[info exists hold_trim_repair_margin] ? $hold_trim_repair_margin : $routed_hold}]
+    if {$trim_setup < 0.0 || $trim_hold < $trim_margin} {
+        repair_routed 6 $routed_setup $routed_hold [concat -case_ports $slew_option] {} \
+            [list -output_drc $build_dir/reports/route.drc]
+    }
+    set report [open $build_dir/reports/hold_trim.rpt a]
+    puts $report [format "%-28s %10.1f ps" "routed setup after trim" $trim_setup]
+    puts $report [format "%-28s %10.1f ps" "routed hold after trim" $trim_hold]
+    close $report
     set_dont_use [get_lib_cells $hold_cells]
+}
+
+# ---- late change folded into spares -------------------------------------------
+# Where the late change stays applied through routing, its cells become spares
+# here, on their sites, and the nets whose pins changed are routed again.
+if {[info exists late_change_instance] && $late_change_fold eq "route"} {
+    source flow/spares.tcl
+    extract_parasitics -for_timing
+    set late_setup [sta::worst_slack -max]
+    set late_hold [sta::worst_slack -min]
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    global_route -start_incremental
+    lassign [fold_late_change $build_dir/late] restored folded
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    foreach name [dict keys $::fold_touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
+    extract_parasitics -for_timing
+    set report [open $build_dir/reports/late_change.fold.rpt w]
+    puts $report [format "%-36s %10.1f %10.1f ps" "setup, hold with the late change" $late_setup $late_hold]
+    puts $report [format "%-36s %10.1f %10.1f ps" "setup, hold of this revision" [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts $report [format "%-36s %10d" "pins restored" $restored]
+    puts $report [format "%-36s %10d" "cells folded into spares" $folded]
+    close $report
 }
 
 connect_supplies

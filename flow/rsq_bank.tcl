@@ -105,6 +105,24 @@ set place_density   0.62
 set setup_margin    10.0
 set signal_layers   M2-M5
 
+# ---- spare cells -------------------------------------------------------------
+# Two pools of small gates, delay cells and one flip-flop each, around the
+# combining entries and around the window and input logic. Each pool: name,
+# cells that place it, gates, flip-flops.
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_gates_per_tie 4
+set spare_pools {
+    combine {u_combine.*}
+            {INVx1_ASAP7_75t_R 5 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 3
+             OR2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 XNOR2x2_ASAP7_75t_R 1
+             HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
+            1
+    window  {u_window.* g_input_data* u_input_*}
+            {INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2
+             OR2x2_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
+            1
+}
+
 # ---- clock tree ------------------------------------------------------------
 # Hold is repaired at both corners. Clock wires are estimated on M5, which
 # has about a third of the resistance that the platform assumes for them.

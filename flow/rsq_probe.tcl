@@ -158,17 +158,64 @@ set routed_margins  {10.0 4.0}
 # of 10 ps, the routed margin above and 6 ps for the lower hold that flat
 # timing reads inside a partition.
 set hold_trim_margin 10.0
+# The routed repair runs once more after the trim only where setup misses or
+# hold is under 2 ps. Its rounds aim at the setup margin and pad hold on the
+# way: run on a trimmed layout that met both, one put back about 1,100 of the
+# 2,400 cells that the trim took out, and left the probe at 52.5 % of its core.
+set hold_trim_repair_margin 2.0
 # The scan enable's tree, which the functional constraints leave untimed,
 # came out of routing 1 ps over the slew limit.
 set slew_margin     10
 set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ---- late change -----------------------------------------------------------
-# The late change reworks the hit select, adding about 62 cells there and no
-# flip-flop. Synthesis keeps it as a module of its own, so that its cells
-# carry its instance name. A 10 x 10 um box at their centre becomes a 50 %
-# partial blockage, which the detailed placer leaves empty, so the unit's
-# cells stand around free sites.
-lappend kept_modules rsq_probe_hit_select
+# The late change reworks the hit select and reads alloc_ack_outstanding
+# there, which this revision leaves unread. Synthesis keeps the hit select as
+# a module with every port of the text, so that the compares that compute
+# alloc_ack_outstanding and its net into the hit select stay in the netlist,
+# ready for the change, and its cells carry its instance name. A 10 x 10 um
+# box at their centre becomes a 50 % partial blockage, which the detailed
+# placer leaves empty, so the unit's cells stand around free sites.
+set kept_modules_with_ports {rsq_probe_hit_select}
+
+# The flow applies the late change to this revision's netlist from the first
+# placement to the end of routing, so that placement, the clock tree and every
+# repair time its paths, and then folds its cells into spares in place. Folded
+# after detailed placement instead, the change missed setup by 227 ps once
+# mapped back onto its spares: its clock gate enables lost about 190 ps to the
+# gates' early clocks, which no repair of this revision's paths saw.
+set late_change_instance u_hit_select
+set late_change_fold     route
+
+# ---- spare cells -------------------------------------------------------------
+# Beside the late change's own cells (about 90), the pools hold half as many
+# gates again, of the same kinds, 135 delay cells and buffers for repair (the
+# 90 that the full-layer change needed and half again) and 16 flip-flops
+# beside P3. Each pool: name, cells that place it, gates, flip-flops.
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_gates_per_tie 4
+set spare_pools {
+    hit    {u_hit_select/*}
+           {INVx1_ASAP7_75t_R 8 AND3x1_ASAP7_75t_L 3 OR3x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 2
+            NOR2x1_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AO32x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1
+            NAND2x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 30 BUFx2_ASAP7_75t_R 15}
+           0
+    p3     {r3_*}
+           {INVx1_ASAP7_75t_R 4 AND3x1_ASAP7_75t_L 2 OR3x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1
+            AO21x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1}
+           16
+    ack    {u_ack_queue.*}
+           {INVx1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AO21x1_ASAP7_75t_R 1
+            NOR2x1_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_R 20 BUFx2_ASAP7_75t_R 10}
+           0
+    update {u_update.pipe_*}
+           {INVx1_ASAP7_75t_R 2 AND3x1_ASAP7_75t_L 1 AO32x1_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 20
+            BUFx2_ASAP7_75t_R 10}
+           0
+    output {u_output.*}
+           {INVx1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_L 1 OR3x1_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_R 20
+            BUFx2_ASAP7_75t_R 10}
+           0
+}
 set change_cells    {u_hit_select/*}
 set change_room     {10.0 10.0 50}

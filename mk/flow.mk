@@ -63,9 +63,13 @@ $(call stage_rules,$(1),macro_place,floorplan.odb,floorplan)
 $(call stage_rules,$(1),pin_place,macro_place.odb,macro_place)
 $(call stage_rules,$(1),pdn,pin_place.odb,pin_place)
 $(call stage_rules,$(1),scan_swap,pdn.odb,pdn)
-$(call stage_rules,$(1),global_place,scan_swap.odb,scan_swap)
+$(if $(filter rsq_probe,$(1)),
+$(call stage_rules,$(1),late_change,scan_swap.odb,scan_swap,flow/eco/edits.tcl flow/eco/eco_patch.py \
+    flow/eco/netlist.py $(call level_dir,$(1))/synth.v $(call level_dir,$(1))/late/synth.v)
+$(call stage_rules,$(1),global_place,late_change.odb,late_change,flow/spares.tcl),
+$(call stage_rules,$(1),global_place,scan_swap.odb,scan_swap,flow/spares.tcl))
 $(call stage_rules,$(1),scan_stitch,global_place.odb,global_place)
-$(call stage_rules,$(1),detail_place,scan_stitch.odb,scan_stitch)
+$(call stage_rules,$(1),detail_place,scan_stitch.odb,scan_stitch,flow/spares.tcl)
 
 .PHONY: place-$(1)
 place-$(1): detail_place-$(1)
@@ -98,7 +102,7 @@ endef
 define route_rules
 
 $(call stage_rules,$(1),cts,detail_place.odb,detail_place)
-$(call stage_rules,$(1),route,cts.odb,cts)
+$(call stage_rules,$(1),route,cts.odb,cts,flow/spares.tcl)
 $(call stage_rules,$(1),finish,route.odb,route,flow/stream_gds.py)
 
 .PHONY: route-$(1)
@@ -136,7 +140,44 @@ endef
 
 CHECK_STAGE ?= scan_stitch
 
-$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(filter-out rsq_probe,$(FLOW_LEVELS)),$(eval $(call level_rules,$(level))))
+
+# ---- the probe's netlist ---------------------------------------------------
+# The probe's netlist is built for the late change. The RTL with the late
+# change (eco/rtl.patch) is synthesized whole, so that the logic around the
+# hit select, alloc_ack_outstanding and its compares among it, is kept and
+# timed as the change needs it. This revision's own hit select, synthesized
+# from rtl/, then replaces that module, whose ports are those of the text in
+# both. The late change is then the hit select alone.
+PROBE_DIR         := $(BUILD)/rsq_probe/base
+PROBE_LATE_DIR    := $(PROBE_DIR)/late
+PROBE_OWN_DIR     := $(PROBE_DIR)/own
+PROBE_SPLICE      := rsq_probe_hit_select
+
+$(PROBE_DIR)/synth.sum: FORCE
+	$(call write_sum,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch tools/synth.tcl flow/platform.tcl \
+	    flow/rsq_probe.tcl constraints/rsq_budget.sdc constraints/rsq_probe.func.sdc flow/eco/splice.py)
+
+$(PROBE_DIR)/synth.done: $(PROBE_DIR)/synth.sum
+	@mkdir -p $(PROBE_DIR)/logs $(PROBE_OWN_DIR)
+	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(PROBE_LATE_DIR)/sources > $(PROBE_DIR)/logs/late_sources.log
+	@rm -rf $(PROBE_LATE_DIR)/root && mkdir -p $(PROBE_LATE_DIR)/root
+	@for folder in flow constraints tools; do ln -s $(CURDIR)/$$folder $(PROBE_LATE_DIR)/root/$$folder; done
+	@ln -s $(abspath $(PROBE_LATE_DIR))/sources/src/rtl $(PROBE_LATE_DIR)/root/rtl
+	@echo "synthesis   rsq_probe (late change)"
+	@cd $(PROBE_LATE_DIR)/root && THREADS=$(THREADS) $(SYNTH) tools/synth.tcl rsq_probe $(abspath $(PROBE_LATE_DIR)) \
+	    > $(abspath $(PROBE_DIR))/logs/synth_late.log 2>&1 \
+	    || { tail -n 30 $(abspath $(PROBE_DIR))/logs/synth_late.log; exit 1; }
+	@echo "synthesis   rsq_probe"
+	@THREADS=$(THREADS) $(SYNTH) tools/synth.tcl rsq_probe $(PROBE_OWN_DIR) > $(PROBE_DIR)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(PROBE_DIR)/logs/synth.log; exit 1; }
+	@python3 flow/eco/splice.py --base $(PROBE_LATE_DIR)/synth.v --eco $(PROBE_OWN_DIR)/synth.v \
+	    --module $(PROBE_SPLICE) --output $(PROBE_DIR)/synth.v > $(PROBE_DIR)/logs/splice.log
+	@rm -rf $(PROBE_DIR)/synth && cp -r $(PROBE_LATE_DIR)/synth $(PROBE_DIR)/synth
+	@touch $@
+
+.PHONY: synth-rsq_probe
+synth-rsq_probe: $(PROBE_DIR)/synth.done
 $(foreach level,$(PLACE_LEVELS),$(eval $(call place_rules,$(level))))
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 

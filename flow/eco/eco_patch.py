@@ -10,7 +10,7 @@ import time
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import (Library, Patterns, Signatures, library_files, prove_pairs,  # noqa: E402
+from netlist import (Library, Patterns, Signatures, library_files, parse_verilog, prove_pairs,  # noqa: E402
                      read_layout_dump, read_verilog, simulate_all, topological_nets)
 
 parser = argparse.ArgumentParser(description="Changed register cones as edits of the routed netlist")
@@ -23,6 +23,13 @@ parser.add_argument("--scan-twins", default="", help="pairs of flip-flop and sca
 parser.add_argument("--scan-outputs", default="", help="output ports that the scan chains drive in the layout")
 parser.add_argument("--tcl", required=True, help="edits, as Tcl lists")
 parser.add_argument("--report", required=True)
+parser.add_argument("--keep-base", action="store_true",
+                    help="metal-only: no base cell is removed, registers that the eco netlist lacks included")
+parser.add_argument("--spare-prefix", default="spare_", help="cells of this prefix are spares, never reused")
+parser.add_argument("--rebuilt-inputs", nargs="*", default=[],
+                    help="inputs of the changed instance whose cones are built anew from the eco netlist")
+parser.add_argument("--changed-instance", default="",
+                    help="kept instance whose changed outputs are rebuilt and rewired where they leave it")
 arguments = parser.parse_args()
 started = time.time()
 report_lines = []
@@ -143,6 +150,8 @@ def refresh():
     for net in layout_order:
         if layout_signatures.source(net) != net or net not in layout.driver:
             continue
+        if layout.driver[net][0].startswith(arguments.spare_prefix):
+            continue
         leaf = layout_signatures.leaf(net)
         if leaf is not None:
             if leaf[0] == "register":
@@ -163,6 +172,21 @@ proved_pairs = set()
 stale = set()
 
 
+# While the outputs of a changed instance are rebuilt, its cones end at the
+# nets that feed the instance in the layout (anchors), and reuse only nets of
+# the instance itself or of the patch: a net of equal function elsewhere may
+# come late.
+anchors = {}
+confine = None
+
+
+def usable(target):
+    if confine is None or target in anchors.values() or target.startswith("eco_net_"):
+        return True
+    driver = layout.driver.get(target)
+    return bool(driver and driver[0].startswith(confine))
+
+
 def plan(nets):
     """Eco nets to copy, and model nets that serve for the others."""
     to_copy, candidates, reused, seen = [], [], {}, set()
@@ -172,6 +196,9 @@ def plan(nets):
         if net in seen:
             continue
         seen.add(net)
+        if net in anchors:
+            reused[net] = (anchors[net], False)
+            continue
         leaf = eco_signatures.leaf(net)
         if leaf is not None:
             if leaf[0] == "const":
@@ -182,7 +209,7 @@ def plan(nets):
                 sys.exit(f"eco_patch: no layout net for leaf {leaf}")
             continue
         signature = eco_signatures(net)
-        if signature in by_signature and by_signature[signature] not in stale:
+        if signature in by_signature and by_signature[signature] not in stale and usable(by_signature[signature]):
             reused[net] = (by_signature[signature], False)
             continue
         word = eco_words[net]
@@ -190,7 +217,7 @@ def plan(nets):
         if word not in (0, patterns.mask):
             for inverted, key in ((False, word), (True, patterns.mask ^ word)):
                 for target in by_word.get(key, []):
-                    if (net, target, inverted) not in rejected and target not in stale:
+                    if (net, target, inverted) not in rejected and target not in stale and usable(target):
                         found = (target, inverted)
                         break
                 if found:
@@ -424,6 +451,8 @@ followers = {}
 for key in layout_points:
     if key in eco_points or key in gone_keys or (key[0] == "" and scan_outputs and scan_outputs.match(key[1])):
         continue
+    if key[0].startswith(arguments.spare_prefix):
+        continue
     net = point_net(key)
     partners = by_cone.get(layout_signatures(net)) or by_cone.get(layout_words[layout_signatures.source(net)], [])
     # Among equal cones, the clone's name tells its original
@@ -432,6 +461,101 @@ for key in layout_points:
         sys.exit(f"eco_patch: {key[0]}/{key[1]} has no partner in the eco netlist")
     followers[key] = (named or partners)[0]
 note(f"{len(followers)} endpoints of cloned cells follow their originals")
+
+
+# ---- changed outputs of a kept instance ------------------------------------------
+# Where the base keeps the reworked unit as a module with every port, the logic
+# behind its outputs already serves either revision. Each output whose function
+# changed is built anew from the eco cone and takes over the readers outside
+# the unit, and only the endpoints that still differ afterwards get cones of
+# their own.
+def port_bits(path, instance, direction="output"):
+    modules = parse_verilog(path)
+    for master, name, connections in modules[arguments.top].instances:
+        if name != instance:
+            continue
+        child = modules[master]
+        bits = {}
+        for pin, nets in connections.items():
+            if child.directions.get(pin, "input") != direction:
+                continue
+            for bit, net in zip(child.bits(pin), nets):
+                bits[bit] = net
+        return bits
+    sys.exit(f"eco_patch: no instance {instance} in {path}")
+
+
+def outside_loads(net, prefix):
+    return [load for load in layout.loads.get(net, []) if not load[0].startswith(prefix)]
+
+
+if arguments.changed_instance:
+    prefix = arguments.changed_instance + "/"
+    base_bits = port_bits(arguments.base, arguments.changed_instance)
+    eco_bits = port_bits(arguments.eco, arguments.changed_instance)
+    base_inputs = port_bits(arguments.base, arguments.changed_instance, "input")
+    for bit, eco_input in port_bits(arguments.eco, arguments.changed_instance, "input").items():
+        layout_input = base_inputs.get(bit)
+        if any(bit.startswith(port + "[") or bit == port for port in arguments.rebuilt_inputs):
+            continue
+        if layout_input not in layout.driver and layout_input not in layout.ports:
+            # Repair renamed the net: the instance's own readers still show it
+            inside = [layout.instances[instance][1].get(pin) for instance, pin in base.loads.get(layout_input, [])
+                      if instance.startswith(prefix) and instance in layout.instances]
+            layout_input = next((net for net in inside if net in layout.driver), None)
+        if layout_input is not None:
+            anchors[eco_signatures.source(eco_input)] = layout_input
+    confine = prefix
+    note(f"{arguments.changed_instance}: {len(anchors)} inputs anchored on their layout nets")
+    rebuilt = []
+    for bit in sorted(eco_bits):
+        eco_net = eco_signatures.source(eco_bits[bit])
+        layout_net = base_bits.get(bit)
+        base_net = base_signatures.source(layout_net)
+        if base_words[base_net] == eco_words[eco_net]:
+            proved, _ = prove_pairs([(eco, eco_signatures, eco_net, base, base_signatures, base_net, False)])
+            if proved:
+                continue
+
+        # The readers outside the instance: those of the output's net where the
+        # layout still has it, and the base netlist's readers that the layout
+        # now feeds from another net of the same function, such as a copied
+        # tie cell or the source of a removed buffer.
+        readers = set()
+        driver = layout.driver.get(layout_net)
+        if driver is not None and driver[0].startswith(prefix):
+            readers.update(outside_loads(layout_net, prefix))
+        for instance, pin in base.loads.get(layout_net, []):
+            if instance.startswith(prefix) or instance not in layout.instances:
+                continue
+            current = layout.instances[instance][1].get(pin)
+            if current and layout_words[layout_signatures.source(current)] == base_words[base_net]:
+                readers.add((instance, pin))
+        if not readers:
+            sys.exit(f"eco_patch: output {bit} of {arguments.changed_instance} has no readers in the layout")
+        new = build([eco_net])[eco_net]
+        for instance, pin in sorted(readers):
+            if instance == "":
+                sys.exit(f"eco_patch: output {bit} drives port {pin} straight")
+            layout.instances[instance][1][pin] = new
+        rebuilt.append(bit)
+    anchors.clear()
+    confine = None
+    refresh()
+    note(f"{arguments.changed_instance}: {len(rebuilt)} of {len(eco_bits)} outputs rebuilt ({', '.join(rebuilt)})")
+    differing = [key for key in common
+                 if key in layout_points and layout_signatures(point_net(key)) != eco_signatures(eco_points[key])
+                 and not (key[0] == "" and scan_outputs and scan_outputs.match(key[1]))]
+    still = [key for key in differing
+             if layout_words[layout_signatures.source(point_net(key))] != eco_words[eco_signatures.source(eco_points[key])]]
+    undecided = [key for key in differing if key not in still]
+    proved, examples = prove_pairs([(layout, layout_signatures, point_net(key), eco, eco_signatures, eco_points[key], False)
+                                    for key in undecided], counterexamples=len(undecided))
+    add_examples(examples)
+    refresh()
+    still += [key for index, key in enumerate(undecided) if index not in proved]
+    changed = sorted(still)
+    note(f"{len(changed)} endpoints still differ after the rebuilt outputs")
 
 rewire(changed, followers)
 
@@ -461,7 +585,7 @@ def chain_successor(net):
 
 
 removed_flops = []
-for flop in sorted({key[0] for key in gone_points if key[0]}):
+for flop in sorted({key[0] for key in gone_points if key[0] and not arguments.keep_base}):
     master, pins = layout.instances[flop]
     output = pins[library.cell(master).outputs[0]]
     successor = chain_successor(output)
@@ -494,8 +618,9 @@ if failed:
     sys.exit(f"eco_patch: {len(failed)} endpoints differ from the eco netlist, such as {failed[:5]}")
 
 # ---- sweep -------------------------------------------------------------------------
+# A metal-only change leaves dead base cells in place.
 swept = []
-while True:
+while not arguments.keep_base:
     dead = []
     for name, (master, pins) in layout.instances.items():
         cell = library.cell(master)

@@ -18,53 +18,12 @@ source $build_dir/eco/patch.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-
-proc net_named {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} { error "no net $name" }
-    return $net
-}
-
-proc inst_named {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { error "no instance $name" }
-    return $inst
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return "NULL"
-}
-
-# Nets whose pins change lose their wires before the incremental route
-set touched {}
-proc touch {net} {
-    if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
-}
+source flow/eco/edits.tcl
 
 # ---- start state -----------------------------------------------------------
 # Every cell of the base keeps its place; the hit select's centre seeds the
 # places of the new cells.
-set hit_x 0
-set hit_y 0
-set hit_count 0
-foreach inst [$block getInsts] {
-    if {![string match $change_cells [$inst getName]]} continue
-    lassign [centre $inst] x y
-    set hit_x [expr {$hit_x + $x}]
-    set hit_y [expr {$hit_y + $y}]
-    incr hit_count
-}
-if {!$hit_count} { error "no cell matches $change_cells" }
-set hit_x [expr {$hit_x / $hit_count}]
-set hit_y [expr {$hit_y / $hit_count}]
+lassign [cells_centre $change_cells] hit_x hit_y
 
 remove_fillers
 set base_cells {}
@@ -72,78 +31,9 @@ foreach inst [$block getInsts] { dict set base_cells [$inst getName] 1 }
 global_route -start_incremental
 
 # ---- netlist edits ---------------------------------------------------------
-foreach name $eco_nets { odb::dbNet_create $block $name }
-
-set new_cells {}
-foreach entry [concat $eco_cells [lmap flop $eco_flops { list [lindex $flop 0] [lindex $flop 1] [lindex $flop 3] }]] {
-    lassign $entry name master_name pins
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} { error "no cell $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
-    foreach {pin net_name} $pins {
-        set net [net_named $net_name]
-        [$inst findITerm $pin] connect $net
-        touch $net
-    }
-    lappend new_cells $inst
-}
-
-foreach entry $eco_rewired {
-    lassign $entry inst_name pin net_name
-    set iterm [[inst_named $inst_name] findITerm $pin]
-    touch [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [net_named $net_name]
-    touch [net_named $net_name]
-}
-
-foreach name $eco_swept {
-    set inst [inst_named $name]
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-    odb::dbInst_destroy $inst
-}
-
-# ---- places ----------------------------------------------------------------
-# Each new cell starts at the mean of the cells it connects to, repeated so
-# that chains of new cells settle between their ends. Nets of many pins (the
-# clock and scan enable trees) are left out of the mean.
-proc place_new_cells {cells x0 y0} {
-    foreach inst $cells {
-        set where($inst) [list $x0 $y0]
-        $inst setLocation $x0 $y0
-    }
-    for {set pass 0} {$pass < 8} {incr pass} {
-        foreach inst $cells {
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-                set others [$net getITerms]
-                if {[llength $others] > 16} continue
-                foreach other $others {
-                    set other_inst [$other getInst]
-                    if {$other_inst eq $inst} continue
-                    if {[info exists where($other_inst)]} {
-                        lassign $where($other_inst) x y
-                    } else {
-                        lassign [centre $other_inst] x y
-                    }
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
-                }
-            }
-            if {$count} { set where($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
-        }
-    }
-    foreach inst $cells {
-        lassign $where($inst) x y
-        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-    }
-}
+set new_cells [create_patch_cells]
+rewire_patch_pins
+remove_swept_cells
 place_new_cells $new_cells $hit_x $hit_y
 
 # ---- clock and scan of new flip-flops ----------------------------------------

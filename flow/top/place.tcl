@@ -236,6 +236,24 @@ if {$timed} {
   global_placement -density $place_density
 }
 
+# ---- spare cells --------------------------------------------------------------
+# Each pool stands in the middle of its channel or strip and joins the fence
+# it lands in, as repair buffers do below.
+source flow/spares.tcl
+set spare_pools {}
+set channel_index 0
+foreach {name box} [concat [channel_boxes] [strip_boxes]] {
+  if {![string match channel_* $name] && $name ni $spare_strips} { continue }
+  lassign $box x0 y0 x1 y1
+  set pool [expr {[string match channel_* $name] ? "channel[incr channel_index]" : [string map {_strip {}} $name]}]
+  lappend spare_pools $pool [list @ [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] $spare_pool_gates \
+    [string match channel_* $name]
+}
+set spare_counts [place_spare_pools $spare_pools]
+set report [open $results/spares.rpt w]
+dict for {key count} $spare_counts { puts $report [format "%-24s %5d" $key $count] }
+close $report
+
 # New buffers join no group, and the legalizer would push those that stand
 # inside a fence, or over a partition beside a fenced channel, out of the
 # channel's fenced part, up to a channel's length away. Each joins the group

@@ -155,6 +155,19 @@ set release_stages {
   g_release_or[3].u_release_or channel_bank3_probe
 }
 
+# ---- spare cells -------------------------------------------------------------
+# A pool of ten gates in each channel and in the west and east strips, and a
+# flip-flop in each channel: 60 gates and 4 flip-flops
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_gates_per_tie 4
+set tie_low_cell        TIELOx1_ASAP7_75t_R
+set tie_low_pin         L
+set spare_pool_gates {
+  INVx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+}
+set spare_strips {west_strip east_strip}
+
 # ---- global route ----------------------------------------------------------
 # Over the partitions M6 and M7 carry only the top's buses and straps, so they
 # keep more of their capacity than the lower layers.
