@@ -4,8 +4,6 @@
 
 PROBE_ECO_BASE_DIR    ?= $(BUILD)/rsq_probe/base
 PROBE_ECO_DIR         := $(BUILD)/rsq_probe/eco
-PROBE_ECO_SOURCES     := $(PROBE_ECO_DIR)/sources
-PROBE_ECO_SYNTH_ROOT  := $(PROBE_ECO_DIR)/synth_root
 PROBE_ECO_LEF         ?= $(BUILD)/rsq_top/base/views/rsq_probe.lef
 PROBE_ECO_FLOPS       ?= 0
 PROBE_ECO_MOVED_LIMIT ?= 400
@@ -14,23 +12,14 @@ PROBE_ECO_GATES       ?= 60 120
 PROBE_ECO_STAGE = LEVEL=rsq_probe REVISION=eco BUILD=$(BUILD) ECO_BASE_DIR=$(PROBE_ECO_BASE_DIR)
 
 # ---- synthesis ---------------------------------------------------------------
-# The patched RTL is synthesized by the flow's own script, run from a folder
-# whose rtl/ holds the patched copy and whose other folders are the
-# repository's.
-$(PROBE_ECO_DIR)/eco_synth.sum: FORCE
-	$(call write_sum,eco/rtl.patch $(sort $(wildcard rtl/*.sv)) tools/synth.tcl flow/platform.tcl \
-	    flow/rsq_probe.tcl constraints/rsq_budget.sdc constraints/rsq_probe.func.sdc)
-
-$(PROBE_ECO_DIR)/eco_synth.done: $(PROBE_ECO_DIR)/eco_synth.sum
+# The base's flow synthesizes the RTL with the late change whole (its folder
+# late/), and that netlist is the eco revision's.
+$(PROBE_ECO_DIR)/eco_synth.done: $(PROBE_ECO_BASE_DIR)/synth.done
 	@mkdir -p $(PROBE_ECO_DIR)/logs
-	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(PROBE_ECO_SOURCES) > $(PROBE_ECO_DIR)/logs/sources.log
-	@rm -rf $(PROBE_ECO_SYNTH_ROOT) && mkdir -p $(PROBE_ECO_SYNTH_ROOT)
-	@for folder in flow constraints tools; do ln -s $(CURDIR)/$$folder $(PROBE_ECO_SYNTH_ROOT)/$$folder; done
-	@ln -s $(abspath $(PROBE_ECO_SOURCES))/src/rtl $(PROBE_ECO_SYNTH_ROOT)/rtl
-	@echo "synthesis   rsq_probe eco"
-	@cd $(PROBE_ECO_SYNTH_ROOT) && THREADS=$(THREADS) $(SYNTH) tools/synth.tcl rsq_probe $(abspath $(PROBE_ECO_DIR)) \
-	    > $(abspath $(PROBE_ECO_DIR))/logs/synth.log 2>&1 \
-	    || { tail -n 30 $(abspath $(PROBE_ECO_DIR))/logs/synth.log; exit 1; }
+	@echo "synthesis   rsq_probe eco (from the base's flow)"
+	@cp $(PROBE_ECO_BASE_DIR)/late/synth.v $(PROBE_ECO_DIR)/synth.v
+	@rm -rf $(PROBE_ECO_DIR)/synth && cp -r $(PROBE_ECO_BASE_DIR)/late/synth $(PROBE_ECO_DIR)/synth
+	@cp $(PROBE_ECO_BASE_DIR)/logs/synth_late.log $(PROBE_ECO_DIR)/logs/synth.log
 	@touch $@
 
 # ---- patch, route and finish ---------------------------------------------------
@@ -91,3 +80,52 @@ eco-check-selftest:
 	    --base-def $(PROBE_ECO_BASE_DIR)/final.def \
 	    --def $(PROBE_ECO_DIR)/final.def --netlist $(PROBE_ECO_DIR)/final.v --lef $(PROBE_ECO_LEF) \
 	    -- $(PROBE_ECO_CHECK)
+
+# ---- metal-only change on spares ---------------------------------------------
+# The same patch, built at the outputs of the hit select, mapped onto the base's
+# spares with no cell added, removed, moved or resized (make eco-probe-spares).
+PROBE_SPARES_DIR   := $(BUILD)/rsq_probe/spares
+PROBE_SPARES_STAGE  = LEVEL=rsq_probe REVISION=spares BUILD=$(BUILD) ECO_BASE_DIR=$(PROBE_ECO_BASE_DIR)
+PROBE_SPARES_MAP   ?= $(PROBE_SPARES_DIR)/base_spares.tsv
+PROBE_SPARES_CHECK  = python3 scripts/check_eco.py --metal-only --spare-map $(PROBE_SPARES_MAP) \
+                      --new-registers 0 --gates $(PROBE_ECO_GATES) --chain-limit $(PROBE_ECO_CHAIN_LIMIT)
+
+$(PROBE_SPARES_DIR)/eco_patch.done: $(PROBE_ECO_PATCH_INPUTS)
+	@mkdir -p $(PROBE_SPARES_DIR)/logs
+	@cp $(PROBE_ECO_DIR)/synth.v $(PROBE_SPARES_DIR)/synth.v
+	@echo "eco_patch rsq_probe (spares)"
+	@$(PROBE_SPARES_STAGE) ECO_PATCH_OPTIONS="--keep-base --changed-instance $$(sed -n 's/^set late_change_instance *//p' flow/rsq_probe.tcl)" \
+	    $(PNR) flow/eco/patch.tcl > $(PROBE_SPARES_DIR)/logs/eco_patch.log 2>&1 \
+	    || { tail -n 30 $(PROBE_SPARES_DIR)/logs/eco_patch.log; exit 1; }
+	@touch $@
+
+$(PROBE_SPARES_DIR)/eco_route.done: $(PROBE_SPARES_DIR)/eco_patch.done flow/eco/spare_route.tcl flow/eco/edits.tcl \
+                                    constraints/rsq_probe.eco.sdc
+	@echo "eco_route rsq_probe (spares)"
+	@$(PROBE_SPARES_STAGE) $(PNR) flow/eco/spare_route.tcl > $(PROBE_SPARES_DIR)/logs/eco_route.log 2>&1 \
+	    || { tail -n 30 $(PROBE_SPARES_DIR)/logs/eco_route.log; exit 1; }
+	@touch $@
+
+$(PROBE_SPARES_DIR)/eco_finish.done: $(PROBE_SPARES_DIR)/eco_route.done flow/finish.tcl flow/stream_gds.py
+	@echo "finish rsq_probe (spares)"
+	@$(PROBE_SPARES_STAGE) $(PNR) flow/finish.tcl > $(PROBE_SPARES_DIR)/logs/finish.log 2>&1 \
+	    || { tail -n 30 $(PROBE_SPARES_DIR)/logs/finish.log; exit 1; }
+	@touch $@
+
+$(PROBE_SPARES_MAP): $(PROBE_ECO_BASE_DIR)/finish.done scripts/spare_map.py
+	@mkdir -p $(@D)
+	@python3 scripts/spare_map.py --def $(PROBE_ECO_BASE_DIR)/final.def --out $@ > $(PROBE_SPARES_DIR)/logs/spare_map.log 2>&1 \
+	    || { tail -n 20 $(PROBE_SPARES_DIR)/logs/spare_map.log; exit 1; }
+
+.PHONY: eco-probe-spares eco-check-spares eco-check-spares-selftest
+eco-probe-spares: $(PROBE_SPARES_DIR)/eco_finish.done
+
+eco-check-spares: $(PROBE_SPARES_MAP)
+	@$(PROBE_SPARES_CHECK) --base-def $(PROBE_ECO_BASE_DIR)/final.def --def $(PROBE_SPARES_DIR)/final.def \
+	    --netlist $(PROBE_SPARES_DIR)/final.v --lef $(PROBE_ECO_LEF)
+
+eco-check-spares-selftest: $(PROBE_SPARES_MAP)
+	@python3 scripts/check_eco_selftest.py --out $(PROBE_SPARES_DIR)/check_selftest \
+	    --base-def $(PROBE_ECO_BASE_DIR)/final.def \
+	    --def $(PROBE_SPARES_DIR)/final.def --netlist $(PROBE_SPARES_DIR)/final.v --lef $(PROBE_ECO_LEF) \
+	    -- $(PROBE_SPARES_CHECK)

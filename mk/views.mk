@@ -28,6 +28,10 @@ VIEWS_MERGED_GDS       ?= $(VIEWS_TOP)/final.gds
 
 VIEWS_MANIFEST  = python3 flow/views/manifest.py
 
+# Cell sizes for the spare map's centres
+VIEWS_PLATFORM  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+VIEWS_CELL_LEFS  = $(foreach vt,R L SL,$(VIEWS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 $(VIEWS_DIR)/%: override THREADS = $(VIEWS_THREADS)
 
 views_inputs = $(addprefix $(views_source_$(1))/,final.odb final.spef final.v) $(views_gds_$(1)) \
@@ -44,6 +48,7 @@ views_runs = \
     gds/$(level).gds=$(views_source_$(level))/logs/finish.log \
     verilog/$(level).v=$(views_source_$(level))/logs/finish.log \
     lef/$(level).lef=$(VIEWS_DIR)/logs/abstract_$(level)_SS.log \
+    spares/$(level).tsv=$(VIEWS_DIR)/logs/spares_$(level).log \
     $(foreach corner,$(VIEWS_CORNERS), \
       lib/$(level)_$(corner).lib=$(VIEWS_DIR)/logs/abstract_$(level)_$(corner).log \
       spef/$(level)_$(corner).spef=$(views_source_$(level))/logs/finish.log \
@@ -78,6 +83,17 @@ $(VIEWS_DIR)/gds/$(1).gds: $(VIEWS_DIR)/sums/$(1).layout.sum
 $(VIEWS_DIR)/verilog/$(1).v: $(VIEWS_DIR)/sums/$(1).layout.sum
 	@mkdir -p $$(@D)
 	@cp $$(views_source_$(1))/final.v $$@
+
+# Spare cells with their nearest units and tie nets, from the layout's DEF
+$(VIEWS_DIR)/sums/$(1).spares.sum: FORCE
+	$$(call write_sum,$$(views_source_$(1))/final.def scripts/spare_map.py $$(VIEWS_CELL_LEFS))
+
+$(VIEWS_DIR)/spares/$(1).tsv: $(VIEWS_DIR)/sums/$(1).spares.sum
+	@mkdir -p $$(@D) $(VIEWS_DIR)/logs
+	@echo "views spares $(1)"
+	@python3 scripts/spare_map.py --def $$(views_source_$(1))/final.def $$(addprefix --lef ,$$(VIEWS_CELL_LEFS)) \
+	    --out $$@ > $(VIEWS_DIR)/logs/spares_$(1).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(VIEWS_DIR)/logs/spares_$(1).log; exit 1; }
 
 # ASAP7 has one set of extraction rules, so the level's one extraction holds
 # for every corner; it is written once under each corner's name.

@@ -3,13 +3,21 @@
 # check_eco.py : eco layout against the routed base
 # ============================================================================
 import argparse
+import os
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_map import KINDS, OUTPUT_PINS, SPARE, input_nets, is_spare, pin_nets, read_layout  # noqa: E402
 
 FILL = re.compile(r"^FILLER")
 FLOP = re.compile(r"^(SDF|DFF)")
 PATCH_CELL = re.compile(r"^eco_cell_")
+
+# Registers of the patch as the requirements estimate them
+FLOP_ESTIMATE = 3
 
 
 # ---- readers -----------------------------------------------------------------
@@ -198,22 +206,161 @@ def check_chains(netlist, limit):
             f"(limit {limit})" + (": " + "; ".join(faults) if faults else ""))
 
 
+# ---- metal-only eco ----------------------------------------------------------
+def read_spare_map(path):
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        missing = [column for column in ("name", "kind", "master", "tie_nets") if column not in header]
+        if missing:
+            raise ValueError(f"{path}: no column {', '.join(missing)}")
+        spares = {}
+        for number, line in enumerate(stream, 2):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != len(header):
+                raise ValueError(f"{path}:{number}: {len(words)} columns, {len(header)} in the header")
+            row = dict(zip(header, words))
+            match = SPARE.match(row["name"])
+            if not match or KINDS[match.group(2)] != row["kind"]:
+                raise ValueError(f"{path}:{number}: {row['name']} is no spare {row['kind']}")
+            spares[row["name"]] = row
+    if not spares:
+        raise ValueError(f"{path} lists no spare cell")
+    return spares
+
+
+def check_base(base, eco):
+    kept = [name for name in base if name in eco]
+    found = {"added":   sorted(set(eco) - set(base)),
+             "removed": sorted(set(base) - set(eco)),
+             "moved":   sorted(name for name in kept if eco[name][1:] != base[name][1:]),
+             "resized": sorted(name for name in kept if eco[name][0] != base[name][0])}
+    verdict("base", not any(found.values()),
+            f"{len(base)} base cells with fill, " + ", ".join(f"{len(names)} {label}" for label, names in found.items())
+            + "".join(f"; {label} {', '.join(names[:3])}" for label, names in found.items() if names))
+
+
+def loads(nets, net, own):
+    return set(nets.get(net, ())) - {own}
+
+
+def spare_usage(spares, base_nets, eco_nets):
+    """Per spare gate and flip-flop: the inputs that left their base nets,
+    those left open, and the loads that its output gained."""
+    base_pins, eco_pins = pin_nets(base_nets), pin_nets(eco_nets)
+    usage = {}
+    for name, row in spares.items():
+        if row["kind"] == "tie":
+            continue
+        before, after = base_pins.get(name, {}), eco_pins.get(name, {})
+        pins = set(before) | set(after)
+        inputs = ["D"] if row["kind"] == "flop" else sorted(pin for pin in pins if pin not in OUTPUT_PINS)
+        left = [pin for pin in inputs if after.get(pin) != before.get(pin)]
+        gained = set()
+        for pin in pins & OUTPUT_PINS:
+            gained |= loads(eco_nets, after.get(pin), (name, pin)) - loads(base_nets, before.get(pin), (name, pin))
+        usage[name] = {"left": left, "open": [pin for pin in left if pin not in after], "gained": gained}
+    return usage
+
+
+def check_spares(spares, base, base_nets, usage, gates):
+    base_pins = pin_nets(base_nets)
+    faults = [f"{name} is not in the map" for name in sorted(name for name in base if is_spare(name))
+              if name not in spares]
+    for name, row in sorted(spares.items()):
+        if name not in base:
+            faults.append(f"{name} is not in the base")
+            continue
+        if base[name][0] != row["master"]:
+            faults.append(f"{name} is {base[name][0]} in the base, {row['master']} in the map")
+        ties = ",".join(input_nets(row["kind"], base_pins.get(name, {}))) or "-"
+        if ties != row["tie_nets"]:
+            faults.append(f"{name} is tied to {ties} in the base, to {row['tie_nets']} in the map")
+        if row["kind"] == "gate":
+            for pin in set(base_pins.get(name, {})) & OUTPUT_PINS:
+                if loads(base_nets, base_pins[name][pin], (name, pin)):
+                    faults.append(f"{name} drives {base_pins[name][pin]} in the base")
+
+    used = [name for name, entry in usage.items() if entry["left"]]
+    masters = Counter(spares[name]["master"] for name in used if spares[name]["kind"] == "gate")
+    flops = [name for name in used if spares[name]["kind"] == "flop"]
+    total = Counter(row["kind"] for row in spares.values())
+    count, (low, high) = sum(masters.values()), gates
+    opened = [f"{name}/{pin}" for name, entry in sorted(usage.items()) for pin in entry["open"]]
+    verdict("spares", False if faults else None,
+            f"{count} of {total['gate']} spare gates used ({low} to {high} expected"
+            f"{'' if low <= count <= high else ', outside'})"
+            + (": " + ", ".join(f"{master} {number}" for master, number in sorted(masters.items())) if masters else "")
+            + f"; {len(flops)} of {total['flop']} spare flip-flops used ({FLOP_ESTIMATE} estimated)"
+            + (f"; inputs left open: {', '.join(opened)}" if opened else "")
+            + (f"; the map does not fit the base: {'; '.join(faults[:5])}" if faults else ""))
+
+
+def check_spare_flops(spares, usage, new_registers):
+    used = sorted(name for name, entry in usage.items() if entry["left"] and spares[name]["kind"] == "flop")
+    verdict("flops", len(used) == new_registers,
+            f"{len(used)} spare flip-flops used, {new_registers} new registers in the patch"
+            + (f": {', '.join(used)}" if used else ""))
+
+
+def check_wiring(usage):
+    used = [name for name, entry in usage.items() if entry["left"]]
+    constant = sorted(name for name, entry in usage.items() if entry["gained"] and not entry["left"])
+    half = sorted(name for name, entry in usage.items() if entry["left"] and not entry["gained"])
+    verdict("wiring", not constant and not half,
+            f"{len(used)} spares wired in, {len(constant)} drive logic with tied inputs, "
+            f"{len(half)} left their ties and drive nothing"
+            + (f"; tied: {', '.join(constant[:5])}" if constant else "")
+            + (f"; driving nothing: {', '.join(half[:5])}" if half else ""))
+
+
+def check_leaves(spares, usage, base_nets, eco_nets):
+    base_pins, eco_pins = pin_nets(base_nets), pin_nets(eco_nets)
+    used = sorted(name for name, entry in usage.items() if entry["left"] and spares[name]["kind"] == "flop")
+    faults = []
+    for name in used:
+        for pin in ("CLK", "SI"):
+            before, after = base_pins.get(name, {}).get(pin), eco_pins.get(name, {}).get(pin)
+            if before is None or after != before:
+                faults.append(f"{name}/{pin} on {after or 'no net'}, on {before or 'no net'} in the base")
+    verdict("leaves", not faults,
+            f"{len(used)} spare flip-flops used, {len(faults)} pins off their base clock leaf or chain link"
+            + (": " + "; ".join(faults[:5]) if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Eco layout against the routed base")
     parser.add_argument("--base-def", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True, help="the base's abstract")
-    parser.add_argument("--flops", type=int, required=True)
-    parser.add_argument("--moved-limit", type=int, required=True)
+    parser.add_argument("--flops", type=int, help="flip-flops that the patch adds")
+    parser.add_argument("--moved-limit", type=int)
     parser.add_argument("--gates", type=int, nargs=2, required=True)
     parser.add_argument("--chain-limit", type=int, required=True)
+    parser.add_argument("--metal-only", action="store_true", help="the patch is wired onto the base's spare cells")
+    parser.add_argument("--spare-map", help="the base's spare map")
+    parser.add_argument("--new-registers", type=int, help="registers that the patched RTL adds to the base")
     arguments = parser.parse_args()
+    needed = ("spare_map", "new_registers") if arguments.metal_only else ("flops", "moved_limit")
+    missing = ["--" + name.replace("_", "-") for name in needed if getattr(arguments, name) is None]
+    if missing:
+        parser.error(f"{' and '.join(missing)} required" + (" with --metal-only" if arguments.metal_only else ""))
 
-    base, _, _, _ = read_def(arguments.base_def)
     eco, eco_pins, die, units = read_def(arguments.def_file)
-    check_moved(base, eco, arguments.moved_limit)
-    check_added(base, eco, arguments.flops, arguments.gates)
+    if arguments.metal_only:
+        spares = read_spare_map(arguments.spare_map)
+        _, base_cells, base_nets = read_layout(arguments.base_def, is_spare)
+        _, eco_cells, eco_nets = read_layout(arguments.def_file, is_spare)
+        usage = spare_usage(spares, base_nets, eco_nets)
+        check_base(base_cells, eco_cells)
+        check_spares(spares, base_cells, base_nets, usage, arguments.gates)
+        check_spare_flops(spares, usage, arguments.new_registers)
+        check_wiring(usage)
+        check_leaves(spares, usage, base_nets, eco_nets)
+    else:
+        base, _, _, _ = read_def(arguments.base_def)
+        check_moved(base, eco, arguments.moved_limit)
+        check_added(base, eco, arguments.flops, arguments.gates)
     check_pins(eco_pins, die, arguments.lef, units)
     check_chains(arguments.netlist, arguments.chain_limit)
     failed = [check for check, passed in results if passed is False]
@@ -224,6 +371,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, AttributeError, ValueError, KeyError) as error:
+    except (OSError, AttributeError, ValueError, KeyError, IndexError) as error:
         print(f"eco-check: cannot run: {error}")
         sys.exit(1)
