@@ -46,7 +46,7 @@ set share_present_next 400.0
 
 # release bus: bank release register to the probe input buffer
 set share_release_out  200.0
-set share_release_in   180.0
+set share_release_in   200.0
 
 # ingress bus: top ingress register to bank input register, 650 ps in the top
 # and 170 ps in the bank. The bank's valid enables the input registers' clock

@@ -158,14 +158,15 @@ if {[info exists hold_trim_margin]} {
     check_placement -verbose
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
-    # The routed repair's rounds aim at the setup margin, and each also pads
-    # hold, so a round runs only where the trim left a path short.
+    # The routed repair's rounds aim at the setup margin and pad hold on the
+    # way. Where the trim left setup met, the rounds aim at 0 ps of setup, so
+    # that they pad only the paths that the trim left short of the hold margin.
     extract_parasitics -for_timing
     set trim_setup [sta::worst_slack -max]
     set trim_hold [sta::worst_slack -min]
-    set trim_margin [expr {[info exists hold_trim_repair_margin] ? $hold_trim_repair_margin : $routed_hold}]
-    if {$trim_setup < 0.0 || $trim_hold < $trim_margin} {
-        repair_routed 6 $routed_setup $routed_hold [concat -case_ports $slew_option] {} \
+    if {$trim_setup < 0.0 || $trim_hold < $routed_hold} {
+        set aim [expr {$trim_setup < 0.0 ? $routed_setup : 0.0}]
+        repair_routed 6 $aim $routed_hold [concat -case_ports $slew_option] {} \
             [list -output_drc $build_dir/reports/route.drc]
     }
     set report [open $build_dir/reports/hold_trim.rpt a]

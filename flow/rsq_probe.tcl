@@ -158,11 +158,6 @@ set routed_margins  {10.0 4.0}
 # of 10 ps, the routed margin above and 6 ps for the lower hold that flat
 # timing reads inside a partition.
 set hold_trim_margin 10.0
-# The routed repair runs once more after the trim only where setup misses or
-# hold is under 2 ps. Its rounds aim at the setup margin and pad hold on the
-# way: run on a trimmed layout that met both, one put back about 1,100 of the
-# 2,400 cells that the trim took out, and left the probe at 52.5 % of its core.
-set hold_trim_repair_margin 2.0
 # The scan enable's tree, which the functional constraints leave untimed,
 # came out of routing 1 ps over the slew limit.
 set slew_margin     10

@@ -88,6 +88,8 @@ check-floorplan-$(1): $(call level_dir,$(1))/$$(CHECK_STAGE).done
 	@LEVEL=$(1) REVISION=$(REVISION) BUILD=$(BUILD) STAGE=$$(CHECK_STAGE) \
 	    $(IMAGE_TOOL) -exit -no_init scripts/check_floorplan.tcl
 
+# The probe's stitched netlist carries the late change (late_change stage), so
+# its equivalence with rtl/ is judged by sign-off on the final netlist.
 .PHONY: equiv-$(1)
 equiv-$(1): $(call level_dir,$(1))/scan_stitch.done
 	@echo "equivalence $(1)"

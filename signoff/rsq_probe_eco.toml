@@ -1,7 +1,7 @@
 # ============================================================================
 # rsq_probe_eco.toml : sign-off configuration of the probe, eco revision
 # ============================================================================
-include = ["signoff/rsq_probe.limits.toml", "signoff/rsq_probe.common.toml", "signoff/rsq_probe_eco.frozen.toml"]
+include = ["signoff/rsq_probe.limits.toml", "signoff/rsq_probe.common.toml"]
 name    = "rsq_probe-eco"
 design  = "designs/rsq_probe_eco.json"
 
@@ -11,16 +11,15 @@ def   = "build/rsq_probe/eco/final.def"
 gds   = "build/rsq_probe/eco/final.gds"
 
 # ---- late change ------------------------------------------------------------
-# The eco probe is the routed base with the changed registers' cones patched
-# in (make eco-probe). Its new cells stand on free sites among the locked base
-# cells and are no change to the start's placement, so they need no entry.
-# The patch writes the except list beside the layout, with the base cells
-# that it removed, any base cell that moved, and any new flip-flop, which is
-# a new clock sink; its committed copy is signoff/rsq_probe_eco.frozen.toml.
+# The eco probe is the routed base with the late change made on its spares by
+# wiring alone (make eco-probe). Every base cell, spare and fill cell keeps its
+# master and place, and the pins, outline and clock tree stay. A spare's input
+# pin on M1 leaves its tie net for a live one, so every routing layer may
+# change and none is held by layers.
 [frozen]
 start  = "build/rsq_probe/base/final.def"
-keep   = ["pins", "outline", "clock_tree", "placement"]
-reason = "the late change rewires the changed registers to new logic and removes the base gates that it leaves without loads"
+keep   = ["base_layers", "pins", "outline", "clock_tree"]
+reason = "the late change is made on the base's spares, in the routing layers alone"
 
 [[goal]]
 figure = "cells_moved"

@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 read_timing_views $timing_corners
 read_db $base_dir/final.odb
 read_constraints
-read_sdc constraints/$level.eco.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
