@@ -16,6 +16,10 @@ file mkdir $build_dir $build_dir/reports
 source flow/platform.tcl
 source flow/$level.tcl
 
+# LATE_CHANGE=0 lays the level out without the late change, as the trial
+# mapping needs it
+if {![setting LATE_CHANGE 1]} { unset -nocomplain late_change_instance }
+
 # ---- views -----------------------------------------------------------------
 proc read_physical_views {} {
     global tech_lef layout_vts macro_cells

@@ -68,20 +68,30 @@ eco-probe-nearest: $(PROBE_ECO_DIR)/eco_synth.done
 	@cat $(PROBE_ECO_DIR)/reports/spare_route.rpt
 
 # ---- trial mapping -------------------------------------------------------------
-# The patch placed on the placed base, without the late change's flow, and
-# timed at SS
+# The base probe placed without the late change's flow (LATE_CHANGE=0), the
+# patch placed on it, each gate at the mean of its pins, and timed at SS
+PROBE_TRIAL_DIR    := $(BUILD)/rsq_probe/trial
+PROBE_TRIAL_STAGES := floorplan macro_place pin_place pdn scan_swap global_place scan_stitch detail_place
+
 .PHONY: eco-trial
 eco-trial: $(PROBE_ECO_DIR)/eco_synth.done
-	@mkdir -p $(BUILD)/rsq_probe/trial/logs $(BUILD)/rsq_probe/trial/eco
-	@cp $(PROBE_ECO_DIR)/synth.v $(BUILD)/rsq_probe/trial/synth.v
-	@LEVEL=rsq_probe REVISION=trial BUILD=$(BUILD) ECO_BASE_DIR=$(PROBE_ECO_BASE_DIR) ECO_BASE_STAGE=detail_place \
-	    ECO_PATCH_OPTIONS="--keep-base --changed-instance $(PROBE_LATE_INSTANCE)" \
-	    $(PNR) flow/eco/patch.tcl > $(BUILD)/rsq_probe/trial/logs/patch.log 2>&1 \
-	    || { tail -n 30 $(BUILD)/rsq_probe/trial/logs/patch.log; exit 1; }
-	@LEVEL=rsq_probe REVISION=trial BUILD=$(BUILD) ECO_BASE_DIR=$(PROBE_ECO_BASE_DIR) ECO_BASE_STAGE=detail_place \
-	    $(PNR) flow/eco/trial.tcl > $(BUILD)/rsq_probe/trial/logs/trial.log 2>&1 \
-	    || { tail -n 30 $(BUILD)/rsq_probe/trial/logs/trial.log; exit 1; }
-	@head -n 3 $(BUILD)/rsq_probe/trial/reports/trial.rpt
+	@rm -rf $(PROBE_TRIAL_DIR) && mkdir -p $(PROBE_TRIAL_DIR)/logs $(PROBE_TRIAL_DIR)/eco
+	@cp $(PROBE_ECO_BASE_DIR)/synth.v $(PROBE_TRIAL_DIR)/base.v
+	@cp $(PROBE_ECO_BASE_DIR)/synth.v $(PROBE_TRIAL_DIR)/synth.v
+	@for stage in $(PROBE_TRIAL_STAGES); do \
+	    echo "$$stage rsq_probe (trial)"; \
+	    LEVEL=rsq_probe REVISION=trial BUILD=$(BUILD) LATE_CHANGE=0 $(PNR) flow/$$stage.tcl \
+	        > $(PROBE_TRIAL_DIR)/logs/$$stage.log 2>&1 || { tail -n 30 $(PROBE_TRIAL_DIR)/logs/$$stage.log; exit 1; }; \
+	done
+	@cp $(PROBE_ECO_DIR)/synth.v $(PROBE_TRIAL_DIR)/synth.v
+	@LEVEL=rsq_probe REVISION=trial BUILD=$(BUILD) ECO_BASE_DIR=$(PROBE_TRIAL_DIR) ECO_BASE_STAGE=detail_place \
+	    ECO_BASE_NETLIST=$(PROBE_TRIAL_DIR)/base.v ECO_PATCH_OPTIONS="--keep-base --changed-instance $(PROBE_LATE_INSTANCE)" \
+	    $(PNR) flow/eco/patch.tcl > $(PROBE_TRIAL_DIR)/logs/patch.log 2>&1 \
+	    || { tail -n 30 $(PROBE_TRIAL_DIR)/logs/patch.log; exit 1; }
+	@LEVEL=rsq_probe REVISION=trial BUILD=$(BUILD) ECO_BASE_DIR=$(PROBE_TRIAL_DIR) ECO_BASE_STAGE=detail_place \
+	    $(PNR) flow/eco/trial.tcl > $(PROBE_TRIAL_DIR)/logs/trial.log 2>&1 \
+	    || { tail -n 30 $(PROBE_TRIAL_DIR)/logs/trial.log; exit 1; }
+	@head -n 3 $(PROBE_TRIAL_DIR)/reports/trial.rpt
 
 # ---- full-layer change -----------------------------------------------------------
 # The change of release 1.1: the changed registers' cones as new cells on free

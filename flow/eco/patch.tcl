@@ -14,7 +14,7 @@ source flow/eco/edits.tcl
 write_connectivity $build_dir/eco/layout.tsv
 
 # ---- patch -----------------------------------------------------------------
-exec python3 flow/eco/eco_patch.py --top $top_module --base $base_dir/synth.v --eco $build_dir/synth.v \
+exec python3 flow/eco/eco_patch.py --top $top_module --base [setting ECO_BASE_NETLIST $base_dir/synth.v] --eco $build_dir/synth.v \
     --layout $build_dir/eco/layout.tsv --scan-twins $scan_twins --scan-outputs $scan_out_port \
     --tcl $build_dir/eco/patch.tcl --report $build_dir/reports/eco_patch.rpt {*}[setting ECO_PATCH_OPTIONS ""] \
     >@ stdout 2>@ stderr
