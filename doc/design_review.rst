@@ -5,8 +5,9 @@ Design Review
 The architecture was reviewed before any design work by reviewers who had only
 the requirements and the plan. They worked concrete cases through it, and each
 fault they could show is listed below as R1 to R20. A second review of the
-revised plan, the late change included, found S1 to S5. The fixes are part of
-the Specification and the Interface Specification.
+revised plan, the late change included, found S1 to S5. A review of the plan
+for spare cells and a metal-only late change found M1 to M5. The fixes are
+part of the Specification and the Interface Specification.
 
 Testbench runs are started as rsq_tb +test=NAME, and make bench runs all twelve
 of them: workload, random (seeds 1 and 2), bursts, updates, backpressure,
@@ -291,3 +292,58 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        see R7). Static IR drop of the top: sign-off draws each partition's
        current at the middle of its pin straps, which gives 33% and cannot
        judge the top's grid (first full pass record).
+   * - M1
+     - The eco probe's frozen check lists layers that must stay unchanged,
+       but a metal-only change moves a spare's M1 input pin from its tie net
+       to a live net, so naming the changed layers fails on every rerouted
+       net.
+     - serious
+     - The eco probe's [frozen] keeps base_layers, pins, outline and
+       clock_tree against the base probe and names no layers. The
+       integration notes say which layers change (M1 to M5 inside the probe).
+     - Sign-off of rsq_probe_eco, frozen check (4 of 4 items).
+   * - M2
+     - A pool sized from the estimate of 60 to 120 gates cannot hold the
+       change as measured: the base netlist lost alloc_ack_outstanding and its
+       six set compares (153 cells with them), and the full-layer change needed
+       90 repair cells.
+     - serious
+     - The base netlist keeps alloc_ack_outstanding, and the logic around the
+       hit select is that of the change's synthesis (Specification, section
+       4.6). The probe's pools are sized by kind from the trial mapping, with
+       half as many again, 135 repair cells and 16 flip-flops beside P3
+       (section 9.8).
+     - Trial mapping (88 gates of 28 kinds) and the eco check's spare count
+       (92 spares wired in, 0 flip-flops), spares and metal-only change
+       record.
+   * - M3
+     - An edit in place left paths 140 ps longer, and the probe has +6.3 ps of
+       setup at SS with no resizing allowed, so a pool fixed before any mapping
+       reopens the base for every new island.
+     - serious
+     - The trial mapping on the placed base (-300.7 ps at SS) showed that the
+       change's paths had never been timed. The base's flow applies the change
+       from global placement to the end of routing and folds it into spares
+       there, and the eco revision makes it again from the fold's record.
+     - Trial mapping and three attempts in the spares and metal-only change
+       record (-226.6, -17.5 and +9.4 ps in the router's extraction); sign-off
+       of rsq_probe_eco, slack check, and flat timing of the eco top at SS.
+   * - M4
+     - The eco check counts patch gates by name and flip-flops by their
+       absence from the base, so a metal-only change reports zero for both.
+     - serious
+     - The eco check reads the base's spare map and counts spares whose inputs
+       left their tie nets, by kind, and spare flip-flops against the patch's
+       new registers. It also fails any added, removed, moved or resized base
+       or fill cell, and any used spare flip-flop off its clock leaf or chain.
+     - make eco-check, and make eco-check-selftest, in which ten bad inputs
+       each fail their own check.
+   * - M5
+     - The 7.5-track library has no MUX cell, and the flow bars the xp sizes,
+       so a mapping onto such spares cannot be made.
+     - minor
+     - The pools hold only kinds that the flow allows, taken from the trial
+       mapping, which used none of the barred kinds (an AO22 with an inverter
+       serves as a MUX). HB1xp67 delay cells are the flow's own hold cells.
+     - Trial mapping, spares and metal-only change record; the spare map of
+       make views.

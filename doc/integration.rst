@@ -339,6 +339,9 @@ SPEF      spef/LEVEL_CORNER.spef                The level's one extraction, writ
 SDC       sdc/LEVEL.MODE.CORNER.sdc             The level's constraints for func and shift at
                                                 each corner, read in a session with that
                                                 corner's routed level and written out.
+Spares    spares/LEVEL.tsv                      Every spare cell of the level's final layout
+                                                (scripts/spare_map.py): name, kind, master,
+                                                centre, orientation, nearest unit and tie nets.
 ========= ===================================== ==============================================
 
 The constraints count port delays from a register's clock pin near the mean
@@ -400,21 +403,54 @@ Probe hit select in P3         A hit on a valid, pending     MERGE once the way'
                                way waits for the FILL        ACK has been accepted
 l2_wu_op values                0 and 1                       0, 1 and 2
 Pins, outline, top database    as built                      the same
-Flip-flops                     as built                      none added
+Probe cells and fill           as built                      the same cells on the same
+                                                             sites, 92 spares wired in
+Flip-flops                     as built                      none added, no spare used
 Layout, timing and IR figures  this document                 given by the eco run record
 ============================== ============================= =============================
 
 Only the probe's hit select logic differs. The eco revision adds no
 flip-flop, because alloc_ack_outstanding already reflects the current cycle
 and the decision is exact as combinational logic (Specification, section 5.6).
-Its synthesis drops four existing registers of the wait queue as unused
-(u_wait_queue.same_line[0][0], [1][1], [2][2] and [3][3]). The base netlist
-does not keep alloc_ack_outstanding, so the eco revision brings that logic
-back into P3. A quick synthesis of both revisions, at the slow corner without
-wires, adds 62 cells in the hit select and 153 in the probe, and gives a worst
-slack through the hit select of 121.8 ps against 139.2 ps in the base
-revision. The base netlist keeps the l2_wu_op[1] output register, and the
-base probe's timing view (lib/rsq_probe_SS.lib) already carries its arc.
+The base netlist keeps alloc_ack_outstanding and its compares, and the logic
+around the hit select is built for the change (Specification, section 4.6).
+The base netlist keeps the l2_wu_op[1] output register, and the base probe's
+timing view (lib/rsq_probe_SS.lib) already carries its arc.
+
+The eco revision is a metal-only change of the base. Every base cell, spare
+and fill cell of the probe keeps its master and site, and only wires and vias
+change, inside the probe. The top's own layout is the same in both revisions.
+A comparison of the two probe layouts layer by layer (shape counts and areas)
+found every layer below M1 equal, V0 included, and M1 to M5 with V1 to V4
+changed, M1 because 92 spare gates' input pins leave their tie nets. The two
+revisions therefore share every mask up to V0 and above M5, and differ on M1
+to M5 and V1 to V4.
+
+12.1 Spare Cells
+----------------
+
+Each level carries pools of spare gates and flip-flops (Specification,
+section 9.8), and spares/LEVEL.tsv lists them. A spare gate has every input on
+a tie-low net (spare_POOL_tieK, driven by spare_POOL_tK) and its output open.
+A spare flip-flop (SDFHx1) has its data input tied, hangs on an existing clock
+leaf and is a link of an existing scan chain. A metal-only change uses them as
+follows.
+
+1. The change is computed on the routed base: the eco netlist's cones behind
+   the outputs of the changed unit, ending at the unit's input nets.
+2. Each gate of the change takes a spare of its function near its place. A
+   spare's inputs leave their tie nets for the change's nets, and its output
+   drives the readers that the change takes over.
+3. A spare flip-flop takes a new register: its data input leaves the tie net
+   for the register's next state, and its output, which already feeds the next
+   link of its scan chain, drives the register's readers as well. Its clock and
+   scan enable stay as they are.
+4. The edited netlist is proved equal to the eco netlist before any wire is
+   drawn, and only the changed nets are routed again.
+
+The probe's late change used 92 of its 272 spare gates and none of its 16
+spare flip-flops (make eco-check). Delay cells and buffers among the spares
+are there for hold and slew repair of a later change.
 
 The eco revision may be used only with an L2 that implements the
 merge-after-fill command, including a MERGE that arrives after its fill has

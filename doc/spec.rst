@@ -378,15 +378,18 @@ the FILL that ends an eviction they become misses.
 The base revision already computes alloc_ack_outstanding(set, way). It is 1
 while an ALLOC of that set and way is in its read cycle or write cycle, in the
 ACK queue, or in the l2_wu register and not yet accepted. The signal reaches the
-hit select (rsq_probe_hit_select) in the RTL, but the base netlist does not keep
-it. Synthesis removed it, and the compares that compute it, despite the keep
-attribute on its unused copy. The eco revision brings that logic back into P3,
-so the late change of section 5.6 does add paths into P3 in the netlist. A
-quick synthesis of both revisions at the slow corner without wires adds 62
-cells in the hit select and 153 in the probe, and gives a worst slack through
-the hit select of 121.8 ps against 139.2 ps in the base revision. The base
-netlist keeps the l2_wu_op[1] output register and its path, although that bit
-is always 0 there.
+hit select (rsq_probe_hit_select) in the RTL, which this revision leaves unread.
+The base netlist keeps it, so that the late change of section 5.6 needs little
+more than the hit select's own logic. Synthesis keeps the hit select as a
+module with every port of its text. The RTL with the late change is then
+synthesized whole, and its hit select is replaced by that of this revision, so
+that the compares behind alloc_ack_outstanding and the logic behind the hit
+select's outputs are built and timed as the change needs them. The resulting
+netlist is proved equal to rtl/ (eqcheck). It holds 20,058 cells against 19,849
+when synthesis dropped the compares, and 7,731 registers against 7,735, since
+the logic around the hit select no longer reads u_wait_queue.same_line[0][0],
+[1][1], [2][2] and [3][3]. The base netlist keeps the l2_wu_op[1] output
+register and its path, although that bit is always 0 there.
 
 4.7 Output Stage and Backpressure
 ---------------------------------
@@ -593,8 +596,21 @@ logic. Registering it exactly for the next store in P3 would take 16 bits (one
 for each way) or 6 (one for each place an ALLOC can be), and three bits would
 hold some stores back after their ACK. Synthesis of the eco revision drops four
 existing registers as unused (u_wait_queue.same_line[0][0], [1][1], [2][2] and
-[3][3]). The top, the probe's pins and the probe's clock tree stay frozen, and
-at most 400 existing cells move.
+[3][3]). The base netlist is built around the changed hit select (section 4.6),
+so in the netlist the change is the hit select alone.
+
+The change is made on the routed base probe in the metal layers alone. The
+patch is built at the outputs of the hit select: each output whose function
+changed (go_merge, go_wait_way and the way) is built from the eco netlist's
+cone, which ends at the hit select's input nets, and takes over the readers
+outside it. That takes 88 to 92 gates and 37 rewired pins, within the
+requirements' estimate of 60 to 120 gates, and no flip-flop. The base's flow
+applies the patch from global placement to the end of routing and then folds
+its gates into spares where they stand (section 9.8). The eco revision wires
+those spares in again from the fold's record, proves the edited netlist equal
+to the eco netlist, and routes the changed nets. No base, spare or fill cell
+is added, removed, moved or resized, and the top, the probe's pins, outline
+and clock tree stay as they are.
 
 6 Latency and Throughput
 ========================
@@ -695,7 +711,7 @@ is what is left of 820 ps.
 Path (before derate)                             Source      Top        Destination
 ================================================ =========== ========== ===========
 Ingress register to bank input register          top         650 ps     170 ps
-Bank release register to probe input buffer      200 ps      440 ps     180 ps
+Bank release register to probe input buffer      200 ps      420 ps     200 ps
 Bank credit register to credit lane register     300 ps      520 ps     top
 Bank and probe events to the counters            300 ps      520 ps     top
 release_credit, init_done, ecc_inject_done       300 ps      520 ps     top
@@ -705,12 +721,21 @@ CTRL and ECC_INJECT registers to a partition     top         420 ps     400 ps
 
 The bank's input share of 170 ps is set by its valid, which enables the clock
 gates of the input registers. Those gates are clocked a gate delay ahead of the
-registers, so the valid needs all of the share. The top's 440 ps on the release
+registers, so the valid needs all of the share. The top's 420 ps on the release
 bus covers the three OR stages of section 4.3 and the wire over the banks.
 Registered partition outputs that feed the credit lanes and the counters may sit
 half way up the partition, beside the logic that loads them, and get 300 ps
 inside it. Reset and configuration leave one top register beside the pin and are
 static or slow, so the partition gets 400 ps for them.
+
+The probe's share of the release bus was 180 ps until the spare cells of
+section 9.8 went in. Its input buffer registers are clocked through clock
+gates that the tree builder copies down to the leaves, whose branches come out
+up to about 26 ps ahead of the mean arrival at SS and 16 ps behind it at FF.
+The hold cells that FF then needs left those inputs 8 ps short of 180 ps at SS.
+The top's three OR stages and the wire over the banks take about 360 ps of
+their 440 ps (174 ps of slack at the probe's release pins on the routed top,
+with the probe's timing view), so 20 ps moved from the top to the probe.
 
 7.3 Release Loop
 ----------------
@@ -1012,7 +1037,7 @@ clock, reset, scan, configuration and event pins on the south edge.
 For the late change, synthesis keeps the hit select as its own module
 (rsq_probe_hit_select). After global placement, a box of 10 x 10 um at the
 centre of its cells becomes a partial placement blockage of 50%, so that its
-cells stand among free sites.
+cells and the spares of section 9.8 stand among free sites.
 
 9.6 Channels, Strips and Bands
 ------------------------------
@@ -1076,6 +1101,60 @@ macro column that holds its bits. The probe's release pins (610, with
 release_credit) are placed the same way over the north of the data pipeline
 east of its east macro column, beside the input buffer that they feed. A bank's ingress pins (about 635)
 stay on its south edge.
+
+9.8 Spare Cells
+---------------
+
+Every level carries spare cells, so that a later change can be made in the
+metal layers alone. Spare gates have every input on a tie-low net and their
+output open, and keep dont_touch, so that no repair sizes or removes them.
+Spare flip-flops (SDFHx1) have their data input tied. Each takes its clock and
+scan enable from the nearest scan flip-flop that no clock gate drives, so the
+clock tree hangs it on an existing leaf and the scan stitch makes it a link of
+an existing chain. One tie cell serves four spares. The pools stand where a
+change would need them. Each is placed around the mean place of the cells it
+serves, found by their names after global placement, or around the middle of
+a channel or strip at the top, and the detailed placement gives it sites. The
+pools are given in the following table.
+
+============= =============================== ======== ====== ===================================
+Level         Placed beside                   Gates    Flops  Kinds
+============= =============================== ======== ====== ===================================
+rsq_probe     hit select (u_hit_select)       21 + 45  0      kinds of the late change, HB1, BUFx2
+rsq_probe     P3 registers (r3_*)             10       16     kinds of the late change
+rsq_probe     ACK queue                       6 + 30   0      kinds of the late change, HB1, BUFx2
+rsq_probe     update pipeline (pipe_*)        4 + 30   0      kinds of the late change, HB1, BUFx2
+rsq_probe     write-update output register    4 + 30   0      kinds of the late change, HB1, BUFx2
+rsq_probe     the late change's own cells     92       0      as placed and sized with the change
+rsq_bank      combining entries               24       1      INV, NAND2, NOR2, AND2, OR2, AO21,
+                                                               AO22, XNOR2, HB1, BUFx2
+rsq_bank      window and input logic          16       1      INV, NAND2, NOR2, AND2, OR2, AO22,
+                                                               HB1, BUFx2
+rsq_top       each of the four channels       10       1      INV, NAND2, NOR2, AND2, OR2, AO22,
+                                                               HB1, BUFx2
+rsq_top       west and east strips            10       0      as in the channels
+============= =============================== ======== ====== ===================================
+
+The probe's pools follow the trial mapping of the late change on the placed
+base (runs/, spares and metal-only change record). Its 88 gates were of 28
+kinds, mostly INV, AND2 to AND4, OR2 to OR4 and AO/OA gates, and none is a
+MUX, which the 7.5-track library lacks (an AO22 with an inverter serves). Sizes
+below x1 are barred, as in the flow. The pools hold half as many gates again
+of the same kinds (45), and 90 HB1 delay cells and 45 BUFx2 buffers, the 90
+repair cells that the full-layer change needed and half again. The 16
+flip-flops beside P3 let a term of a change move a cycle earlier.
+
+The late change itself is applied to the probe from global placement to the
+end of routing (late_change stage), so that placement, the clock tree and every
+repair time its paths. At the end of routing its cells become spares where
+they stand. The pins that it took over go back to their nets, each cell's
+inputs go to tie nets, and the changed nets are routed again. The flow
+records the connections of those spares, so the eco revision can make the
+change again by wiring alone (section 5.6). Cells of this revision that drive
+nothing, such as the compares of alloc_ack_outstanding, keep dont_touch.
+
+Spares count in utilization. make views writes a map of every spare of each
+level, with its master, place, nearest unit and tie nets.
 
 10 Power Grid and IR Drop
 =========================

@@ -106,21 +106,23 @@ set setup_margin    10.0
 set signal_layers   M2-M5
 
 # ---- spare cells -------------------------------------------------------------
-# Two pools of small gates, delay cells and one flip-flop each, around the
+# Two pools of small gates, delay cells, buffers and flip-flops, around the
 # combining entries and around the window and input logic. Each pool: name,
-# cells that place it, gates, flip-flops.
+# cells that place it, gates, flip-flops. With 40 gates and 2 flip-flops the
+# routed bank filled 53.34% of its frozen core, under its 54% target, so the
+# pools hold about 160 gates and 20 flip-flops (about 21 um2).
 set spare_flop          SDFHx1_ASAP7_75t_R
 set spare_gates_per_tie 4
 set spare_pools {
     combine {u_combine.*}
-            {INVx1_ASAP7_75t_R 5 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 3
-             OR2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 XNOR2x2_ASAP7_75t_R 1
-             HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
-            1
+            {INVx1_ASAP7_75t_R 16 NAND2x1_ASAP7_75t_R 12 NOR2x1_ASAP7_75t_R 12 AND2x2_ASAP7_75t_R 10
+             OR2x2_ASAP7_75t_R 10 AO21x1_ASAP7_75t_R 8 AO22x1_ASAP7_75t_R 8 XNOR2x2_ASAP7_75t_R 4
+             HB1xp67_ASAP7_75t_R 10 BUFx2_ASAP7_75t_R 6}
+            10
     window  {u_window.* g_input_data* u_input_*}
-            {INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2
-             OR2x2_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
-            1
+            {INVx1_ASAP7_75t_R 12 NAND2x1_ASAP7_75t_R 10 NOR2x1_ASAP7_75t_R 8 AND2x2_ASAP7_75t_R 8
+             OR2x2_ASAP7_75t_R 8 AO22x1_ASAP7_75t_R 8 HB1xp67_ASAP7_75t_R 8 BUFx2_ASAP7_75t_R 4}
+            10
 }
 
 # ---- clock tree ------------------------------------------------------------
