@@ -161,3 +161,41 @@ proc place_new_cells {cells x0 y0} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Each scan chain's length and ends, from the scan input port through the
+# flip-flops' SI pins and the buffers and inverter pairs between them
+proc write_scan_chains {path} {
+    global scan_in_port
+    set block [ord::get_db_block]
+    set report [open $path w]
+    set index 0
+    while {[$block findBTerm "$scan_in_port\[$index\]"] ne "NULL"} {
+        set members {}
+        set stack [list [[$block findBTerm "$scan_in_port\[$index\]"] getNet]]
+        set visited {}
+        set first ""
+        set last ""
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            if {[dict exists $visited $net]} continue
+            dict set visited $net 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} {
+                    if {$first eq ""} { set first [$load getName] }
+                    set last [$load getName]
+                    lappend members $load
+                    lappend stack [output_net $load]
+                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                    lappend stack [output_net $load]
+                }
+            }
+        }
+        puts $report [format "chain %d  %5d flip-flops  %s -> %s" $index [llength $members] $first $last]
+        incr index
+    }
+    close $report
+}

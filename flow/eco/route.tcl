@@ -282,37 +282,6 @@ check_supplies route
 check_macros route
 
 # ---- scan chains -------------------------------------------------------------
-set report [open $build_dir/reports/scan_chains.rpt w]
-set index 0
-while {[$block findBTerm "$scan_in_port\[$index\]"] ne "NULL"} {
-    set members {}
-    set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
-    set stack [list $net]
-    set visited {}
-    set first ""
-    set last ""
-    while {[llength $stack]} {
-        set net [lindex $stack end]
-        set stack [lrange $stack 0 end-1]
-        if {[dict exists $visited $net]} continue
-        dict set visited $net 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set load [$iterm getInst]
-            set master [[$load getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} {
-                if {$first eq ""} { set first [$load getName] }
-                set last [$load getName]
-                lappend members $load
-                lappend stack [output_net $load]
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-                lappend stack [output_net $load]
-            }
-        }
-    }
-    puts $report [format "chain %d  %5d flip-flops  %s -> %s" $index [llength $members] $first $last]
-    incr index
-}
-close $report
+write_scan_chains $build_dir/reports/scan_chains.rpt
 
 save_stage route

@@ -251,4 +251,6 @@ close $report
 report_checks -path_delay max -group_path_count 10 -digits 1 > $build_dir/reports/spare_route.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/spare_route.hold.rpt
 
+write_scan_chains $build_dir/reports/scan_chains.rpt
+
 save_stage route

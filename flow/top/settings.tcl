@@ -309,8 +309,10 @@ set axi_mux_output   *u_clk_axi_mux?u_mux/Y
 set axi_mux_pattern  *u_clk_axi_mux?u_mux
 # In shift mode scan_clk reaches the clk_axi registers without the divider's
 # delay. Buffers on its leg into the clk_axi mux bring them level with the
-# clk registers, to within shift_clock_tolerance.
-set shift_clock_tolerance 20.0
+# clk registers, to within shift_clock_tolerance. At 20 ps the AXI read data
+# outputs missed flat hold at FF in shift mode by 2.5 ps, against the
+# registers inside the partitions, which this balance does not see.
+set shift_clock_tolerance 10.0
 set shift_delay_buffer    BUFx2_ASAP7_75t_R
 set shift_delay_limit     24
 
