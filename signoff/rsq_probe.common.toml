@@ -27,7 +27,7 @@ output_ns = [0.0, 0.5981]
 [[timing.port]]
 name = "release_*"
 modes = ["func"]
-input_ns = [0.02, 0.7241]
+input_ns = [0.02, 0.7032]
 
 [[timing.port]]
 name = "scan_in*"
