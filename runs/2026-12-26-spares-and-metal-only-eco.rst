@@ -111,7 +111,35 @@ became 200 ps and the top's 420 ps (specification, section 7.2).
 5 Result
 ========
 
-The layouts of this record's commit gave the following figures. The
-sign-off runs are listed in runs/index.rst and runs/signoff.csv.
+The layouts of commit f3183d3 (sign-off budget of d9f9e41) gave the following figures. The setup and hold
+slacks are sign-off's whole runs with --record (runs/signoff.csv), each
+SIGNOFF PASS; the tops are timed through the partitions' views. Flat figures
+come from make flat-timing-final and make flat-clock on the same layouts, and
+every project check of both hierarchies passed on them.
 
-.. The table below is completed from the whole runs.
+==========================  =====================  =====================
+Figure                      Release 1.1 (71ab256)  This record (f3183d3)
+==========================  =====================  =====================
+rsq_bank setup / hold       +5.0 / +8.7 ps         +8.3 / +8.2 ps
+rsq_probe setup / hold      +6.3 / +2.2 ps         +4.4 / +5.5 ps
+eco probe setup / hold      +5.8 / +1.7 ps         +4.1 / +4.3 ps
+rsq_top setup / hold        +17.2 / +17.4 ps           +21.6 / +13.8 ps
+eco top setup / hold        +10.2 / +8.8 ps            +21.7 / +13.7 ps
+Flat setup, SS func         +12.9 ps               +12.4 ps (eco +12.9)
+Flat hold, FF func / shift  +4.4 / +2.1 ps         +8.6 / +7.4 ps (eco shift +6.6)
+Flat clk insertion, skew    519.4 / 64.3 ps (SS)   496.2 / 58.7 ps (SS)
+Release loop, SS            +138.1 ps              +160.5 ps
+Utilization bank / probe    53.66 / 51.95%         53.70 / 52.40%
+Placed cells                116,420                118,648
+Eco: cells added, removed,  503 gates added, 356   0, 0, 0, 0; 245 nets
+resized, moved              removed, 326 resized,  rerouted; 92 spares
+                            42 moved               wired in
+SLVT share, design          9.2%                   8.5%
+==========================  =====================  =====================
+
+The spare pools hold 272 gates and 16 flip-flops in the probe (92 of the
+gates are the late change's own), about 160 gates and 20 flip-flops in each
+bank and 60 gates and 4 flip-flops at the top. make eco-check passes its six
+checks on the eco probe, and make eco-check-selftest catches ten bad inputs.
+The full-layer change of release 1.1 (make eco-probe-cells) was not run on
+the new base.

@@ -37,6 +37,11 @@ f3ffc3e probe eco   ECO route  32,834          +6.5      0          +2.1     n/a
 71ab256 probe eco   ECO route  30,857          +5.8      0          +1.7     n/a       0     20,506      probe-utilization, section 3
 71ab256 rsq_top     route      18,096 (own)    +20.6     0          +17.4    0         0     78,551      probe-utilization, section 4
 71ab256 top eco     frozen     18,096 (own)    +10.2     0          +8.8     0         0     78,551      probe-utilization, section 4
+f3183d3 rsq_bank    route      16,927          +8.3      0          +8.2     0         0     9,718       spares-and-metal-only-eco, section 5
+f3183d3 rsq_probe   route      32,303          +4.4      0          +5.5     0         0     20,506      spares-and-metal-only-eco, section 5
+f3183d3 probe eco   metal ECO  32,303          +4.1      0          +4.3     n/a       0     20,506      spares-and-metal-only-eco, sections 3, 5
+f3183d3 rsq_top     route      18,637 (own)    +10.7     0          +13.8    0         0     78,551      spares-and-metal-only-eco, section 5
+f3183d3 top eco     frozen     18,637 (own)    +10.7     0          +13.7    0         0     78,551      spares-and-metal-only-eco, section 5
 ======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
