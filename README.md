@@ -13,7 +13,7 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-**Release 1.2** makes the base revision ready for changes in the metal layers
+**Release 1.2** (commit b4ea11c) makes the base revision ready for changes in the metal layers
 alone and delivers the eco revision (the late change, MERGE after fill) as
 such a change of it. Every level carries spare gates and flip-flops placed by
 query, the probe's netlist keeps alloc_ack_outstanding and is built for the
@@ -27,7 +27,11 @@ commit f3183d3 with the sign-off budget of d9f9e41, and every project check
 of both hierarchies passed on them (make checks, checks-eco, eco-check,
 scan-shift, scan-shift-eco, flat-clock, flat-timing-final and their eco
 runs, bench-four-state, bench-eco, views-check, views-check-eco). Sign-off's
-release bars passed on rsq_bank, rsq_probe and rsq_probe_eco. A `make signoff` from a clean checkout of this commit is in progress.
+release bars (`signoff run --release`) passed on all five configurations.
+A clean checkout of commit b4ea11c ran `make signoff` (record:
+runs/2026-12-26-release-1.2.rst): every level of both revisions gave SIGNOFF
+PASS and every project check passed, so release 1.2 is **signed off**. The
+commits after b4ea11c change only documents and records.
 Sign-off's DRC deck runs on a sample of each die's windows; the other windows
 were not checked.
 
@@ -37,7 +41,7 @@ Releases are named by commit in the following table.
 |---|---|---|---|
 | 1.0 | c1bdfcc | Both revisions, release bars passed on all five configurations | no: the probe filled 52.55% of its core against 52% |
 | 1.1 | eb0c669 (documents in 155b886) | The probe's hold trim; the eco revision as a full-layer change | yes: clean-checkout `make signoff` and release bars on all five configurations |
-| 1.2 | this commit | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | pending: whole runs of all five configurations passed on its layouts; the clean-checkout run is in progress |
+| 1.2 | b4ea11c | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | yes: clean-checkout `make signoff` and release bars on all five configurations |
 
 | Work item | State |
 |---|---|
@@ -47,7 +51,7 @@ Releases are named by commit in the following table.
 | Spare pools at every level, spare maps (`make views`) | landed (specification 9.8, integration notes 12.1) |
 | Base revision closed again with its spares | landed: rsq_bank, rsq_probe and rsq_top SIGNOFF PASS, every project check met |
 | Eco revision as a metal-only change (`make eco-probe`), eco check by spares | landed: rsq_probe_eco and rsq_top_eco SIGNOFF PASS (frozen: base_layers, pins, outline, clock_tree), 0 cells added, removed, resized or moved, 92 spares wired in |
-| Release 1.2 | this commit; clean-checkout `make signoff` in progress |
+| Release 1.2 | b4ea11c: every level of both revisions SIGNOFF PASS in a clean-checkout `make signoff`, release bars passed on all five configurations |
 
 Weaknesses that remain, each written down where it belongs:
 
