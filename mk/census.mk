@@ -14,6 +14,7 @@ CENSUS_LEVELS     ?= $(if $(filter eco,$(REVISION)),rsq_probe rsq_top,rsq_bank r
 CENSUS_MARGIN     ?= 0
 # A session that runs longer than this (s) fails.
 CENSUS_TIMEOUT    ?= 900
+CENSUS_SCRIPT     ?= scripts/hold_census.tcl
 
 # ---- inputs -----------------------------------------------------------------
 # Each level's routed database, extraction and DEF, and the partitions'
@@ -67,7 +68,7 @@ $(CENSUS_TARGETS): hold-census-%:
 	    ( LEVEL=$* CORNER=$$corner MODE=$$mode SDC=constraints/$*.$$mode.sdc \
 	      LEVEL_DB=$(census_db_$*) LEVEL_SPEF=$(census_spef_$*) BLOCK_LIBS="$(call census_blocks,$*)" \
 	      REPORT=$(call census_out,$*)/sessions/$${corner}_$$mode.tsv \
-	      timeout $(CENSUS_TIMEOUT) $(PNR) scripts/hold_census.tcl > $$log 2>&1; status=$$?; \
+	      timeout $(CENSUS_TIMEOUT) $(PNR) $(CENSUS_SCRIPT) > $$log 2>&1; status=$$?; \
 	      if [ $$status -ne 0 ]; then \
 	          echo "FAIL: $* $$corner $$mode session ended with status $$status (log $$log)"; \
 	          grep -h '^FAIL:' $$log || tail -n 5 $$log; \
@@ -121,4 +122,8 @@ hold-census-selftest:
 	$(call census_expect_failure,no_spef,CENSUS_BANK_SPEF=$(CENSUS_SELFTEST)/absent.spef,^FAIL: missing input .*absent.spef,a missing SPEF)
 	$(call census_expect_failure,probe_spef,CENSUS_BANK_SPEF=$(CENSUS_PROBE_SPEF),^FAIL: .*no parasitics,the probe's SPEF in place of the bank's)
 	$(call census_expect_failure,no_slow,CENSUS_CORNERS=FF,^FAIL: .*FF and SS are both needed,a census without the slow corner)
+	@sed 's/-path_delay min -through/-path_delay max -through/' $(CENSUS_SCRIPT) > $(CENSUS_SELFTEST)/setup_paths.tcl
+	@grep -q -- '-path_delay max -through' $(CENSUS_SELFTEST)/setup_paths.tcl || \
+	    { echo "FAIL  no hold path query in $(CENSUS_SCRIPT) to turn into a setup one"; exit 1; }
+	$(call census_expect_failure,setup_paths,CENSUS_SCRIPT=$(CENSUS_SELFTEST)/setup_paths.tcl,^FAIL: .*worst path slack .* against the pin,a census script that finds setup paths)
 	@echo "hold-census-selftest passed"

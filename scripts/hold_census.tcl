@@ -247,16 +247,29 @@ foreach inst [$block getInsts] {
 
   set output_pin [sta::db_to_sta_pin $output]
   set input_pin [sta::db_to_sta_pin $input]
-  set end [lindex [find_timing_paths -path_delay min -through $output_pin] 0]
+  set output_name [get_full_name $output_pin]
+  set pin_slack [get_property $output_pin slack_min]
+
+  # Sort the paths by slack: the timer lists one per path group in group
+  # order, and the pin's worst may lie in any group, such as clk_axi at the top.
+  set end [lindex [find_timing_paths -path_delay min -through $output_pin -sort_by_slack] 0]
   if {$end eq ""} {
+    if {$pin_slack ne "INF"} { stop "$output_name: no hold path found, but the pin's slack is $pin_slack ps" }
     lappend rows [concat $row [list none - - - - - - - - - - -]]
     continue
   }
+
+  # The path found must carry the pin's own hold slack, or the cell would be
+  # classed and timed by a path that is not its worst.
+  set slack [ps [$end slack]]
+  if {![string is double -strict $pin_slack] || !(abs($slack - $pin_slack) <= 0.01)} {
+    stop "$output_name: worst path slack $slack ps against the pin's $pin_slack ps"
+  }
+
   set arrivals {}
   foreach point [get_property $end points] {
     dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
   }
-  set output_name [get_full_name $output_pin]
   set input_name [get_full_name $input_pin]
   if {![dict exists $arrivals $output_name] || ![dict exists $arrivals $input_name]} {
     stop "the worst hold path through $output_name does not hold $input_name"
@@ -273,11 +286,7 @@ foreach inst [$block getInsts] {
     set chain_delay [expr {$chain_delay + $time - [dict get $arrivals $chain_input]}]
     incr chain_cells
   }
-  set slack [ps [$end slack]]
-  set pin_slack [get_property $output_pin slack_min]
-  if {abs($slack - $pin_slack) > 0.01} {
-    stop "$output_name: worst path slack $slack ps against the pin's $pin_slack ps"
-  }
+
   set start [get_property $end startpoint]
   set endpoint [get_property $end endpoint]
   set kind [pin_kind $endpoint]
@@ -289,7 +298,8 @@ foreach inst [$block getInsts] {
   set endpoint_name [get_full_name $endpoint]
   if {$kind eq "register" && [get_property $endpoint lib_pin_name] eq "D"} {
     if {![dict exists $port_start $endpoint_name]} {
-      set worst [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+      set worst [lindex [find_timing_paths -path_delay min -to $endpoint -sort_by_slack] 0]
+      if {$worst eq ""} { stop "no hold path to $endpoint_name, the end of the path through $output_name" }
       dict set port_start $endpoint_name [get_property [get_property $worst startpoint] is_port]
     }
     set from_port [dict get $port_start $endpoint_name]
