@@ -124,6 +124,21 @@ set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---- scan order ------------------------------------------------------------
+source flow/scan_order.tcl
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+set scan_bits {}
+while {[$block findBTerm "$scan_in_port\[[llength $scan_bits]\]"] ne "NULL"} { lappend scan_bits [llength $scan_bits] }
+set clock_net [[$block findBTerm [lindex $clock_ports 0]] getNet]
+reorder_scan_chains [list [list $clock_net $scan_bits $scan_flops]] $scan_in_port $scan_out_port \
+    $scan_max_length $build_dir/reports/scan_order.rpt
+source flow/eco/edits.tcl
+write_scan_chains $build_dir/reports/scan_chains.rpt
+estimate_parasitics -placement
+
 # ---- repair ----------------------------------------------------------------
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin

@@ -61,102 +61,13 @@ if {[info exists routed_margins]} {
 }
 
 # ---- hold trim -------------------------------------------------------------
-# Hold cells are sized on estimated wires before routing, and many paths come
-# out of routing with more delay than the estimate gave them. Where a level
-# sets hold_trim_margin, each hold cell is removed where its path keeps that
-# hold slack without it, or else cut to the smallest delay cell. A cell on a
-# path with under 20 ps of setup slack is left alone. The routed repair then
-# runs once more and mends any path that the estimate below left short.
-proc signal_pin {inst direction} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm getIoType] eq $direction} { return $iterm }
-    }
-    error "[$inst getName] has no $direction pin"
-}
-
+# Where a level sets hold_trim_margin, hold cells that the routed paths do not
+# need are removed or cut down. The routed repair then runs once more and
+# mends any path that the trim's estimate left short.
 if {[info exists hold_trim_margin]} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set smallest [lindex $hold_cells 0]
-    set smallest_area [expr {[[$db findMaster $smallest] getWidth] * [[$db findMaster $smallest] getHeight]}]
+    source flow/hold_trim.tcl
     unset_dont_use [get_lib_cells $hold_cells]
-    global_route -start_incremental
-
-    set hold_names {}
-    foreach inst [$block getInsts] {
-        if {[string match hold* [$inst getName]] && [regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
-            lappend hold_names [$inst getName]
-        }
-    }
-    set touched {}
-    set removed 0
-    set removed_area 0
-    set cells_before [llength [$block getInsts]]
-    foreach name $hold_names {
-        set inst [$block findInst $name]
-        set input [signal_pin $inst INPUT]
-        set output [signal_pin $inst OUTPUT]
-        set input_pin [get_pins $name/[[$input getMTerm] getName]]
-        set output_pin [get_pins $name/[[$output getMTerm] getName]]
-        set delay [expr {[get_property $output_pin arrival_min] - [get_property $input_pin arrival_min]}]
-        if {[get_property $output_pin slack_min] - $delay < $hold_trim_margin} continue
-        if {[get_property $output_pin slack_max] < 20.0} continue
-
-        # One of the two nets survives, with its wires cut short
-        set nets [list [[$input getNet] getName] [[$output getNet] getName]]
-        set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-        remove_buffers $name
-        if {[$block findInst $name] ne "NULL"} { error "hold trim: $name was not removed" }
-        foreach net $nets { dict set touched $net 1 }
-        incr removed
-        incr removed_area $area
-    }
-
-    # An unmatched name would make remove_buffers take every buffer
-    set cells_after [llength [$block getInsts]]
-    if {$cells_after != $cells_before - $removed} {
-        error "hold trim: [expr {$cells_before - $cells_after}] cells removed for $removed hold cells"
-    }
-
-    set resized 0
-    set resized_area 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match hold* [$inst getName]] || [$master getName] eq $smallest} continue
-        if {![regexp {^(HB|BUF)} [$master getName]]} continue
-        set name [$inst getName]
-        set output [signal_pin $inst OUTPUT]
-        set output_pin [get_pins $name/[[$output getMTerm] getName]]
-        set setup_before [get_property $output_pin slack_max]
-        replace_cell [get_cells $name] $smallest
-        if {[get_property $output_pin slack_min] < $hold_trim_margin
-            || [get_property $output_pin slack_max] < min($setup_before, 20.0)} {
-            replace_cell [get_cells $name] [$master getName]
-            continue
-        }
-        dict set touched [[[signal_pin $inst INPUT] getNet] getName] 1
-        dict set touched [[$output getNet] getName] 1
-        incr resized
-        incr resized_area [expr {[$master getWidth] * [$master getHeight] - $smallest_area}]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set report [open $build_dir/reports/hold_trim.rpt w]
-    puts $report [format "%-28s %10d" "hold cells" [llength $hold_names]]
-    puts $report [format "%-28s %10d %10.1f um2" "removed" $removed [expr {double($removed_area) / $dbu / $dbu}]]
-    puts $report [format "%-28s %10d %10.1f um2" "cut to $smallest" $resized [expr {double($resized_area) / $dbu / $dbu}]]
-    puts $report [format "%-28s %10.1f ps" "worst hold slack" [sta::worst_slack -min]]
-    puts $report [format "%-28s %10.1f ps" "worst setup slack" [sta::worst_slack -max]]
-    close $report
-
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    check_placement -verbose
-    global_route -end_incremental
+    trim_hold_cells $hold_trim_margin [lindex $hold_cells 0] $build_dir/reports/hold_trim.rpt
     detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
     # The routed repair's rounds aim at the setup margin and pad hold on the
     # way. Where the trim left setup met, the rounds aim at 0 ps of setup, so

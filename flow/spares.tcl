@@ -234,10 +234,31 @@ proc fold_late_change {late_dir} {
         foreach inst $found { dict set folded [$inst getName] $inst }
     }
 
+    # Cells of the change that the repairs left driving nothing, directly or
+    # through others of their kind, stay spares in the eco revision too.
+    set dead {}
+    while {1} {
+        set found 0
+        dict for {name inst} $folded {
+            if {[dict exists $dead $name]} continue
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach other [[$iterm getNet] getITerms] {
+                    if {$other ne $iterm && ![dict exists $dead [[$other getInst] getName]]} { incr loads }
+                }
+                incr loads [llength [[$iterm getNet] getBTerms]]
+            }
+            if {!$loads} { dict set dead $name 1; set found 1 }
+        }
+        if {!$found} break
+    }
+
     # The change's connections of each spare, so that the change can be
     # made again on the finished layout by wiring alone
     set index 0
     dict for {name inst} $folded {
+        if {[dict exists $dead $name]} { incr index; continue }
         set pins {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue

@@ -96,7 +96,7 @@ $(TOP_LAYOUT)/groute.odb: $(TOP_LAYOUT)/scan_stitch.odb flow/top/groute.tcl $(TO
 	$(call top_step,global route,flow/top/groute.tcl,groute)
 	@cat $(TOP_LAYOUT)/groute.rpt
 
-$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/scan_stitch.odb flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_VIEWS_DONE)
+$(TOP_LAYOUT)/cts.odb: $(TOP_LAYOUT)/scan_stitch.odb flow/top/cts.tcl flow/scan_order.tcl $(TOP_SCRIPTS) $(TOP_SDC) $(TOP_VIEWS_DONE)
 	$(call top_step,clock tree,flow/top/cts.tcl,cts)
 	@cat $(TOP_LAYOUT)/cts.rpt
 
@@ -108,7 +108,16 @@ $(TOP_LAYOUT)/route.odb: $(TOP_LAYOUT)/shift_clock.odb flow/top/route.tcl $(TOP_
 	$(call top_step,route,flow/top/route.tcl,route)
 	@cat $(TOP_LAYOUT)/route.rpt
 
-$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/route.odb flow/top/finish.tcl flow/top/merge_gds.py $(TOP_SCRIPTS) $(TOP_SDC) \
+$(TOP_LAYOUT)/hold_keep.txt: $(TOP_LAYOUT)/route.odb flow/top/hold_keep.tcl flow/hold_trim.tcl $(TOP_SCRIPTS) $(TOP_VIEWS_DONE)
+	$(call top_step,hold keep,flow/top/hold_keep.tcl,hold_keep)
+	@grep "kept for shift mode" $(TOP_LAYOUT)/logs/hold_keep.log
+
+$(TOP_LAYOUT)/trim.odb: $(TOP_LAYOUT)/hold_keep.txt flow/top/hold_trim.tcl flow/hold_trim.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+                        $(TOP_VIEWS_DONE)
+	$(call top_step,hold trim,flow/top/hold_trim.tcl,hold_trim)
+	@cat $(TOP_LAYOUT)/hold_trim.rpt
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/trim.odb flow/top/finish.tcl flow/top/merge_gds.py $(TOP_SCRIPTS) $(TOP_SDC) \
                          $(PARTITION_GDS) $(TOP_VIEWS_DONE)
 	$(call top_step,finish,flow/top/finish.tcl,finish)
 	@cat $(TOP_LAYOUT)/final.rpt

@@ -103,6 +103,52 @@ set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---- scan order ------------------------------------------------------------
+# Each chain keeps its clock; the head flip-flop of each stitched chain names
+# the tree that its chain now follows.
+source flow/scan_order.tcl
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 1 }
+}
+set domains {}
+foreach bit $scan_bits {
+  set head [scan_order_head [$block findBTerm "$scan_in_port\[$bit\]"]]
+  set first ""
+  foreach iterm [$head getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
+  }
+  set net [[$first findITerm CLK] getNet]
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver [scan_order_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|ICG)} [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  dict lappend domains [$net getName] $bit
+}
+set scan_domains {}
+dict for {root_name bits} $domains {
+  set root [$block findNet $root_name]
+  lassign [scan_order_tree $root $scan_flops] sinks
+  set members [concat {*}[dict values $sinks]]
+  lappend scan_domains [list $root $bits $members]
+}
+if {[tcl::mathop::+ {*}[lmap domain $scan_domains { llength [lindex $domain 2] }]] != [dict size $scan_flops]} {
+  error "the scan clocks' trees do not reach every scan flip-flop"
+}
+set chains [reorder_scan_chains $scan_domains $scan_in_port $scan_out_port $scan_max_length $results/scan_order.rpt]
+set report [open $results/scan_chains.rpt w]
+puts $report [format "%-6s %-36s %6s  %-s" chain clock length "first -> last"]
+foreach chain [lsort -integer -index 0 $chains] {
+  lassign $chain bit head tail order
+  set root ""
+  foreach domain $scan_domains { if {$bit in [lindex $domain 1]} { set root [[lindex $domain 0] getName] } }
+  puts $report [format "%-6d %-36s %6d  %s -> %s" $bit $root [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+estimate_parasitics -placement
+
 # ---- repair ----------------------------------------------------------------
 # Logic is sized and buffered but not rebuilt, as at placement.
 repair_design

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set results $::env(RESULTS_DIR)
 
 read_timing_views $::env(VIEWS_DIR)
-read_db $results/route.odb
+read_db $results/trim.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform_dir/setRC.tcl

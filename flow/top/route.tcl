@@ -49,70 +49,8 @@ set_dont_use [get_lib_cells $hold_cells]
 connect_supplies
 
 # ---- clean-up ---------------------------------------------------------------
-# A violation left by the repair's reroute (a V6 cut beside a probe pin in
-# the release band) is mended by routing its nets again from scratch.
-# A violation's own nets and those of the partition pins within
-# drc_clear_radius of it are routed again, so that the router can take
-# the pins in another order.
-set drc_clear_radius 3.0
-
-proc drc_boxes {file} {
-  if {![file exists $file]} { return {} }
-  set stream [open $file r]
-  set text [read $stream]
-  close $stream
-  regexp -all -inline -line {net:(\S+)|bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text
-}
-
-proc nets_near {x0 y0 x1 y1 radius} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set nets {}
-  foreach inst [concat $::bank_instances $::probe_instance] {
-    foreach iterm [[$block findInst $inst] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
-      set box [$iterm getBBox]
-      if {[$box xMax] >= ($x0 - $radius) * $dbu && [$box xMin] <= ($x1 + $radius) * $dbu &&
-          [$box yMax] >= ($y0 - $radius) * $dbu && [$box yMin] <= ($y1 + $radius) * $dbu} {
-        lappend nets [$net getName]
-      }
-    }
-  }
-  return $nets
-}
-
-for {set round 0} {$round < 2} {incr round} {
-  set names {}
-  foreach {match name x0 y0 x1 y1} [drc_boxes $results/route.drc] {
-    if {$name ne ""} { lappend names $name } else { lappend names {*}[nets_near $x0 $y0 $x1 $y1 $drc_clear_radius] }
-  }
-  set names [lsort -unique $names]
-  if {![llength $names]} { break }
-  set block [ord::get_db_block]
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $results/route.drc -verbose 1
-}
+clear_violations $results/route.drc
 
 # ---- report ----------------------------------------------------------------
-set violations 0
-if {[file exists $results/route.drc]} {
-  set stream [open $results/route.drc r]
-  set violations [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-}
-set report [open $results/route.rpt a]
-puts $report [format "%-34s %10d" "router violations" $violations]
-close $report
-
-# A route with violations is kept for a look but does not count as done
-if {$violations} {
-  write_db $results/route_failed.odb
-  error "$violations router violations, see $results/route.drc"
-}
+check_violations $results route
 write_db $results/route.odb

@@ -170,8 +170,9 @@ set spare_strips {west_strip east_strip}
 
 # ---- global route ----------------------------------------------------------
 # Over the partitions M6 and M7 carry only the top's buses and straps, so they
-# keep more of their capacity than the lower layers.
-set band_layer_adjustment 0.15
+# keep more of their capacity than the lower layers. At 0.15 the 389.88 um
+# die left one M7 edge short in the release band.
+set band_layer_adjustment 0.10
 
 # ---- scan ------------------------------------------------------------------
 # The top's own registers form two chains on scan_in[15:14] and
@@ -215,6 +216,9 @@ set clock_buffers  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30.0
 set setup_margin_routed 10.0
 set hold_margin    15.0
+# The routed trim keeps the same margin, for the lower hold that flat timing
+# reads inside a partition and for the shift clock's other leg.
+set hold_trim_margin 15.0
 # Delay cells, barred elsewhere for their size, give hold delay in less area
 set hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set fill_cells     [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
@@ -428,5 +432,76 @@ proc report_stage {results stage parasitics} {
     report_clock_latency -corner $corner -include_internal_latency -digits 1 > $results/$stage.latency.$corner.rpt
     report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $results/$stage.setup.$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $results/$stage.hold.$corner.rpt
+  }
+}
+
+# ---- routing clean-up -------------------------------------------------------
+# A violation left by the repair's reroute (a V6 cut beside a probe pin in
+# the release band) is mended by routing its nets again from scratch.
+# A violation's own nets and those of the partition pins within
+# drc_clear_radius of it are routed again, so that the router can take
+# the pins in another order.
+set drc_clear_radius 3.0
+
+proc drc_boxes {file} {
+  if {![file exists $file]} { return {} }
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  regexp -all -inline -line {net:(\S+)|bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text
+}
+
+proc nets_near {x0 y0 x1 y1 radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [concat $::bank_instances $::probe_instance] {
+    foreach iterm [[$block findInst $inst] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set box [$iterm getBBox]
+      if {[$box xMax] >= ($x0 - $radius) * $dbu && [$box xMin] <= ($x1 + $radius) * $dbu &&
+          [$box yMax] >= ($y0 - $radius) * $dbu && [$box yMin] <= ($y1 + $radius) * $dbu} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+proc clear_violations {drc_file} {
+  for {set round 0} {$round < 2} {incr round} {
+    set names {}
+    foreach {match name x0 y0 x1 y1} [drc_boxes $drc_file] {
+      if {$name ne ""} { lappend names $name } else { lappend names {*}[nets_near $x0 $y0 $x1 $y1 $::drc_clear_radius] }
+    }
+    set names [lsort -unique $names]
+    if {![llength $names]} { break }
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file -verbose 1
+  }
+}
+
+# Violations left in the router's report, counted into the stage's report. A
+# route with any is kept for a look but does not count as done.
+proc check_violations {results stage} {
+  set violations 0
+  if {[file exists $results/route.drc]} {
+    set stream [open $results/route.drc r]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  set report [open $results/$stage.rpt a]
+  puts $report [format "%-34s %10d" "router violations" $violations]
+  close $report
+  if {$violations} {
+    write_db $results/${stage}_failed.odb
+    error "$violations router violations, see $results/route.drc"
   }
 }
