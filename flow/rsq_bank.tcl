@@ -12,17 +12,17 @@ set sdc_modes       {func shift}
 
 # ---- floorplan -------------------------------------------------------------
 # The height is 656 rows (177.12 um), set by the macro columns. The width
-# brings the routed cells and the macros to the utilization target, in whole
-# steps of the top's partition grid (0.432 um, 8 sites):
+# brings the routed cells and the macros nearest the utilization target, in
+# whole steps of the top's partition grid (0.432 um, 8 sites):
 #   width = (routed cell area + macro area) / (target * height)
 # with the cell area, clock tree and hold cells included, measured on the
 # routed layout without fill.
 set core_rows          656
 set target_utilization 54.0
-set routed_cell_area   2399.8
+set routed_cell_area   2332.3
 set macro_area         2808.96
-set core_sites [expr {8 * int(ceil(($routed_cell_area + $macro_area)
-    / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432 - 1e-9))}]
+set core_sites [expr {8 * round(($routed_cell_area + $macro_area)
+    / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432)}]
 
 # ---- macros ----------------------------------------------------------------
 # Two columns of five window macros face the logic column. Each slot is named
@@ -106,23 +106,23 @@ set setup_margin    10.0
 set signal_layers   M2-M5
 
 # ---- spare cells -------------------------------------------------------------
-# Two pools of small gates, delay cells, buffers and flip-flops, around the
-# combining entries and around the window and input logic. Each pool: name,
-# cells that place it, gates, flip-flops. With 40 gates and 2 flip-flops the
-# routed bank filled 53.34% of its frozen core, under its 54% target, so the
-# pools hold about 160 gates and 20 flip-flops (about 21 um2).
+# Two pools of small gates, delay cells and one flip-flop each, around the
+# combining entries and around the window and input logic. A pool holds one
+# gate for every 60 um2 of the bank's logic cell area (about 40 in all),
+# shared by the flip-flops that each unit holds. Each pool: name, cells that
+# place it, gates, flip-flops.
 set spare_flop          SDFHx1_ASAP7_75t_R
 set spare_gates_per_tie 4
 set spare_pools {
     combine {u_combine.*}
-            {INVx1_ASAP7_75t_R 16 NAND2x1_ASAP7_75t_R 12 NOR2x1_ASAP7_75t_R 12 AND2x2_ASAP7_75t_R 10
-             OR2x2_ASAP7_75t_R 10 AO21x1_ASAP7_75t_R 8 AO22x1_ASAP7_75t_R 8 XNOR2x2_ASAP7_75t_R 4
-             HB1xp67_ASAP7_75t_R 10 BUFx2_ASAP7_75t_R 6}
-            10
+            {INVx1_ASAP7_75t_R 5 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 AND2x2_ASAP7_75t_R 3
+             OR2x2_ASAP7_75t_R 2 AO21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 XNOR2x2_ASAP7_75t_R 1
+             HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
+            1
     window  {u_window.* g_input_data* u_input_*}
-            {INVx1_ASAP7_75t_R 12 NAND2x1_ASAP7_75t_R 10 NOR2x1_ASAP7_75t_R 8 AND2x2_ASAP7_75t_R 8
-             OR2x2_ASAP7_75t_R 8 AO22x1_ASAP7_75t_R 8 HB1xp67_ASAP7_75t_R 8 BUFx2_ASAP7_75t_R 4}
-            10
+            {INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2
+             OR2x2_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1}
+            1
 }
 
 # ---- clock tree ------------------------------------------------------------
@@ -149,5 +149,8 @@ set clock_layers    M4-M5
 # routed wires, so slews are repaired once more there, the tree with the
 # enable free as shift mode sees it, and setup and hold with them.
 set routed_margins  {10.0 5.0}
+# Hold cells that routing left with 10 ps to spare are removed or cut down,
+# as in the probe.
+set hold_trim_margin 10.0
 set slew_margin     10
 set fill_cells      [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

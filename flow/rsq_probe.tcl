@@ -15,18 +15,17 @@ set kept_modules    {rsq_probe_lookup}
 
 # ---- floorplan -------------------------------------------------------------
 # The height is 656 rows (177.12 um), set by the macro columns. The width
-# brings the cells and the macros to the utilization target, in whole steps
-# of the top's partition grid (0.432 um, 8 sites):
+# brings the cells and the macros nearest the utilization target, in whole
+# steps of the top's partition grid (0.432 um, 8 sites):
 #   width = (cell area + macro area) / (target * height)
-# with the cell area measured on the routed layout, since the clock tree and
-# the hold cells, mostly on the scan inputs, add about a fifth to the placed
-# cells' area.
+# with the cell area measured on the routed layout, clock tree and hold
+# cells included.
 set core_rows          656
 set target_utilization 52.0
-set routed_cell_area   5011.4
+set routed_cell_area   4778.1
 set macro_area         5617.92
-set core_sites [expr {8 * int(ceil(($routed_cell_area + $macro_area)
-    / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432 - 1e-9))}]
+set core_sites [expr {8 * round(($routed_cell_area + $macro_area)
+    / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432)}]
 
 # ---- macros ----------------------------------------------------------------
 # Two columns of two tag macros face the ECC and compare logic between them;
@@ -41,8 +40,9 @@ set macro_pin          {}
 # The east column starts this far from the core's west edge, leaving the
 # logic column between the two columns. Its centre must stay east of the
 # core's centre, which the floorplan check takes as the line between the
-# columns, up to a core 120 um wide.
-set macro_east_x       51.840
+# columns, up to a core 117 um wide. East of it, the 592 write-update pins
+# need about 43 um of the north edge at every second track.
+set macro_east_x       50.544
 set macro_halo_x       2.0
 set macro_halo_y       0.5
 # The tag macros have read-data and clock pins within 0.1 um of their ends,
@@ -152,11 +152,10 @@ set clock_layers    M4-M5
 # east macro column a few picoseconds off, so both are mended once more on
 # the routed wires.
 set routed_margins  {10.0 4.0}
-# Most hold cells sit on scan paths between neighbours on different clock
-# leaves, sized on estimated wires and clock arrivals. On the routed design
-# about a third of them are not needed, so they are trimmed to a hold slack
-# of 10 ps, the routed margin above and 6 ps for the lower hold that flat
-# timing reads inside a partition.
+# Hold cells are sized on estimated wires and clock arrivals, and some are
+# not needed on the routed design, so they are trimmed to a hold slack of
+# 10 ps, the routed margin above and 6 ps for the lower hold that flat timing
+# reads inside a partition.
 set hold_trim_margin 10.0
 # The scan enable's tree, which the functional constraints leave untimed,
 # came out of routing 1 ps over the slew limit.
