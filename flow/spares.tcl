@@ -179,6 +179,30 @@ proc fold_late_change {late_dir} {
     set stream [open $late_dir/base_cells.txt]
     while {[gets $stream name] >= 0} { dict set base_cells $name 1 }
     close $stream
+    # Cells of the change that the repairs left driving nothing, directly or
+    # through others of their kind, stay spares in the eco revision too.
+    set dead {}
+    while {1} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $base_cells $name] || [dict exists $dead $name] || [string match spare_* $name]} continue
+            if {[[$inst getMaster] isBlock] || [regexp {^(TIE|TAP|FILL)} [[$inst getMaster] getName]]} continue
+            set outputs 0
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                incr outputs
+                foreach other [[$iterm getNet] getITerms] {
+                    if {$other ne $iterm && ![dict exists $dead [[$other getInst] getName]]} { incr loads }
+                }
+                incr loads [llength [[$iterm getNet] getBTerms]]
+            }
+            if {$outputs && !$loads} { dict set dead $name 1; set found 1 }
+        }
+        if {!$found} break
+    }
+
     set stream [open $rewired_file]
     set restored 0
     while {[gets $stream line] >= 0} {
@@ -232,26 +256,6 @@ proc fold_late_change {late_dir} {
         }
         if {![llength $found]} break
         foreach inst $found { dict set folded [$inst getName] $inst }
-    }
-
-    # Cells of the change that the repairs left driving nothing, directly or
-    # through others of their kind, stay spares in the eco revision too.
-    set dead {}
-    while {1} {
-        set found 0
-        dict for {name inst} $folded {
-            if {[dict exists $dead $name]} continue
-            set loads 0
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                foreach other [[$iterm getNet] getITerms] {
-                    if {$other ne $iterm && ![dict exists $dead [[$other getInst] getName]]} { incr loads }
-                }
-                incr loads [llength [[$iterm getNet] getBTerms]]
-            }
-            if {!$loads} { dict set dead $name 1; set found 1 }
-        }
-        if {!$found} break
     }
 
     # The change's connections of each spare, so that the change can be
