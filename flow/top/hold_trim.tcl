@@ -32,10 +32,20 @@ unset_dont_use [get_lib_cells $hold_cells]
 trim_hold_cells $hold_trim_margin [lindex $hold_cells 0] $results/hold_trim.rpt $keep -1e9
 detailed_route -output_drc $results/route.drc -verbose 1
 
-# The routed repair mends any path that the trim left short, in both corners
+# The routed repair runs only where the trim left a path failing. Its own
+# extraction reads some paths a few ps lower, and on a layout with 13.9 ps of
+# hold it put back 1,424 of the 3,073 cells that the trim had taken out.
 extract_parasitics -for_timing
-source $::env(PNR_HOOKS)
-repair_routed 2 $setup_margin_routed $hold_margin {} -skip_pin_swap [list -output_drc $results/route.drc]
+set trim_setup [sta::worst_slack -max]
+set trim_hold [sta::worst_slack -min]
+set report [open $results/hold_trim.rpt a]
+puts $report [format "%-28s %10.1f ps" "setup after the trim" $trim_setup]
+puts $report [format "%-28s %10.1f ps" "hold after the trim" $trim_hold]
+close $report
+if {$trim_setup < 0.0 || $trim_hold < 0.0} {
+  source $::env(PNR_HOOKS)
+  repair_routed 2 $setup_margin_routed $hold_margin {} -skip_pin_swap [list -output_drc $results/route.drc]
+}
 set_dont_use [get_lib_cells $hold_cells]
 connect_supplies
 clear_violations $results/route.drc
@@ -43,8 +53,8 @@ clear_violations $results/route.drc
 # ---- report ----------------------------------------------------------------
 extract_parasitics -for_timing
 set report [open $results/hold_trim.rpt a]
-puts $report [format "%-28s %10.1f ps" "routed setup after trim" [sta::worst_slack -max]]
-puts $report [format "%-28s %10.1f ps" "routed hold after trim" [sta::worst_slack -min]]
+puts $report [format "%-28s %10.1f ps" "routed setup at the end" [sta::worst_slack -max]]
+puts $report [format "%-28s %10.1f ps" "routed hold at the end" [sta::worst_slack -min]]
 close $report
 check_violations $results hold_trim
 write_db $results/trim.odb

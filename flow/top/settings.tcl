@@ -216,9 +216,9 @@ set clock_buffers  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30.0
 set setup_margin_routed 10.0
 set hold_margin    15.0
-# The routed trim keeps the same margin, for the lower hold that flat timing
-# reads inside a partition and for the shift clock's other leg.
-set hold_trim_margin 15.0
+# The routed trim keeps 5 ps more than the repair's margin, since no repair
+# follows it unless a path fails (hold_trim.tcl).
+set hold_trim_margin 20.0
 # Delay cells, barred elsewhere for their size, give hold delay in less area
 set hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set fill_cells     [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
