@@ -19,7 +19,7 @@ set sdc_modes       {func shift}
 # routed layout without fill.
 set core_rows          656
 set target_utilization 54.0
-set routed_cell_area   2332.3
+set routed_cell_area   2297.2
 set macro_area         2808.96
 set core_sites [expr {8 * round(($routed_cell_area + $macro_area)
     / ($target_utilization / 100.0) / ($core_rows * $row_height) / 0.432)}]
@@ -134,7 +134,10 @@ set clock_root      BUFx12f_ASAP7_75t_R
 set clock_layer     M5
 set clock_max_skew  25.0
 set clock_macro_buffer BUFx8_ASAP7_75t_R
-set macro_clock_lead 1
+# The register files' inputs need about 55 ps of hold. Fed two levels above
+# the leaves, the macros are clocked a buffer earlier than at one, which took
+# their inputs' delay cells from 904 to 291 and left setup 0.5 ps better.
+set macro_clock_lead 2
 # Hold is repaired to 5 ps before routing and once more on the routed
 # wires. A margin of 15 ps put two delay cells on each ingress input, which
 # left those port paths 0.2 ps short of setup.
