@@ -223,6 +223,16 @@ proc reorder_scan_chains {domains scan_in_port scan_out_port max_length report_p
 
         foreach entry $pieces port $ports {
             set piece [lindex $entry 1]
+
+            # The scan input's budget is the ingress share, so each chain
+            # starts at the end of its piece nearer its scan input pin.
+            lassign $port - pin_x pin_y
+            lassign [scan_order_centre [lindex $piece 0]] first_x first_y
+            lassign [scan_order_centre [lindex $piece end]] last_x last_y
+            if {abs($last_x - $pin_x) + abs($last_y - $pin_y) < abs($first_x - $pin_x) + abs($first_y - $pin_y)} {
+                set piece [lreverse $piece]
+            }
+
             # A synchronizer's first stage may be metastable, so no chain ends on one.
             set end [expr {[llength $piece] - 1}]
             while {$end > 0 && [string match *sync_stage1* [[lindex $piece $end] getName]]} { incr end -1 }
