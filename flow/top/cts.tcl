@@ -153,6 +153,7 @@ estimate_parasitics -placement
 # Logic is sized and buffered but not rebuilt, as at placement.
 repair_design
 repair_setup
+hold_port_buffers
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]

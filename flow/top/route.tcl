@@ -13,6 +13,7 @@ set_wire_rc -signal -layer $estimate_layer
 set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
+hold_port_buffers
 
 # ---- global route ----------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -199,6 +199,24 @@ proc driver_iterm {net} {
   return ""
 }
 
+# Buffers and nets of the branch-delay ports, held against resizing and new
+# buffers from the clock tree stage on
+proc hold_port_buffers {} {
+  set block [ord::get_db_block]
+  foreach port [get_ports $::branch_delay_ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { [$output getNet] setDoNotTouch 1 }
+      }
+    }
+  }
+}
+
 # ---- supplies --------------------------------------------------------------
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -216,6 +234,12 @@ set clock_buffers  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30.0
 set setup_margin_routed 10.0
 set hold_margin    15.0
+# These inputs reach several loads in the probe, each with its own delay
+# branch, the clock-gate enables of the P3 and output data among them. A delay
+# cell in their buffer at the top would delay every load, so hold repair
+# leaves these buffers as they are. Resized to a delay cell, the buffer of
+# l2_wu_ready left a gate enable 10.4 ps short of setup in flat timing.
+set branch_delay_ports {l2_wu_ready l2_tu_valid l2_tu_op* l2_tu_set* l2_tu_way* l2_tu_tag* mem_ready}
 # The routed trim keeps 5 ps more than the repair's margin, since no repair
 # follows it unless a path fails (hold_trim.tcl).
 set hold_trim_margin 20.0
