@@ -6,8 +6,9 @@ The architecture was reviewed before any design work by reviewers who had only
 the requirements and the plan. They worked concrete cases through it, and each
 fault they could show is listed below as R1 to R20. A second review of the
 revised plan, the late change included, found S1 to S5. A review of the plan
-for spare cells and a metal-only late change found M1 to M5. The fixes are
-part of the Specification and the Interface Specification.
+for spare cells and a metal-only late change found M1 to M5, and a review of
+the plan for hold-cell recovery and a smaller outline found H1 to H5. The
+fixes are part of the Specification and the Interface Specification.
 
 Testbench runs are started as rsq_tb +test=NAME, and make bench runs all twelve
 of them: workload, random (seeds 1 and 2), bursts, updates, backpressure,
@@ -347,3 +348,56 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        serves as a MUX). HB1xp67 delay cells are the flow's own hold cells.
      - Trial mapping, spares and metal-only change record; the spare map of
        make views.
+   * - H1
+     - Partition input minimum delays taken from the routed top's fastest
+       paths would rise far above the 20 ps that each partition's sign-off
+       budget allows, and would come from a top that is then laid out again.
+     - serious
+     - The partitions' input budgets stay at 20 ps (20 ps below it on pins
+       fed straight from top ports). The top removes its own delay cells only
+       by its routed trim, timed on the final partition views in both modes,
+       and flat hold at FF in both modes confirms the result (Specification,
+       section 7.6).
+     - Sign-off of rsq_bank, rsq_probe and rsq_probe_eco (sdc, hold); make
+       flat-timing-final and flat-timing-final-eco at FF, func and shift.
+   * - H2
+     - Widths rounded up in 0.432 um steps put a bank at 53.56 to 54.0% and
+       the probe at 51.8 to 52.0%, and layouts on one outline drift by 0.26 to
+       0.35 points, so an outline frozen before re-closure can leave the
+       window.
+     - serious
+     - Widths are rounded to the nearest step from the routed cell area of
+       the final flow and frozen after layouts on those outlines: bank 53.82%
+       (0.32 points inside; the step nearest the middle, where the next leaves
+       0.25), probe 51.90% (0.40 inside) (Specification, section 9.1).
+     - make check-utilization on the re-closed layouts; clean make signoff
+       (release 1.3 record).
+   * - H3
+     - The die is 2:1 and cannot be lower than 722 rows (194.94 um), so it
+       cannot be narrower than 389.88 um, and at most 2,547 um^2 comes back.
+     - serious
+     - The floorplan script sets the die from the height floor, 389.88 x
+       194.94 um, and the east strip takes the width that the partitions do
+       not need (6.264 um). Area that the floor cannot use and every top-level
+       removal are counted as power (Specification, section 9.1).
+     - Die and partition areas before and after in the hold cells and outline
+       record; sign-off die_area goals.
+   * - H4
+     - The bank's pools of about 160 gates and 20 flip-flops existed only to
+       fill the outline being derived.
+     - serious
+     - The bank's pools are 40 gates and 2 flip-flops by a stated rule (one
+       gate per 60 um^2 of logic cell area, one flip-flop per 1,500 of a
+       unit's flip-flops); the probe's follow the trial mapping
+       (Specification, section 9.8).
+     - Spare maps of make views; Specification, section 9.8; make
+       check-utilization.
+   * - H5
+     - Delay at a shared driver on mem_ready, l2_wu_ready and l2_tu_* would
+       also delay the clock-gate enables of the P3 data and memory data, which
+       have 22 to 25 ps of setup at SS.
+     - serious
+     - No delay is added by hand at any driver. The ready and tag-update
+       inputs keep their branch delay from the repair, and the trims remove
+       cells only (Specification, section 7.6).
+     - Sign-off setup at SS of rsq_probe and rsq_top; make flat-timing-final.

@@ -19,10 +19,10 @@ such.
 2 Outline and Pins
 ==================
 
-The die is a 2:1 landscape rectangle of 396.36 x 198.18 um (78,550 um^2),
-derived from the routed partitions (Specification, section 9.1) and fixed with
-the RTL. The block routes on M1 to M7, so the chip routes over it on M8 and
-above.
+The die is a 2:1 landscape rectangle of 389.88 x 194.94 um (76,003 um^2),
+derived from the routed partitions and the height of the macro columns
+(Specification, section 9.1). The block routes on M1 to M7, so the chip
+routes over it on M8 and above.
 
 The signal pins are placed by interface on the edges given in the following
 table. Positions, layers and counts are those of the routed top
@@ -32,16 +32,16 @@ and y from the south edge.
 ====== ===== ====== ======= ===================================== ==================================
 Edge   Layer Inputs Outputs Interfaces                            Position
 ====== ===== ====== ======= ===================================== ==================================
-West   M4    623    29      Link ingress (lnk\_) and credits      y 1.8 to 64.0 um, beside the
+West   M4    623    29      Link ingress (lnk\_) and credits      y 1.1 to 63.9 um, beside the
                             (lnk_credit\_)                        ingress band
-North  M3    40     592     L2 tag update (l2_tu\_) and           x 321.5 to 325.4 um (l2_tu\_),
-                            write-update (l2_wu\_)                x 346.6 to 390.2 um (l2_wu\_),
+North  M3    40     592     L2 tag update (l2_tu\_) and           x 313.6 to 319.3 um (l2_tu\_),
+                            write-update (l2_wu\_)                x 340.1 to 382.5 um (l2_wu\_),
                                                                   above the probe
-East   M4    1      609     Memory write (mem\_)                  y 79.9 to 184.7 um, level with the
+East   M4    1      609     Memory write (mem\_)                  y 79.5 to 184.7 um, level with the
                                                                   probe's own pins
-South  M5    93     58      AXI4-Lite, clocks, resets, scan,      clk at x 200.652 um and scan_clk
-                            clk_axi_phase                         at x 200.556 um, the other 149
-                                                                  pins from x 1.1 to 395.2 um
+South  M5    93     58      AXI4-Lite, clocks, resets, scan,      clk at x 197.580 um and scan_clk
+                            clk_axi_phase                         at x 197.676 um, the other 149
+                                                                  pins from x 1.1 to 388.8 um
 ====== ===== ====== ======= ===================================== ==================================
 
 The north and east pins stand level with the probe's own pins, so the strip
@@ -49,7 +49,7 @@ between carries straight wires only. The south pins keep 0.1 um clear of the
 top's M5 supply straps. The ports themselves are listed in the Interface
 Specification, section 2.
 
-The supply pins are the top's M7 straps, 37 for each of VDD and VSS. Each is
+The supply pins are the top's M7 straps, 36 for each of VDD and VSS. Each is
 0.544 um wide and runs the full height of the die, and the straps of one net
 stand 10.8 um apart (VSS at x 2.0 um and VDD at x 2.768 um, then every 10.8
 um).
@@ -84,25 +84,26 @@ clock_FF_shift.rpt). They are late arrivals without derates.
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 Clock     Mode  Sinks  Limit    SS max   SS min   SS skew  FF max   FF min   FF skew
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
-clk       func  21,802 595 ps   519.4 ps 455.1 ps 64.3 ps  291.8 ps 252.4 ps 39.5 ps
-clk_axi   func  333    714 ps   490.4 ps 486.5 ps 3.9 ps   263.1 ps 260.8 ps 2.3 ps
-scan_clk  shift 22,135 none     526.9 ps 462.6 ps 64.3 ps  293.8 ps 254.3 ps 39.5 ps
+clk       func  21,826 595 ps   486.4 ps 414.8 ps 71.5 ps  270.3 ps 223.8 ps 46.5 ps
+clk_axi   func  333    714 ps   420.4 ps 417.1 ps 3.3 ps   221.9 ps 219.6 ps 2.3 ps
+scan_clk  shift 22,159 none     515.5 ps 444.0 ps 71.5 ps  281.7 ps 235.2 ps 46.5 ps
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 
-The latest clk sinks at SS are the clock pins of u_bank2's SRAMs (519.4 ps)
-and the earliest are in u_bank1 (455.1 ps). The clk_axi tree is balanced to the top's clk
+The latest clk sinks at SS are in u_probe (486.4 ps) and the earliest are the
+top's own registers (414.8 ps). The clk_axi tree is balanced to the top's clk
 registers.
 
 The port budgets of section 6 count from the mean clock arrival at the block's
-registers. Sign-off measured that mean on the layouts of commit 71ab256
-(runs/, probe utilization record) at the values given in the following table.
+registers. Sign-off measured that mean on the layouts of commit edeabb2
+(runs/, hold cells and outline record) at the values given in the following
+table.
 
 ========= ===== ======== ======== ========
 Clock     Mode  SS       TT       FF
 ========= ===== ======== ======== ========
-clk       func  485.7 ps 341.8 ps 260.4 ps
-clk_axi   func  495.7 ps 351.3 ps 269.1 ps
-scan_clk  shift 492.8 ps 344.9 ps 261.0 ps
+clk       func  441.6 ps 315.1 ps 243.5 ps
+clk_axi   func  422.9 ps 295.6 ps 224.3 ps
+scan_clk  shift 470.0 ps 330.1 ps 251.0 ps
 ========= ===== ======== ======== ========
 
 4 clk_axi_phase
@@ -404,7 +405,7 @@ Probe hit select in P3         A hit on a valid, pending     MERGE once the way'
 l2_wu_op values                0 and 1                       0, 1 and 2
 Pins, outline, top database    as built                      the same
 Probe cells and fill           as built                      the same cells on the same
-                                                             sites, 92 spares wired in
+                                                             sites, 90 spares wired in
 Flip-flops                     as built                      none added, no spare used
 Layout, timing and IR figures  this document                 given by the eco run record
 ============================== ============================= =============================
@@ -420,11 +421,13 @@ timing view (lib/rsq_probe_SS.lib) already carries its arc.
 The eco revision is a metal-only change of the base. Every base cell, spare
 and fill cell of the probe keeps its master and site, and only wires and vias
 change, inside the probe. The top's own layout is the same in both revisions.
-A comparison of the two probe layouts layer by layer (shape counts and areas)
-found every layer below M1 equal, V0 included, and M1 to M5 with V1 to V4
-changed, M1 because 92 spare gates' input pins leave their tie nets. The two
-revisions therefore share every mask up to V0 and above M5, and differ on M1
-to M5 and V1 to V4.
+In release 1.2 a comparison of the two probe layouts layer by layer (shape
+counts and areas) found every layer below M1 equal, V0 included, and M1 to M5
+with V1 to V4 changed, M1 because the spare gates' input pins leave their tie
+nets. In release 1.3 sign-off's frozen check holds the base layers, pins,
+outline and clock tree of the eco probe to the base, and 90 spare gates are
+wired in. The two revisions therefore share every mask up to V0 and above M5,
+and differ on M1 to M5 and V1 to V4.
 
 12.1 Spare Cells
 ----------------
@@ -448,7 +451,7 @@ follows.
 4. The edited netlist is proved equal to the eco netlist before any wire is
    drawn, and only the changed nets are routed again.
 
-The probe's late change used 92 of its 272 spare gates and none of its 16
+The probe's late change used 90 of its 271 spare gates and none of its 16
 spare flip-flops (make eco-check). Delay cells and buffers among the spares
 are there for hold and slew repair of a later change.
 

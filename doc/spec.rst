@@ -823,15 +823,64 @@ left beside each macro input. Inputs change no earlier than the mean clock
 arrival (minimum delay 0), so hold at a port register needs at most that
 register's skew plus 10 ps.
 
-Hold cells are placed before routing, on estimated wires and clock arrivals,
-and most of the probe's stand on scan paths between neighbours on different
-clock leaves. Many of these paths come out of routing with more delay than
-the estimate gave them. Once the probe is routed and repaired, a hold cell
-whose path keeps 10 ps of hold slack without it is removed, and the others
-are cut to the smallest delay cell where hold keeps 10 ps. The 10 ps are the
-routed repair's margin of 4 ps and 6 ps for the lower hold that flat timing
-can read inside a partition. The routed repair then runs once more. This
-keeps the probe at its utilization target (section 9.1).
+Hold cells are placed by the repair after the clock tree, again on the
+global routes and once more on the routed wires, and each level then trims
+them on the routed wires. Each stage keeps the margin given in the following
+table.
+
+=========================== ======= ======= ======= ====================================
+Stage                       Bank    Probe   Top     Reason
+=========================== ======= ======= ======= ====================================
+After the clock tree        5 ps    5 ps    15 ps   15 ps in a bank delays the ingress
+                                                    and scan inputs past their setup
+                                                    budget once wired
+Global route                5 ps    5 ps    15 ps   as above
+Routed repair               5 ps    4 ps    15 ps   the routed wires move port and
+                                                    cross-column paths by a few ps
+Routed trim                 10 ps   10 ps   20 ps   5 to 6 ps above the routed repair's
+                                                    margin, for the repair's lower
+                                                    reading of some paths
+=========================== ======= ======= ======= ====================================
+
+The top keeps 15 ps before its trim, because its paths meet the partitions
+only through their timing views, and flat timing reads hold inside a
+partition 4 to 6 ps lower than the partition alone.
+
+The trim removes each hold cell whose path keeps the stage's margin without it,
+and cuts the others to the smallest delay cell where hold keeps the margin. In
+the partitions a cell on a path with under 20 ps of setup slack is left alone.
+At the top such cells stand on the partitions' outputs to the ports, where
+taking one out only shortens the path, so they are trimmed as well. In the
+partitions the routed repair runs once more where the trim left setup or hold
+short of the repair's margin. At the top it runs only where a path fails,
+because its own extraction reads some paths a few ps lower than the trim's,
+and on the top with 13.9 ps of hold left it put back 1,424 of the 3,073 cells
+that the trim had taken out. The partitions
+trim in the functional mode, which times the scan paths on the same tree as
+shift mode. The top's muxes give scan_clk its own leg in shift mode, so the
+cells that shift hold needs within the margin are listed first, in shift mode,
+and the trim keeps them.
+
+The scan chains follow the built clock tree (section 11), so scan links need
+delay cells only where a chain changes branch. The cells that remain serve
+three kinds of path, whose cause is in the design or its constraints:
+
+* Port registers. The partitions' inputs change 20 ps after the mean clock
+  arrival (section 7.2), and the input registers are clocked up to some 25 ps
+  after it, so their hold needs delay. The budget stays at 20 ps.
+* Macro inputs. The register files and tag macros need 55 ps of hold after
+  derate, which a register beside them cannot give alone. Each macro's clock
+  pins get a buffer of their own fed from the register tree, one level above
+  the leaves in the probe and two in a bank, so that the macros are clocked a
+  little ahead of their registers. At one level a bank's macro inputs carried
+  904 delay cells, at two 291.
+* Register to register paths between leaves of different branches, mostly
+  in the probe's pipeline across the macro columns.
+
+No delay is added by hand at a driver shared with other loads. The repair pads
+the failing loads' branches, so the ready and tag-update inputs of the probe
+keep their branch delay, and the clock-gate enables of the P3 data and memory
+data keep their setup at SS.
 
 7.7 Timing Exceptions
 ---------------------
@@ -873,20 +922,33 @@ register (axi_reset) loads at falling edges of clk_axi and needs no exception.
 
 The clock tree has at most 595 ps of insertion delay to any flip-flop or macro
 clock pin on clk and at most 714 ps on clk_axi, and at most 100 ps of skew, all
-measured flat over the whole hierarchy. No clock tree figure has been recorded
-yet, and the figures below are planned. The plan is 260 ps for the top's trunk
-to each partition's clock pin and 300 ps inside a partition, which is 560 ps and
-leaves 35 ps. The release loop's registers have no skew limit of their own
-(section 7.3).
+measured flat over the whole hierarchy. On the layouts of release 1.3, clk
+reaches its 21,826 sinks in 415 to 486 ps at SS (72 ps of skew) and 224 to
+270 ps at FF (47 ps), clk_axi its 333 sinks in 417 to 420 ps at SS, and
+scan_clk its 22,159 sinks with 72 ps of skew at SS (make flat-clock). The
+top's trunk takes about 205 ps to a bank's clock pin at SS and a bank's own
+tree about 235 ps. The release loop's registers have no skew limit of their
+own (section 7.3).
+
+The top's tree balances each partition's clock pin by the longest tree in
+the partition's timing view. On placement estimates this clocks the
+partitions' registers some 30 to 60 ps ahead of the top's, and the hold repair
+after the tree then puts chains of delay cells on the partitions' outputs to
+the top's ports. Once extracted, the top's deeper tree gains more than the
+pins, and those outputs keep about 100 ps of hold at FF without the chains,
+so the routed trim removes them (section 7.6). The probe's output registers
+therefore stay on the probe's own tree, balanced with its other registers,
+rather than being clocked at the late side of the port-register window.
 
 The clock pins sit at the middle of the south edge. The top's trunk runs on M6
 and M7 from the muxes to each partition's clock pin, which is on the south end
 of a bank's logic column and on the south edge of the probe. The macros' clock
-pins are balanced with the registers of their own partition rather than on a
-separate macro tree. The clk_axi tree starts after the divider flip-flop and
-u_clk_axi_mux and is balanced to the mean insertion delay of the top's clk
-registers, so paths between clk and clk_axi see no more than the skew limit.
-scan_clk reaches the same trees through the muxes.
+pins are fed from their own partition's register tree, a buffer or two above
+the leaves (section 7.6), rather than from a separate macro tree. The clk_axi
+tree starts after the divider flip-flop and u_clk_axi_mux and is balanced to
+the mean insertion delay of the top's clk registers, so paths between clk and
+clk_axi see no more than the skew limit. scan_clk reaches the same trees
+through the muxes.
 
 9 Floorplan
 ===========
@@ -907,38 +969,53 @@ column take the pin wiring. This gives 656 rows of 0.27 um, or 177.12 um.
 
 Each partition's width is derived in its layout settings so that its cells and
 macros fill the core at the utilization target. The width is (routed cell area
-+ macro area) / (target x height), rounded up to a whole number of 0.432 um
-steps (eight sites, the grid on which the top places partition corners). The
-cell area is the one measured on the partition's routed layout without fill,
-and a macro is 280.9 um^2 (fakeregfile_128x64) or 1,404.5 um^2
-(fakeram_256x128). The derivation is given in the following table beside the
-plan's first estimate. These outlines are frozen with the RTL.
++ macro area) / (target x height), rounded to the nearest whole number of
+0.432 um steps (eight sites, the grid on which the top places partition
+corners), which puts the utilization nearest the middle of its whole-percent
+window. The cell area is the one measured on the partition's routed layout
+without fill, with the final flow (scan order along the clock tree, hold
+repair and trim), and a macro is 280.9 um^2 (fakeregfile_128x64) or 1,404.5
+um^2 (fakeram_256x128). The derivation is given in the following table beside
+the outlines of release 1.2.
 
 ======================================= =================== ===================
 Figure                                  Bank                Probe
 ======================================= =================== ===================
 First estimate of the plan              58.7 x 178 um       98 x 178 um
-Routed cell area (measured)             2,399.8 um^2        5,011.4 um^2
+Outline of release 1.2                  54.864 x 177.12 um  115.776 x 177.12 um
+Routed cell area that set the width     2,297.2 um^2        4,766.6 um^2
 Macros                                  2,809.0 um^2 (10)   5,617.9 um^2 (4)
 Utilization target                      54%                 52%
-Width at the target                     54.46 um            115.41 um
-Outline                                 54.864 x 177.12 um  115.776 x 177.12 um
-Utilization of the routed layout        53.7%               52.2%
+Width at the target                     53.39 um            112.75 um
+Outline                                 53.568 x 177.12 um  112.752 x 177.12 um
+Routed cell area of the final layout    2,297.2 um^2        4,746.2 um^2
+Utilization of the final layout         53.82%              51.90%
 ======================================= =================== ===================
 
-The last row is that of the layouts at the freeze. Later repairs added cells
-to the probe, and the hold trim of section 7.6 took more out, so that its
-routed layout now holds 51.95% of the core (52.01% in the eco revision). The
-bank's holds 53.66%.
+The probe's width was set by its first layout on the new outline. Turning its
+scan chains to start at the end nearer their input pins (section 11) then took
+20.4 um^2 of cells out. A step of 0.432 um moves a bank's utilization by 0.43
+points and the probe's by 0.20, so the bank stands 0.32 points inside its
+window (53.5 to 54.5%), where the next step would leave 0.25, and the probe
+0.40.
+
+The probe's east macro column stands 50.544 um from its west edge, so
+that the 592 write-update pins keep 43 um of the north edge east of it.
 
 The top's floorplan script places the partitions from their outlines. The
-banks stand 66.528 um apart (a bank's width and 12 um, snapped down to the
+banks stand 65.232 um apart (a bank's width and 12 um, snapped down to the
 0.432 um grid), which leaves channels of 11.664 um, and the probe follows the
-fourth channel. With a west strip of 9.936 um, a south strip of 8.64 um and an
-east strip of at least 4 um, which the probe's memory pins need, the 2:1 ratio
-gives a die of 396.36 x 198.18 um (78,550 um^2), with a north strip of 12.42
-um and an east strip of 4.536 um. The width sets the die, so the height left
-over goes to the north strip. The 44 macros take 16,854 um^2.
+fourth channel. The die's height cannot fall below the south strip (8.64 um),
+the partitions (177.12 um) and a north strip of at least 9 um for the L2 pins,
+which is 722 rows or 194.94 um. The 2:1 ratio then sets a width of 389.88 um,
+more than the west strip (9.936 um), the partitions, the channels and the
+east strip's 4 um need (387.62 um), so the east strip takes the rest and is
+6.264 um wide. The die is 389.88 x 194.94 um (76,003 um^2), 2,547 um^2 (3.2%)
+less than release 1.2's 396.36 x 198.18 um, whose width the partitions set.
+The partitions' outlines shrank by 1,454 um^2 in all. The height floor leaves
+2.26 um of width (441 um^2) that the partitions cannot use, and the cells
+removed at the top stand in its fixed channels and strips, so these count as
+power and not as area. The 44 macros take 16,854 um^2.
 
 9.2 Storage Check
 -----------------
@@ -970,21 +1047,21 @@ puts them, and the other contents of the channels and strips are planned.
 ============== ==================== ================ ==========================================
 Region         x (um)               y (um)           Contents
 ============== ==================== ================ ==========================================
-West strip     0 to 9.936           0 to 198.18      Link pins, ingress register, credit lanes
-u_bank0        9.936 to 64.8        8.64 to 185.76   Two macro columns facing the logic column
-Channel 0      64.8 to 76.464       8.64 to 185.76   Repeaters
-u_bank1        76.464 to 131.328    8.64 to 185.76   As u_bank0
-Channel 1      131.328 to 142.992   8.64 to 185.76   Release arbiter (west half), first OR
+West strip     0 to 9.936           0 to 194.94      Link pins, ingress register, credit lanes
+u_bank0        9.936 to 63.504      8.64 to 185.76   Two macro columns facing the logic column
+Channel 0      63.504 to 75.168     8.64 to 185.76   Repeaters
+u_bank1        75.168 to 128.736    8.64 to 185.76   As u_bank0
+Channel 1      128.736 to 140.4     8.64 to 185.76   Release arbiter (west half), first OR
                                                      stage, repeaters
-u_bank2        142.992 to 197.856   8.64 to 185.76   As u_bank0
-Channel 2      197.856 to 209.52    8.64 to 185.76   Second OR stage, repeaters
-u_bank3        209.52 to 264.384    8.64 to 185.76   As u_bank0
-Channel 3      264.384 to 276.048   8.64 to 185.76   Third OR stage, repeaters
-u_probe        276.048 to 391.824   8.64 to 185.76   Tag macros, ECC and compare, data pipeline
-East strip     391.824 to 396.36    8.64 to 185.76   Wires from the probe's memory pins to the
+u_bank2        140.4 to 193.968     8.64 to 185.76   As u_bank0
+Channel 2      193.968 to 205.632   8.64 to 185.76   Second OR stage, repeaters
+u_bank3        205.632 to 259.2     8.64 to 185.76   As u_bank0
+Channel 3      259.2 to 270.864     8.64 to 185.76   Third OR stage, repeaters
+u_probe        270.864 to 383.616   8.64 to 185.76   Tag macros, ECC and compare, data pipeline
+East strip     383.616 to 389.88    8.64 to 185.76   Wires from the probe's memory pins to the
                                                      die edge
-North strip    9.936 to 396.36      185.76 to 198.18 L2 pins above the probe, repeaters
-South strip    9.936 to 396.36      0 to 8.64        Clock pins, divider and muxes, reset
+North strip    9.936 to 389.88      185.76 to 194.94 L2 pins above the probe, repeaters
+South strip    9.936 to 389.88      0 to 8.64        Clock pins, divider and muxes, reset
                                                      synchronizers, AXI4-Lite slave, counters
 ============== ==================== ================ ==========================================
 
@@ -992,7 +1069,7 @@ South strip    9.936 to 396.36      0 to 8.64        Clock pins, divider and mux
 ---------
 
 A bank has a macro column of 8.36 um on each side and a logic column of about
-35 um between them, with a keep-out of 2 um along each macro's pin edge. The
+33 um between them, with a keep-out of 2 um along each macro's pin edge. The
 west column is placed MY and the east column R0, so the macros' pins, which lie
 on one edge on M4, face the logic column. The five macros of a column abut, and
 the column is centred, so about 4.6 um of full rows at the south and north ends
@@ -1021,10 +1098,10 @@ the north part of the logic column (section 9.7).
 ---------
 
 The probe has two macro columns of two fakeram_256x128 each. The west column is
-placed MY at the west edge and the east column R0 at 51.84 um from it, which
-leaves a logic column of about 35 um between them for the SEC-DED checks,
+placed MY at the west edge and the east column R0 at 50.544 um from it, which
+leaves a logic column of about 30 um between them for the SEC-DED checks,
 compares, hit select and update logic. The data pipeline (input buffer, P2 to P4
-store registers, wait queue and ACK queue) takes the remaining 47.2 um toward
+store registers, wait queue and ACK queue) takes the remaining 45.5 um toward
 the east edge. Only the set index, the tag and the hit result cross the east
 macro column, through the rows at its ends.
 
@@ -1135,6 +1212,15 @@ rsq_top       each of the four channels       10       1      INV, NAND2, NOR2, 
 rsq_top       west and east strips            10       0      as in the channels
 ============= =============================== ======== ====== ===================================
 
+Each pool is sized from its purpose, never from the utilization. The probe's
+pools follow a trial mapping of the known late change, as described below. A
+bank holds one spare gate for every 60 um^2 of its logic cell area (2,297 um^2,
+about 40 gates), split about three to two between the combining entries and
+the window logic, as their flip-flops are (1,998 and 1,143), and one flip-flop
+for every 1,500 flip-flops of a unit, at least one. The top holds ten gates in
+each channel and each side strip, where its glue logic between the partitions
+stands, and one flip-flop in each channel.
+
 The probe's pools follow the trial mapping of the late change on the placed
 base (runs/, spares and metal-only change record). Its 88 gates were of 28
 kinds, mostly INV, AND2 to AND4, OR2 to OR4 and AO/OA gates, and none is a
@@ -1178,23 +1264,43 @@ watch. No IR drop has been computed yet.
 =======
 
 Every register is a scan flip-flop. There are 16 top-level chains, scan_in[15:0]
-and scan_out[15:0]. The partitions declare their scan ports in RTL, and the
-chains of each level are stitched by location after its first global
-placement. No chain ends on a synchronizer's first stage. Every chain holds at
-most about 1,700 flip-flops, a shift of 17 us at 100 MHz, and the floorplan
-check of each level fails a chain of more than 1,700.
+and scan_out[15:0]. The partitions declare their scan ports in RTL. Every chain
+holds at most about 1,700 flip-flops, a shift of 17 us at 100 MHz, and the
+floorplan check of each level fails a chain of more than 1,700. No chain ends
+on a synchronizer's first stage.
+
+Each level's chains are first stitched by location after its first global
+placement, so that placement has a complete netlist. Once the clock tree is
+built, and before any hold repair, the chains are ordered again along the
+tree. The scan flip-flops of each clock are taken depth first from the clock's
+root: the flip-flops of one clock net (a leaf buffer's or a clock gate's
+output) come together, nearest first, and the branches below a net follow in
+order of their distance. The sequence is cut into the level's chains in equal
+parts, and each part goes to the scan pins nearest its mean x. A chain starts
+at the end of its part nearer its scan input pin, because a scan input has
+only the ingress share of the period in func mode, while a scan output has
+400 ps. Consecutive
+links then share a leaf, or hang from leaves under one buffer, so that their
+launch and capture clocks part only below the last common buffer. Such a link
+meets shift hold at the fast corner without a delay cell, while a link between
+leaves of different branches needed one in three cases out of four. A chain
+changes leaf once every 11 to 19 links (bank 260, probe 706 and top 89 changes
+in 3,147, 7,741 and 1,730 links). The top's two chains keep one clock each, so
+that no chain crosses from one tree to the other and no lock-up latch is
+needed. The spare flip-flops are links on the leaves where the tree hung them.
 
 The chains are shared out from the flip-flop counts of the first synthesis
 (section 9.2, measured) so that no chain exceeds the limit, as given in the
-following table.
+following table beside the lengths of the laid-out chains, which include the
+spare flip-flops and the registers that synthesis added later.
 
-=============== ====== ================ =========== =============
-Level           Chains scan_in bits     Flip-flops  Per chain
-=============== ====== ================ =========== =============
-u_bankN         2      [2N+1:2N]        3,146       1,573
-u_probe         6      [13:8]           7,657       about 1,277
-rsq_top (own)   2      [15:14]          1,746       873
-=============== ====== ================ =========== =============
+=============== ====== ================ =========== =========== ============
+Level           Chains scan_in bits     Flip-flops  Per chain   Laid out
+=============== ====== ================ =========== =========== ============
+u_bankN         2      [2N+1:2N]        3,146       1,573       1,574, 1,575
+u_probe         6      [13:8]           7,657       about 1,277 1,291, 1,292
+rsq_top (own)   2      [15:14]          1,746       873         1,399, 333
+=============== ====== ================ =========== =========== ============
 
 The plan gave the probe four chains and the top four. With 7,657 flip-flops,
 four chains in the probe would hold about 1,914 each, while the top's own
@@ -1203,7 +1309,8 @@ to the probe. A bank's two chains hold 1,573 each at COMBINE_ENTRIES 2. At
 COMBINE_ENTRIES 3 a bank has 3,757 flip-flops and its chains would hold 1,879
 each, which is why COMBINE_ENTRIES stays at 2 (section 1). All 16 chains are
 used. The probe could give up one chain, but the four banks would need four
-more at COMBINE_ENTRIES 3. The longest chain shifts in about 16 us.
+more at COMBINE_ENTRIES 3. The longest chain (1,575) shifts in 15.75 us at
+100 MHz.
 
 12 Physical Targets
 ===================

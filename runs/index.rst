@@ -42,6 +42,11 @@ f3183d3 rsq_probe   route      32,303          +4.4      0          +5.5     0  
 f3183d3 probe eco   metal ECO  32,303          +4.1      0          +4.3     n/a       0     20,506      spares-and-metal-only-eco, sections 3, 5
 f3183d3 rsq_top     route      18,637 (own)    +10.7     0          +13.8    0         0     78,551      spares-and-metal-only-eco, section 5
 f3183d3 top eco     frozen     18,637 (own)    +10.7     0          +13.7    0         0     78,551      spares-and-metal-only-eco, section 5
+edeabb2 rsq_bank    route      15,512          +4.6      0          +8.2     0         0     9,488       hold-cells-and-outline, section 4
+edeabb2 rsq_probe   route      26,145          +5.7      0          +5.0     0         0     19,971      hold-cells-and-outline, section 4
+edeabb2 probe eco   metal ECO  26,145          +5.6      0          +3.1     n/a       0     19,971      hold-cells-and-outline, section 5
+edeabb2 rsq_top     route      16,321 (own)    +29.8     0          +7.9     0         0     76,003      hold-cells-and-outline, section 4
+edeabb2 top eco     frozen     16,321 (own)    +29.8     0          +5.8     0         0     76,003      hold-cells-and-outline, section 4
 ======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.

@@ -13,25 +13,25 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-**Release 1.2** (commit b4ea11c) makes the base revision ready for changes in the metal layers
-alone and delivers the eco revision (the late change, MERGE after fill) as
-such a change of it. Every level carries spare gates and flip-flops placed by
-query, the probe's netlist keeps alloc_ack_outstanding and is built for the
-late change, and the eco probe differs from the base only in its wires: no
-base, spare or fill cell is added, removed, moved or resized, and 92 spares
-are wired in. The record is runs/2026-12-26-spares-and-metal-only-eco.rst.
+**Release 1.3** takes out more than half of the design's hold
+delay cells at their causes and gives the area back as a smaller die. The scan
+chains now follow the built clock tree, every level trims its hold cells on the
+routed wires, the bank's macros are clocked a tree level earlier, and the
+outlines are derived again from the final flow: banks 53.568 um and the probe
+112.752 um wide, and the die 389.88 x 194.94 um (76,003 um2, 3.2% less), which
+is the smallest 2:1 die that holds the macro columns and the strips. The hold
+census (`make hold-census`) counts 9,342 delay cells in the whole design
+against 21,711 in release 1.2. The record is
+runs/2026-12-26-hold-cells-and-outline.rst.
 
 All five configurations (rsq_bank, rsq_probe, rsq_top, rsq_probe_eco,
 rsq_top_eco) gave SIGNOFF PASS in whole runs with --record on the layouts of
-commit f3183d3 with the sign-off budget of d9f9e41, and every project check
-of both hierarchies passed on them (make checks, checks-eco, eco-check,
-scan-shift, scan-shift-eco, flat-clock, flat-timing-final and their eco
-runs, bench-four-state, bench-eco, views-check, views-check-eco). Sign-off's
-release bars (`signoff run --release`) passed on all five configurations.
-A clean checkout of commit b4ea11c ran `make signoff` (record:
-runs/2026-12-26-release-1.2.rst): every level of both revisions gave SIGNOFF
-PASS and every project check passed, so release 1.2 is **signed off**. The
-commits after b4ea11c change only documents and records.
+commit edeabb2, and every project check of both hierarchies passed on them
+(make checks, checks-eco, eco-check, scan-shift, scan-shift-eco, flat-clock,
+flat-timing-final and their eco runs, hold-census, views-check,
+views-check-eco). Sign-off's release bars (`signoff run --release`) passed
+on rsq_bank, rsq_probe and rsq_probe_eco; the tops' runs and the
+clean-checkout `make signoff` of the release commit follow.
 Sign-off's DRC deck runs on a sample of each die's windows; the other windows
 were not checked.
 
@@ -42,16 +42,18 @@ Releases are named by commit in the following table.
 | 1.0 | c1bdfcc | Both revisions, release bars passed on all five configurations | no: the probe filled 52.55% of its core against 52% |
 | 1.1 | eb0c669 (documents in 155b886) | The probe's hold trim; the eco revision as a full-layer change | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.2 | b4ea11c | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | yes: clean-checkout `make signoff` and release bars on all five configurations |
+| 1.3 | in progress | Scan chains along the clock tree, routed hold trim at every level, bank macros clocked earlier, spare pools by rule, outlines derived again: banks 53.568 um, probe 112.752 um, die 389.88 x 194.94 um | clean-checkout `make signoff` to follow |
 
 | Work item | State |
 |---|---|
-| Trial netlist, first full pass, closure of the base revision, late change, hand-off views | landed in releases 1.0 and 1.1 |
-| Kept logic: alloc_ack_outstanding and the logic around the hit select in the base netlist | landed (specification 4.6) |
-| Trial mapping of the late change on the placed base (`make eco-trial`) | landed: 88 gates of 28 kinds, -300.7 ps at SS without the late change's flow |
-| Spare pools at every level, spare maps (`make views`) | landed (specification 9.8, integration notes 12.1) |
-| Base revision closed again with its spares | landed: rsq_bank, rsq_probe and rsq_top SIGNOFF PASS, every project check met |
-| Eco revision as a metal-only change (`make eco-probe`), eco check by spares | landed: rsq_probe_eco and rsq_top_eco SIGNOFF PASS (frozen: base_layers, pins, outline, clock_tree), 0 cells added, removed, resized or moved, 92 spares wired in |
-| Release 1.2 | b4ea11c: every level of both revisions SIGNOFF PASS in a clean-checkout `make signoff`, release bars passed on all five configurations |
+| Trial netlist, first full pass, closure of the base revision, late change, hand-off views, spares, metal-only late change | landed in releases 1.0 to 1.2 |
+| Hold-cell census by cause (`make hold-census`), baseline of release 1.2 | landed: 21,711 delay cells in the whole design, by class in the record |
+| Scan order along the built clock tree | landed: scan-input delay cells bank 705 -> 20, probe 6,035 -> 20, top 247 -> 50 (79.8%, one cell short of the 80% aim) |
+| Hold repair where it serves most: margins by stage (specification 7.6), routed trim at every level, no delay at the probe's branch-delay inputs at the top | landed: 9,342 delay cells in the whole design; the top's output chains gone (2,826 -> 0 hold cells) |
+| Spare pools by rule (specification 9.8) | landed: bank 40 gates and 2 flip-flops |
+| Smaller outlines at the same utilization | landed: bank 53.82%, probe 51.90%; die 76,003 um2 (was 78,550.6) |
+| Re-closure of both revisions | landed: every configuration SIGNOFF PASS with --record, every project check passed |
+| Release 1.3 | every configuration SIGNOFF PASS on the layouts of edeabb2; the clean-checkout run follows |
 
 Weaknesses that remain, each written down where it belongs:
 
@@ -73,9 +75,24 @@ Weaknesses that remain, each written down where it belongs:
   such record: it must be mapped onto the pools, and mapping the late change
   onto the nearest spares of each function, without the record, missed setup
   by 17.5 ps (run record, section 3).
-- The bank's pools were enlarged to about 160 gates and 20 flip-flops to
-  bring the bank back to its 54% utilization target, which it had fallen
-  below (53.34%) with 40 gates.
+- Hold delay cells remain where the constraints put them: input registers
+  behind the partitions' 20 ps input budget and the top's 0 ps one (bank 980,
+  probe 1,331, top 1,780 cells, the ports' own input buffers among them), and
+  the register files' 55 ps of hold (291 cells a bank). The record gives the
+  causes.
+- The top's scan-input class fell by 79.8%, one cell short of the 80% aim:
+  50 cells stay on links between clock nets whose arrivals differ by 30 to
+  36 ps at FF.
+- The top's 763 output ports are driven by their own buffers sized to HB1
+  delay cells by the repair after the tree; none is needed for hold.
+- Flat hold at FF in shift mode is +0.5 ps, on the AXI read-data outputs,
+  whose registers the shift clock reaches about 60 ps ahead of the mean.
+- The top's own timing, through the probe's timing view, reads 0.0 ps of
+  hold from l2_tu_set[7] at FF, since the top adds no delay on the probe's
+  branch-delay inputs; flat timing, which sees the probe's own branches,
+  reads no hold below +8.3 ps at FF in func mode.
+- The design has 104,514 placed cells, 8% under the requirements' "about
+  114,000", mostly because 12,369 delay cells were taken out.
 - The probe's own equivalence target (`make equiv-rsq_probe`) compares the
   stitched netlist, which carries the late change during layout, so the
   base probe's equivalence rests on sign-off's equiv and rtl checks of the
@@ -85,46 +102,47 @@ Weaknesses that remain, each written down where it belongs:
 
 The RTL is frozen at commit 909a5e2 (the last RTL change: assertions arm only
 after a reset of the specified length). The late change is a patch in eco/
-applied to a copy. The frozen outlines are locked as die-area goals. The
-figures of the base revision's layouts (commit f3183d3, sign-off's
-placed-cell counts without fill, tap and decap cells, spares included) are
-given in the following table.
+applied to a copy. The die-area goals locked at release 1.2's outlines are
+ceilings, which the smaller outlines of release 1.3 pass. The figures of the
+base revision's layouts (commit edeabb2, sign-off's placed-cell counts
+without fill, tap and decap cells, spares included) are given in the
+following table.
 
 | Level | Outline | Cells | Macros |
 |---|---|---|---|
-| rsq_bank (x4) | 54.864 x 177.12 um (9,717.5 um2) | 16,927 each | 10 fakeregfile_128x64 each |
-| rsq_probe | 115.776 x 177.12 um (20,506.2 um2) | 32,303 | 4 fakeram_256x128 |
-| rsq_top, own cells | die 396.36 x 198.18 um (78,550.6 um2), channels 11.664 um | 18,637 | |
-| Whole design | 2:1 die, 78,550.6 um2 | 118,648 | 44 |
+| rsq_bank (x4) | 53.568 x 177.12 um (9,488.0 um2) | 15,512 each | 10 fakeregfile_128x64 each |
+| rsq_probe | 112.752 x 177.12 um (19,970.6 um2) | 26,145 | 4 fakeram_256x128 |
+| rsq_top, own cells | die 389.88 x 194.94 um (76,003.2 um2), channels 11.664 um | 16,321 | |
+| Whole design | 2:1 die, 76,003.2 um2 | 104,514 | 44 |
 
 ## Targets and results
 
 The specification's targets are compared with the measured figures of the
-base revision in the following table, on the layouts of commit f3183d3.
+base revision in the following table, on the layouts of commit edeabb2.
 Each figure names the run that made it; runs/ holds the records, and
 runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Specification | Measured (base) | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 941.176 ps, slack >= 0 | rsq_bank +8.3 ps, rsq_probe +4.4 ps, rsq_top +21.6 ps (sign-off, partitions by their views); flat over every level +12.4 ps | whole sign-off runs; make flat-timing-final |
-| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +8.2 ps, rsq_probe +5.5 ps, rsq_top +13.8 ps (sign-off); flat +8.6 ps (FF func), +7.4 ps (FF shift) | whole sign-off runs; make flat-timing-final |
-| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 496.2 ps, clk_axi 465.5 ps, skew 58.7 ps at SS; 273.5 ps and 39.7 ps at FF | make flat-clock |
-| Release loop | one cycle | +160.5 ps of setup at SS, flat, with real clock arrivals | make flat-timing-final |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 941.176 ps, slack >= 0 | rsq_bank +4.6 ps, rsq_probe +5.7 ps, rsq_top +48.4 ps (sign-off, partitions by their views); flat over every level +28.6 ps | whole sign-off runs; make flat-timing-final |
+| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +8.2 ps, rsq_probe +5.0 ps, rsq_top +7.9 ps (sign-off); flat +8.3 ps (FF func), +0.5 ps (FF shift) | whole sign-off runs; make flat-timing-final |
+| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 486.4 ps, clk_axi 420.4 ps, skew 71.5 ps at SS; 270.3 ps and 46.5 ps at FF | make flat-clock |
+| Release loop | one cycle | +149.6 ps of setup at SS through the loop and +54.9 ps on the same-line compare, flat, with real clock arrivals | make flat-timing-final |
 | Port budgets | 380 / 420 / 500 / 940 ps | in the constraints; sign-off's sdc and port checks pass at every level | whole sign-off runs |
-| Outline | 2:1, locked die areas | 396.36 x 198.18 um (78,550.6 um2); bank 9,717.5, probe 20,506.2 um2 | sign-off goals; make check-channels |
-| Utilization | banks 54%, probe 52% | bank 53.70%, probe 52.40% (eco the same cells) | make check-utilization |
+| Outline | 2:1, locked die areas | 389.88 x 194.94 um (76,003.2 um2); bank 9,488.0, probe 19,970.6 um2 | sign-off goals; make check-channels |
+| Utilization | banks 54%, probe 52% | bank 53.82%, probe 51.90% (eco the same cells) | make check-utilization |
 | Channels | <= 12 um | 11.664 um | make check-channels |
 | Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | whole sign-off runs |
-| SLVT share | <= 25% of cells | bank 11.1%, probe 6.0%, top 3.5%, whole design 8.5% | make check-slvt |
-| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.39%, rsq_probe 0.40%, rsq_top 0.87% (VDD) and 0.81% (VSS); at most 1.27% per rail | whole sign-off runs; make check-ir-split |
+| SLVT share | <= 25% of cells | bank 13.2%, probe 6.2%, top 6.3%, whole design 10.4% | make check-slvt |
+| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.71% (VDD) and 0.75% (VSS), rsq_probe 0.40% and 0.42%, rsq_top 0.84% and 0.78%; at most 1.55% per rail | whole sign-off runs; make check-ir-split |
 | Global-route overflow in macro channels | 0 | 0 in every channel of the partitions and the top, both bands and every strip | make check-overflow |
 | DRC, LVS | clean | 0 violations on the sampled windows; LVS passes at every level | whole sign-off runs |
-| Scan | 16 chains of at most about 1,700 | 1,583 to 1,584 (banks), 1,291 to 1,292 (probe), 1,399 and 333 (top), all shifted through, spare flip-flops included | make scan-shift |
+| Scan | 16 chains of at most about 1,700 | 1,574 to 1,575 (banks), 1,291 to 1,292 (probe), 1,399 and 333 (top), all shifted through, spare flip-flops included | make scan-shift |
 | Throughput | 1000 stores and 1000 probes per kcycle | 1000 and 1000 (both revisions) | bench, test=workload |
 | Latency, release to L2 port | <= 9 cycles | 7 (10 from the link handshake) | bench, bench_store_latency_cycles |
 | Coverage, mutants | sign-off's bars | lines and branches 100% at every level; mutants 29 of 30 and 19 of 20 at the top, 30 and 19 of 20 in the probe, all in the bank | whole sign-off runs |
-| Size | about 114,000 cells, 44 macros | 118,648 placed cells (spares included), 44 macros | whole sign-off runs |
-| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen; metal only | 0 base, spare or fill cells added, removed, resized or moved, 245 nets rerouted, 92 spare gates wired in (the requirements estimated 60 to 120 gates and three flip-flops; no spare flip-flop used), pins equal to the base abstract, base layers, pins, outline and clock tree held by sign-off's frozen check; eco probe +4.1 / +4.3 ps, eco top +21.7 / +13.7 ps (sign-off), flat +12.9 ps setup | make eco-check; whole runs of rsq_probe_eco and rsq_top_eco |
+| Size | about 114,000 cells, 44 macros | 104,514 placed cells (spares included), 44 macros | whole sign-off runs |
+| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen; metal only | 0 base, spare or fill cells added, removed, resized or moved, 90 spare gates wired in (the requirements estimated 60 to 120 gates and three flip-flops; no spare flip-flop used), pins equal to the base abstract, base layers, pins, outline and clock tree held by sign-off's frozen check; eco probe +5.6 / +3.1 ps, eco top +48.4 / +5.8 ps (sign-off), flat +29.1 ps setup | make eco-check; whole runs of rsq_probe_eco and rsq_top_eco |
 | ECO netlist equivalent to its RTL | proved | the eco probe's final netlist proved against the patched RTL's synthesis, and against the patched RTL; the edited netlist proved equal to the eco netlist endpoint by endpoint before routing | rsq_probe_eco equiv and rtl; make eco-probe |
 
 ## Use
@@ -146,6 +164,7 @@ runs/signoff.csv the figures that sign-off recorded.
 | `make flat-clock` | Clock insertion delay and skew over every level's final netlist and parasitics, flat |
 | `make flat-timing-final` | Setup, hold and the release loop over every level's final netlist and parasitics, flat |
 | `make checks` | Utilization, channels and outline, pin edges, SLVT share, global-route overflow and IR-drop split |
+| `make hold-census` | Every delay cell of each level's routed layout classed by the endpoint it serves and the corners and modes that need it (`REVISION=eco` for the eco revision, `hold-census-selftest` on bad inputs) |
 | `make eco-check` | The late change's limits: no base, spare or fill cell added, removed, moved or resized; spares wired in by kind and spare flip-flops used, against the requirements' estimate; used flip-flops on their clock leaves and chains; pins against the base abstract; chain lengths (`make eco-check-cells` for the full-layer change) |
 | `make scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco` | The same checks on the eco hierarchy |
 | `make checks-selftest scan-shift-selftest flat-selftest bench-four-state-selftest bench-random-start-selftest bench-eco-selftest eco-check-selftest` | Each of the project's own checks on a bad input, which must fail |
