@@ -397,7 +397,10 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
        also delay the clock-gate enables of the P3 data and memory data, which
        have 22 to 25 ps of setup at SS.
      - serious
-     - No delay is added by hand at any driver. The ready and tag-update
-       inputs keep their branch delay from the repair, and the trims remove
+     - No delay is added at a shared driver. The top's hold repair leaves the
+       buffers and nets of l2_wu_ready, l2_tu_* and mem_ready alone, so these
+       inputs keep their delay on the probe's branches, and the trims remove
        cells only (Specification, section 7.6).
-     - Sign-off setup at SS of rsq_probe and rsq_top; make flat-timing-final.
+     - Sign-off setup at SS of rsq_probe and rsq_top; make flat-timing-final,
+       which read -10.4 ps on the output data's gate enable from l2_wu_ready
+       before the top's buffers were left alone and +28.6 ps after.

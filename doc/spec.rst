@@ -874,13 +874,16 @@ three kinds of path, whose cause is in the design or its constraints:
   the leaves in the probe and two in a bank, so that the macros are clocked a
   little ahead of their registers. At one level a bank's macro inputs carried
   904 delay cells, at two 291.
-* Register to register paths between leaves of different branches, mostly
-  in the probe's pipeline across the macro columns.
+* A few register to register paths between leaves of different branches
+  (25 cells in the probe, 46 at the top).
 
-No delay is added by hand at a driver shared with other loads. The repair pads
-the failing loads' branches, so the ready and tag-update inputs of the probe
-keep their branch delay, and the clock-gate enables of the P3 data and memory
-data keep their setup at SS.
+No delay is added at a driver shared with other loads. Inside the probe the
+repair pads the failing loads' branches. At the top, the hold repair leaves
+the buffers and nets of l2_wu_ready, l2_tu_* and mem_ready as they are, so
+these inputs keep their delay on the probe's own branches, and the clock-gate
+enables of the P3 data and the output data keep their setup at SS. Resized
+to a delay cell by the repair, the buffer of l2_wu_ready once left the output
+data's gate enable 10.4 ps short of setup in flat timing.
 
 7.7 Timing Exceptions
 ---------------------
