@@ -13,7 +13,7 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-**Release 1.3** takes out more than half of the design's hold
+**Release 1.3** (commit d334b13) takes out more than half of the design's hold
 delay cells at their causes and gives the area back as a smaller die. The scan
 chains now follow the built clock tree, every level trims its hold cells on the
 routed wires, the bank's macros are clocked a tree level earlier, and the
@@ -30,8 +30,10 @@ commit edeabb2, and every project check of both hierarchies passed on them
 (make checks, checks-eco, eco-check, scan-shift, scan-shift-eco, flat-clock,
 flat-timing-final and their eco runs, hold-census, views-check,
 views-check-eco). Sign-off's release bars (`signoff run --release`) passed
-on rsq_bank, rsq_probe and rsq_probe_eco; the tops' runs and the
-clean-checkout `make signoff` of the release commit follow.
+on all five configurations. A clean checkout of commit d334b13 ran `make
+signoff` (record: runs/2026-12-26-release-1.3.rst): every level of both
+revisions gave SIGNOFF PASS and every project check passed, so release 1.3 is
+**signed off**. The commits after d334b13 change only documents and records.
 Sign-off's DRC deck runs on a sample of each die's windows; the other windows
 were not checked.
 
@@ -42,7 +44,7 @@ Releases are named by commit in the following table.
 | 1.0 | c1bdfcc | Both revisions, release bars passed on all five configurations | no: the probe filled 52.55% of its core against 52% |
 | 1.1 | eb0c669 (documents in 155b886) | The probe's hold trim; the eco revision as a full-layer change | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.2 | b4ea11c | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | yes: clean-checkout `make signoff` and release bars on all five configurations |
-| 1.3 | in progress | Scan chains along the clock tree, routed hold trim at every level, bank macros clocked earlier, spare pools by rule, outlines derived again: banks 53.568 um, probe 112.752 um, die 389.88 x 194.94 um | clean-checkout `make signoff` to follow |
+| 1.3 | d334b13 | Scan chains along the clock tree, routed hold trim at every level, bank macros clocked earlier, spare pools by rule, outlines derived again: banks 53.568 um, probe 112.752 um, die 389.88 x 194.94 um | yes: clean-checkout `make signoff` and release bars on all five configurations |
 
 | Work item | State |
 |---|---|
@@ -53,7 +55,7 @@ Releases are named by commit in the following table.
 | Spare pools by rule (specification 9.8) | landed: bank 40 gates and 2 flip-flops |
 | Smaller outlines at the same utilization | landed: bank 53.82%, probe 51.90%; die 76,003 um2 (was 78,550.6) |
 | Re-closure of both revisions | landed: every configuration SIGNOFF PASS with --record, every project check passed |
-| Release 1.3 | every configuration SIGNOFF PASS on the layouts of edeabb2; the clean-checkout run follows |
+| Release 1.3 | d334b13: every level of both revisions SIGNOFF PASS in a clean-checkout `make signoff`, release bars passed on all five configurations |
 
 Weaknesses that remain, each written down where it belongs:
 
