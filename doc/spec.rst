@@ -385,8 +385,9 @@ module with every port of its text. The RTL with the late change is then
 synthesized whole, and its hit select is replaced by that of this revision, so
 that the compares behind alloc_ack_outstanding and the logic behind the hit
 select's outputs are built and timed as the change needs them. The resulting
-netlist is proved equal to rtl/ (eqcheck). It holds 20,058 cells against 19,849
-when synthesis dropped the compares, and 7,731 registers against 7,735, since
+netlist is proved equal to rtl/ by the equivalence checker. It holds 20,058
+cells against 19,849 when synthesis dropped the compares, and 7,731 registers
+against 7,735, since
 the logic around the hit select no longer reads u_wait_queue.same_line[0][0],
 [1][1], [2][2] and [3][3]. The base netlist keeps the l2_wu_op[1] output
 register and its path, although that bit is always 0 there.

@@ -22,7 +22,7 @@ from the eco netlist's cone, ending at the module's input nets, and takes
 over the readers outside the module. The base netlist is the synthesis of the
 RTL with the change, with this revision's hit select in place of the changed
 one, so that the logic around the module is the same in both revisions. The
-spliced netlist was proved equal to rtl/ by eqcheck (exit 0). The patch is
+spliced netlist was proved equal to rtl/ by the equivalence checker (exit 0). The patch is
 then 6 of 10 outputs rebuilt, 90 gates, 38 rewired pins and no other
 endpoint changed.
 
