@@ -4,7 +4,17 @@
 # Times in ps, capacitance in fF.
 
 # ---- clocks ----------------------------------------------------------------
-set core_period        941.176
+# The clk period is the grade's: 941.176 ps at 1.0625 GHz, 888.888 ps at the
+# high-speed grade (1.125 GHz). Each grade's sign-off modes set CLK_PERIOD,
+# and the flow takes it from make (CLK_PERIOD=...); without either, the
+# 1.0625 GHz grade's. Nothing else here differs between the grades.
+if {[info exists CLK_PERIOD]} {
+    set core_period $CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+    set core_period $::env(CLK_PERIOD)
+} else {
+    set core_period 941.176
+}
 set axi_period         [expr {2 * $core_period}]
 set scan_period        10000.0
 set setup_uncertainty  28.0

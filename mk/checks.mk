@@ -88,6 +88,14 @@ check-ir-split:
 	    --run rsq_bank=$(CHECK_SIGNOFF_BANK) rsq_probe=$(CHECK_SIGNOFF_PROBE) rsq_top=$(CHECK_SIGNOFF_TOP) \
 	    --limits $(foreach level,rsq_bank rsq_probe rsq_top,$(level)=signoff/$(level).limits.toml)
 
+# The IR split at the high-speed grade's power, from its own sign-off runs
+.PHONY: check-ir-split-hs
+check-ir-split-hs:
+	@$(CHECK_LAYOUT) ir-split --top rsq_top \
+	    --run rsq_bank=$(BUILD)/signoff/rsq_bank_hs-base rsq_probe=$(BUILD)/signoff/rsq_probe_hs-$(REVISION) \
+	          rsq_top=$(BUILD)/signoff/rsq_top_hs-$(REVISION) \
+	    --limits $(foreach level,rsq_bank rsq_probe rsq_top,$(level)=signoff/$(level)_hs.limits.toml)
+
 # ---- all -------------------------------------------------------------------
 CHECK_TARGETS := check-utilization check-channels check-pins check-slvt check-overflow check-ir-split
 

@@ -70,6 +70,8 @@ eco-links:
 ECO_CHECK = REVISION=eco CHECK_SIGNOFF_BANK=$(BUILD)/signoff/rsq_bank-base
 
 .PHONY: scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco views-eco views-check-eco
-scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco views-eco views-check-eco: eco-top
+.PHONY: flat-timing-final-1g0625-eco flat-timing-final-hs-eco check-ir-split-hs-eco
+scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco views-eco views-check-eco \
+flat-timing-final-1g0625-eco flat-timing-final-hs-eco check-ir-split-hs-eco: eco-top
 	@$(MAKE) --no-print-directory $(subst -eco,,$@) $(ECO_CHECK) \
 	    VIEWS_MERGED_GDS=$(ECO_TOP_DIR)/final.gds

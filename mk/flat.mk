@@ -74,6 +74,15 @@ flat-clock:
 flat-timing-final:
 	$(call flat_runs,scripts/flat_timing_final.tcl,timing,$(FLAT_DIR))
 
+# The same at each grade's period, whatever the layouts' own, each grade in a
+# folder of its own: 941.176 ps (1.0625 GHz) and 888.888 ps (high-speed)
+GRADE_PERIOD_1g0625 := 941.176
+GRADE_PERIOD_hs     := 888.888
+.PHONY: flat-timing-final-1g0625 flat-timing-final-hs
+flat-timing-final-1g0625 flat-timing-final-hs:
+	@$(MAKE) --no-print-directory flat-timing-final CLK_PERIOD=$(GRADE_PERIOD_$(subst flat-timing-final-,,$@)) \
+	    FLAT_DIR=$(FLAT_DIR)-$(subst flat-timing-final-,,$@)
+
 # ---- self-test --------------------------------------------------------------
 # SS and func only. Each script must fail on a limit just past the figure
 # that a run with relaxed limits measured, and on a missing bank SPEF.

@@ -23,12 +23,16 @@ $(BUILD)/rsq_probe/%: override THREADS = 8
 FORCE:
 
 # ---- content sums ----------------------------------------------------------
+# A period other than the 1.0625 GHz grade's enters every sum, so that a
+# folder's stages run again when the period changes.
+period_sum = $(if $(filter-out 941.176,$(CLK_PERIOD)),echo "clk period $(CLK_PERIOD)";)
+
 # A stage runs again when the content of its inputs changes, not their dates:
 # its sum file is rewritten only when the sum differs, and the stage depends on
 # that file.
 define write_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sha256sum > $@.new
+	@{ sha256sum $(1); $(period_sum) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

@@ -8,15 +8,26 @@ SIGNOFF_LOG    := $(BUILD)/signoff-all
 SIGNOFF_REVISIONS ?= base eco
 
 # Own checks that follow the layouts, each a make target
-SIGNOFF_CHECKS     := scan-shift bench-four-state flat-clock flat-timing-final checks views-check
-SIGNOFF_ECO_CHECKS := eco-check bench-eco scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco views-check-eco
+SIGNOFF_CHECKS     := scan-shift bench-four-state flat-clock flat-timing-final-1g0625 checks views-check
+SIGNOFF_ECO_CHECKS := eco-check bench-eco scan-shift-eco flat-clock-eco flat-timing-final-1g0625-eco checks-eco views-check-eco
+
+# Own checks that differ between the grades: timing at the high-speed
+# grade's period, and the IR split at its power
+SIGNOFF_HS_CHECKS     := flat-timing-final-hs check-ir-split-hs
+SIGNOFF_HS_ECO_CHECKS := flat-timing-final-hs-eco check-ir-split-hs-eco
+# Grades that make signoff judges: the 1.0625 GHz grade's configurations
+# (NAME) and the high-speed grade's (NAME_hs), on one set of layouts
+SIGNOFF_GRADES ?= 1g0625 hs
+grade_suffix_1g0625 :=
+grade_suffix_hs     := _hs
 
 signoff_configs_base := rsq_bank rsq_probe rsq_top
 signoff_configs_eco  := rsq_probe_eco rsq_top_eco
-signoff_checks_base  := $(SIGNOFF_CHECKS)
-signoff_checks_eco   := $(SIGNOFF_ECO_CHECKS)
+signoff_checks_base  := $(SIGNOFF_CHECKS) $(if $(filter hs,$(SIGNOFF_GRADES)),$(SIGNOFF_HS_CHECKS))
+signoff_checks_eco   := $(SIGNOFF_ECO_CHECKS) $(if $(filter hs,$(SIGNOFF_GRADES)),$(SIGNOFF_HS_ECO_CHECKS))
 
-SIGNOFF_CONFIGS := $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_configs_$(revision)))
+SIGNOFF_CONFIGS := $(foreach grade,$(SIGNOFF_GRADES),$(foreach revision,$(SIGNOFF_REVISIONS),\
+                     $(addsuffix $(grade_suffix_$(grade)),$(signoff_configs_$(revision)))))
 SIGNOFF_ALL_CHECKS := $(foreach revision,$(SIGNOFF_REVISIONS),$(signoff_checks_$(revision)))
 
 # ---- layouts ----------------------------------------------------------------
@@ -34,8 +45,8 @@ layouts-eco: layouts
 # the partitions' runs. Every step runs however the ones before it ended, and
 # any miss fails the target at the end.
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/$(1).log 2>&1
-signoff_partitions = $(filter rsq_bank rsq_probe rsq_probe_eco,$(SIGNOFF_CONFIGS))
-signoff_tops       = $(filter rsq_top rsq_top_eco,$(SIGNOFF_CONFIGS))
+signoff_partitions = $(filter rsq_bank% rsq_probe%,$(SIGNOFF_CONFIGS))
+signoff_tops       = $(filter rsq_top%,$(SIGNOFF_CONFIGS))
 
 .PHONY: signoff
 signoff: layouts views $(if $(filter eco,$(SIGNOFF_REVISIONS)),layouts-eco views-eco)
@@ -46,7 +57,7 @@ signoff: layouts views $(if $(filter eco,$(SIGNOFF_REVISIONS)),layouts-eco views
 	@for config in $(signoff_tops); do $(call signoff_run,$$config) & done; wait
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    printf '%-15s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.log)"; \
+	    printf '%-18s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.log)"; \
 	    tail -n 1 $(SIGNOFF_LOG)/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	for check in $(SIGNOFF_ALL_CHECKS); do \
@@ -67,7 +78,7 @@ signoff-release:
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/$$config \
 	        > $(SIGNOFF_LOG)/$$config.release.log 2>&1; \
-	    printf '%-15s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.release.log)"; \
+	    printf '%-18s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.release.log)"; \
 	    tail -n 1 $(SIGNOFF_LOG)/$$config.release.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-release: not met:$$failed"; exit 1; fi

@@ -85,7 +85,13 @@ $(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS_DONE) $(filter-out $(TOP
 $(TOP_LAYOUT)/scan_swap.odb: $(TOP_LAYOUT)/floorplan.odb flow/top/scan_swap.tcl $(TOP_SCRIPTS)
 	$(call top_step,scan swap,flow/top/scan_swap.tcl,scan_swap)
 
-$(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/scan_swap.odb flow/top/place.tcl flow/spares.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+# The shared constraints and the clk period by content: the later steps follow
+# placement by date.
+$(TOP_LAYOUT)/constraints.sum: FORCE
+	$(call write_sum,constraints/rsq_budget.sdc)
+
+$(TOP_LAYOUT)/place.odb: $(TOP_LAYOUT)/scan_swap.odb flow/top/place.tcl flow/spares.tcl $(TOP_SCRIPTS) $(TOP_SDC) \
+                         $(TOP_LAYOUT)/constraints.sum
 	$(call top_step,place,flow/top/place.tcl,place)
 
 $(TOP_LAYOUT)/scan_stitch.odb: $(TOP_LAYOUT)/place.odb flow/top/scan_stitch.tcl $(TOP_SCRIPTS) $(TOP_SDC)

@@ -70,6 +70,16 @@ step "early-rsq_probe" signoff_step "$log_dir/early-rsq_probe" \
 step "early-rsq_top" signoff_step "$log_dir/early-rsq_top" \
   signoff/rsq_top.toml --early build/rsq_top/base/synth.v --out "$log_dir/early-rsq_top"
 
+# ---- the high-speed grade: lock and early sign-off of its constraints ---------
+# Its function checks count cycles, and so give what the steps above give.
+step "early-rsq_bank_hs" signoff_step "$log_dir/early-rsq_bank_hs" \
+  signoff/rsq_bank_hs.toml --early build/rsq_bank/base/scan_stitch.def --out "$log_dir/early-rsq_bank_hs"
+step "early-rsq_probe_hs" signoff_step "$log_dir/early-rsq_probe_hs" \
+  signoff/rsq_probe_hs.toml --early build/rsq_probe/base/synth.v --out "$log_dir/early-rsq_probe_hs"
+step "early-rsq_top_hs" signoff_step "$log_dir/early-rsq_top_hs" \
+  signoff/rsq_top_hs.toml --early build/rsq_top/base/synth.v --out "$log_dir/early-rsq_top_hs"
+step "grades-generated" python3 scripts/gen_grades.py --check
+
 echo
 if [ $failed -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -51,6 +51,9 @@ ECO_BENCH = BENCH[:-1] + ["tb/rsq_tb_eco_tests.sv", BENCH[-1]]
 ECO_PLUSARGS = [entry for entry in PLUSARGS if entry != "+test=updates"] + ["+test=eco"]
 
 CLOCK = {"port": "clk", "period_ns": 0.941176, "target_ns": 0.941176}
+# The high-speed grade (1.125 GHz) has descriptions of its own, so that the
+# power workload runs at its clock
+CLOCK_HS = {"port": "clk", "period_ns": 0.888888, "target_ns": 0.888888}
 SCAN_CLOCK = {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
 RESET = {"port": "rst_core_n", "active": "low", "sync": False}
 PARTITION_RESET = {"port": "rst_n", "active": "low", "sync": True}
@@ -117,6 +120,10 @@ def main():
                                       eco(ECO_BENCH), ECO_PLUSARGS),
                                 ["fakeram_256x128"], model=eco(["tb/rsq_ref_model.sv"])[0]),
     }
+    for name in list(designs):
+        entry = json.loads(json.dumps(designs[name]))
+        entry["clocks"] = [CLOCK_HS if clock == CLOCK else clock for clock in entry["clocks"]]
+        designs[f"{name}_hs"] = entry
     os.makedirs("designs", exist_ok=True)
     for name, entry in designs.items():
         with open(f"designs/{name}.json", "w") as handle:

@@ -1,16 +1,8 @@
 # ============================================================================
-# rsq_top.common.toml : top-level settings shared by both revisions
+# rsq_top.common.toml : top-level settings shared by both revisions and both grades
 # ============================================================================
 # The bank is the same in both revisions, so its views and layout are always
 # the base revision's; the probe's follow the revision.
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rsq_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rsq_top.shift.sdc"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
@@ -19,31 +11,6 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
-
-# ---- port budgets of the partition's own constraints ------------------------
-[[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_clk"
-driver = "BUFx8_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 6
 
 # ---- scan ---------------------------------------------------------------------
 [[inserted]]
@@ -82,18 +49,3 @@ reason = "the register file makes no distinction of privilege, security or acces
 what   = "unread_input"
 names  = ["axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "CTRL's fields all lie in byte 0, and every other register ignores the strobes"
-
-# ---- hardened partitions --------------------------------------------------------
-# Abstracts and timing views of the routed partitions, each corner's view
-# written in a session of its own from constraints without port drivers
-[[macro]]
-name = "rsq_bank"
-lef  = "build/rsq_top/base/views/rsq_bank.lef"
-gds  = "build/rsq_bank/base/final.gds"
-lib  = { SS = "build/rsq_top/base/views/rsq_bank_SS.lib", TT = "build/rsq_top/base/views/rsq_bank_TT.lib", FF = "build/rsq_top/base/views/rsq_bank_FF.lib" }
-
-[[macro]]
-name = "rsq_probe"
-lef  = "build/rsq_top/$revision/views/rsq_probe.lef"
-gds  = "build/rsq_probe/$revision/final.gds"
-lib  = { SS = "build/rsq_top/$revision/views/rsq_probe_SS.lib", TT = "build/rsq_top/$revision/views/rsq_probe_TT.lib", FF = "build/rsq_top/$revision/views/rsq_probe_FF.lib" }

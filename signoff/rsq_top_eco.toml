@@ -1,17 +1,18 @@
 # ============================================================================
-# rsq_top_eco.toml : sign-off configuration of the top, eco revision
+# rsq_top_eco.toml : sign-off configuration of the top, eco revision, 1.0625 GHz
 # ============================================================================
-include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top.common.toml"]
+include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top.common.toml", "signoff/rsq_top.grade.toml"]
 name    = "rsq_top-eco"
 design  = "designs/rsq_top_eco.json"
 
 [vars]
+build    = "build"             # the folder of the layouts: -D build=FOLDER judges another set
 revision = "eco"
 
 [files]
-synth = "build/rsq_top/eco/synth.v"
-def   = "build/rsq_top/eco/final.def"
-gds   = "build/rsq_top/eco/final.gds"
+synth = "$build/rsq_top/eco/synth.v"
+def   = "$build/rsq_top/eco/final.def"
+gds   = "$build/rsq_top/eco/final.gds"
 
 # ---- late change ------------------------------------------------------------
 # The eco top is the base top's netlist and routed database byte for byte
