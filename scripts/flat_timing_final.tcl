@@ -119,4 +119,19 @@ if {$mode eq "func" && [llength $grants]} {
 }
 report_parasitic_annotation >> $report
 
+# ---- endpoints near the limit --------------------------------------------------
+# Every setup endpoint within 60 ps of failing (the step between the grades is
+# 52.3 ps), one path each: slack, endpoint, startpoint and their clocks, tab
+# separated, for the classing of paths (scripts/timing_classes.py)
+set stream [open $report.endpoints w]
+puts $stream "# slack_ps\tendpoint\tstartpoint\tlaunch\tcapture"
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 60 -sort_by_slack] {
+  set launch [$path startpoint_clock]
+  set capture [$path endpoint_clock]
+  puts $stream [format "%.1f\t%s\t%s\t%s\t%s" [ps [sta::time_sta_ui [$path slack]]] [get_full_name [$path pin]] \
+    [get_full_name [$path startpoint]] [expr {$launch eq "NULL" ? "-" : [get_name $launch]}] \
+    [expr {$capture eq "NULL" ? "-" : [get_name $capture]}]]
+}
+close $stream
+
 if {[llength $problems]} { stop [join $problems "; "] }
