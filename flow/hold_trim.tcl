@@ -49,6 +49,9 @@ proc trim_hold_cells {margin smallest report_path {keep {}} {setup_guard 20.0}} 
         set output [signal_pin $inst OUTPUT]
         set input_pin [get_pins $name/[[$input getMTerm] getName]]
         set output_pin [get_pins $name/[[$output getMTerm] getName]]
+        # A cell on a port's net may be the port's only buffer, which sign-off
+        # wants between each port and the logic: it stays.
+        if {[llength [[$input getNet] getBTerms]] || [llength [[$output getNet] getBTerms]]} continue
         set delay [expr {[get_property $output_pin arrival_min] - [get_property $input_pin arrival_min]}]
         if {[get_property $output_pin slack_min] - $delay < $margin} continue
         if {[get_property $output_pin slack_max] < $setup_guard} continue

@@ -70,13 +70,16 @@ if {[info exists hold_trim_margin]} {
     trim_hold_cells $hold_trim_margin [lindex $hold_cells 0] $build_dir/reports/hold_trim.rpt
     detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
     # The routed repair's rounds aim at the setup margin and pad hold on the
-    # way. Where the trim left setup met, the rounds aim at 0 ps of setup, so
-    # that they pad only the paths that the trim left short of the hold margin.
+    # way. Where the trim left setup met, the rounds aim at the setup that the
+    # trim left (at most the margin), so that they pad only the paths that the
+    # trim left short of the hold margin and take no setup from the rest. Aimed
+    # at 0 ps, the padding took a probe laid out at 888.888 ps from +5.5 to
+    # +0.5 ps, and sign-off read -0.7 ps on a scan input.
     extract_parasitics -for_timing
     set trim_setup [sta::worst_slack -max]
     set trim_hold [sta::worst_slack -min]
     if {$trim_setup < 0.0 || $trim_hold < $routed_hold} {
-        set aim [expr {$trim_setup < 0.0 ? $routed_setup : 0.0}]
+        set aim [expr {$trim_setup < 0.0 ? $routed_setup : min($trim_setup, $routed_setup)}]
         repair_routed 6 $aim $routed_hold [concat -case_ports $slew_option] {} \
             [list -output_drc $build_dir/reports/route.drc]
     }

@@ -236,6 +236,27 @@ if {$timed} {
   global_placement -density $place_density
 }
 
+# ---- output buffers of the AXI4-Lite ports --------------------------------------
+# Port buffers are sized for their load and budget. The AXI4-Lite outputs have
+# 940 ps of their clk_axi period outside and some 800 ps of setup room inside,
+# while in shift mode their registers are clocked ahead of the mean arrival
+# that the ports count from, so that their hold at the fast corner is the
+# thinnest of the design: -1.7 ps flat on axi_rdata[7] with BUFx2 buffers, on
+# a layout at 888.888 ps. Their buffers are delay cells, held as they are.
+set axi_output_buffers 0
+foreach port [get_ports -quiet $axi_output_ports] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    replace_cell [get_cells [$inst getName]] $axi_output_buffer
+    $inst setDoNotTouch 1
+    incr axi_output_buffers
+  }
+}
+puts "AXI4-Lite outputs: $axi_output_buffers port buffers made $axi_output_buffer"
+
 # ---- spare cells --------------------------------------------------------------
 # Each pool stands in the middle of its channel or strip and joins the fence
 # it lands in, as repair buffers do below.

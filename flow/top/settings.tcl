@@ -142,6 +142,9 @@ set estimate_layer   M4
 # Repeaters on the ingress bus, one a bit in each channel, with the banks'
 # ingress pins under the band; the drivers of the bus without them
 set port_buffer      BUFx4_ASAP7_75t_R
+# Outputs whose port buffers are delay cells (place.tcl)
+set axi_output_ports  {axi_arready axi_awready axi_wready axi_bvalid axi_bresp* axi_rvalid axi_rdata* axi_rresp*}
+set axi_output_buffer HB2xp67_ASAP7_75t_R
 set ingress_repeaters 1
 set ingress_repeater BUFx6f_ASAP7_75t_R
 set ingress_inverter INVx11_ASAP7_75t_R
