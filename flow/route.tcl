@@ -90,6 +90,36 @@ if {[info exists hold_trim_margin]} {
     set_dont_use [get_lib_cells $hold_cells]
 }
 
+# ---- port buffers ----------------------------------------------------------------
+# A port whose only buffer a repair took out gets one again, and its nets are
+# routed anew. At 888.888 ps the global-route repair left release_data[354]
+# of the probe on four registers' inputs with no buffer between.
+set restored_port_buffer BUFx12f_ASAP7_75t_R
+source flow/port_buffers.tcl
+set bare [bare_ports [concat $clock_ports $scan_enable_port]]
+if {[llength $bare]} {
+    global_route -start_incremental
+    set port_nets [restore_port_buffers $bare $restored_port_buffer]
+    # Only the new buffers move into rows; every other cell stays put
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [string match port_buffer* [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach name $port_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
+    if {[llength [bare_ports [concat $clock_ports $scan_enable_port]]]} { error "ports still meet logic unbuffered: [bare_ports [concat $clock_ports $scan_enable_port]]" }
+}
+
 # ---- late change folded into spares -------------------------------------------
 # Where the late change stays applied through routing, its cells become spares
 # here, on their sites, and the nets whose pins changed are routed again.

@@ -108,7 +108,7 @@ endef
 define route_rules
 
 $(call stage_rules,$(1),cts,detail_place.odb,detail_place,flow/scan_order.tcl flow/eco/edits.tcl)
-$(call stage_rules,$(1),route,cts.odb,cts,flow/spares.tcl flow/hold_trim.tcl)
+$(call stage_rules,$(1),route,cts.odb,cts,flow/spares.tcl flow/hold_trim.tcl flow/port_buffers.tcl)
 $(call stage_rules,$(1),finish,route.odb,route,flow/stream_gds.py)
 
 .PHONY: route-$(1)

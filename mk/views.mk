@@ -8,6 +8,10 @@ VIEWS_THREADS   := 4
 VIEWS_LEVELS    := rsq_bank rsq_probe rsq_top
 VIEWS_CORNERS   := SS TT FF
 VIEWS_MODES     := func shift
+# Each grade's constraints, by mode and corner, under sdc/GRADE/
+VIEWS_GRADES    := 1g0625 hs
+views_period_1g0625 := 941.176
+views_period_hs     := 888.888
 
 # ---- inputs ----------------------------------------------------------------
 # Folders that hold each level's final database, layout, netlist, parasitics
@@ -39,6 +43,10 @@ views_inputs = $(addprefix $(views_source_$(1))/,final.odb final.spef final.v) $
 views_constraints = constraints/rsq_budget.sdc $(sort $(wildcard constraints/$(1).*.sdc))
 views_mode   = $(basename $(1))
 views_corner = $(subst .,,$(suffix $(1)))
+# from a constraint view's stem GRADE/LEVEL.MODE.CORNER
+sdc_grade    = $(firstword $(subst /, ,$(1)))
+sdc_mode     = $(word 2,$(subst ., ,$(notdir $(1))))
+sdc_corner   = $(word 3,$(subst ., ,$(notdir $(1))))
 
 # ---- views and their runs --------------------------------------------------
 # Each view with the log of the run that wrote it: the layout's last step for
@@ -52,8 +60,8 @@ views_runs = \
     $(foreach corner,$(VIEWS_CORNERS), \
       lib/$(level)_$(corner).lib=$(VIEWS_DIR)/logs/abstract_$(level)_$(corner).log \
       spef/$(level)_$(corner).spef=$(views_source_$(level))/logs/finish.log \
-      $(foreach mode,$(VIEWS_MODES), \
-        sdc/$(level).$(mode).$(corner).sdc=$(VIEWS_DIR)/logs/sdc_$(level).$(mode).$(corner).log))) \
+      $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES), \
+        sdc/$(grade)/$(level).$(mode).$(corner).sdc=$(VIEWS_DIR)/logs/sdc_$(grade)_$(level).$(mode).$(corner).log)))) \
   gds/rsq_top_merged.gds=$(VIEWS_TOP)/logs/finish.log
 
 VIEWS_FILES = $(foreach run,$(views_runs),$(firstword $(subst =, ,$(run))))
@@ -118,16 +126,19 @@ $(VIEWS_DIR)/lef/$(1).lef: $(VIEWS_DIR)/lib/$(1)_SS.lib
 	@mkdir -p $$(@D)
 	@cp $(VIEWS_DIR)/abstract/$(1)_SS/$(1).lef $$@
 
-# Constraints of each mode and corner, from a session with that corner alone
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sdc/$(1).$(mode).$(corner).sdc)): \
-$(VIEWS_DIR)/sdc/$(1).%.sdc: $(VIEWS_DIR)/sums/$(1).sdc.sum $(foreach corner,$(VIEWS_CORNERS),$(subst %,$(corner),$(2)))
+# Constraints of each grade, mode and corner, from a session with that corner
+# alone and the grade's clk period
+$(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+    $(VIEWS_DIR)/sdc/$(grade)/$(1).$(mode).$(corner).sdc))): \
+$(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_DIR)/sums/$(1).sdc.sum $(foreach corner,$(VIEWS_CORNERS),$(subst %,$(corner),$(2)))
 	@mkdir -p $$(@D) $(VIEWS_DIR)/logs
-	@echo "views sdc $(1) $$(call views_mode,$$*) $$(call views_corner,$$*)"
-	@LEVEL=$(1) MODE=$$(call views_mode,$$*) CORNER=$$(call views_corner,$$*) SDC_OUT=$$@ \
+	@echo "views sdc $(1) $$(call sdc_grade,$$*) $$(call sdc_mode,$$*) $$(call sdc_corner,$$*)"
+	@LEVEL=$(1) MODE=$$(call sdc_mode,$$*) CORNER=$$(call sdc_corner,$$*) SDC_OUT=$$@ \
+	    CLK_PERIOD=$$(views_period_$$(call sdc_grade,$$*)) \
 	    LEVEL_DB=$$(views_source_$(1))/final.odb LEVEL_SPEF=$$(views_source_$(1))/final.spef \
-	    BLOCK_LIBS="$$(filter %_$$(call views_corner,$$*).lib,$$(filter $(VIEWS_DIR)/lib/%,$$^))" \
-	    $$(PNR) flow/views/sdc.tcl > $(VIEWS_DIR)/logs/sdc_$(1).$$*.log 2>&1 \
-	    || { rm -f $$@; tail -n 30 $(VIEWS_DIR)/logs/sdc_$(1).$$*.log; exit 1; }
+	    BLOCK_LIBS="$$(filter %_$$(call sdc_corner,$$*).lib,$$(filter $(VIEWS_DIR)/lib/%,$$^))" \
+	    $$(PNR) flow/views/sdc.tcl > $(VIEWS_DIR)/logs/sdc_$$(subst /,_,$$*).log 2>&1 \
+	    || { rm -f $$@; tail -n 30 $(VIEWS_DIR)/logs/sdc_$$(subst /,_,$$*).log; exit 1; }
 
 endef
 
