@@ -19,6 +19,11 @@ COLUMNS     = ["cell", "master", "area", "kinds", "loads", "slack", "delay", "ch
 CORNERS     = ["FF", "TT", "SS"]
 CLASSES     = ["scan input", "port register", "partition input", "macro pin", "output port", "other register"]
 SPARE       = "unconnected spare"
+# A cell that loads logic from which no timed endpoint is reached in any
+# corner or mode: in the base probe, the late change's kept logic, which this
+# revision's hit select does not read
+UNTIMED     = "untimed logic"
+APART       = [SPARE, UNTIMED]
 TOP         = "rsq_top"
 
 
@@ -171,7 +176,13 @@ def census(level, sessions, def_cells, def_spares, margin):
         fast = {key: row for key, row in timed.items() if key[0] == "FF"}
         pool = fast or timed
         if not pool:
-            raise CensusError(f"{name} ({first['master']}) lies on no timed hold path in any corner or mode")
+            if any(row["kinds"] == "spare" or row["slack"] != "none" for row in rows.values()):
+                raise CensusError(f"{name} ({first['master']}) lies on no timed hold path in any corner or mode")
+            record.update({"class": UNTIMED, "endpoint": "-", "startpoint": "-", "serves": first["kinds"],
+                           "needed": [], "chain_needed": [], "chain_cells": "-", "launch": None, "capture": None,
+                           "slack": None, "worst": None})
+            records.append(record)
+            continue
         worst_key = min(pool, key=lambda key: (pool[key]["slack"], key))
         worst = pool[worst_key]
         kind = endpoint_class(worst, level)
@@ -213,7 +224,7 @@ def write_tsv(path, records):
                 needed_text(record["needed"]), number(record["launch"], 3), number(record["capture"], 3),
                 number(skew, 3), number(record["slack"], 3), record["startpoint"], record["serves"],
                 "/".join(record["worst"]) if record["worst"] else "-", str(record["chain_cells"]),
-                needed_text(record["chain_needed"]) if record["class"] != SPARE else "-"]), file=stream)
+                needed_text(record["chain_needed"]) if record["class"] not in APART else "-"]), file=stream)
 
 
 def grid(header, rows):
@@ -239,7 +250,7 @@ def write_summary(path, level, revision, records, sessions, def_count, sources, 
     by_class = defaultdict(list)
     for record in records:
         by_class[record["class"]].append(record)
-    order = [kind for kind in CLASSES if kind in by_class] + ([SPARE] if SPARE in by_class else [])
+    order = [kind for kind in CLASSES if kind in by_class] + [kind for kind in APART if kind in by_class]
     total_area = sum(record["area"] for record in records)
 
     title = f"Hold cells of {level}, {revision} revision"
@@ -249,7 +260,7 @@ def write_summary(path, level, revision, records, sessions, def_count, sources, 
               f"read from ``{sources['def']}`` and timed on ``{sources['db']}`` with ``{sources['spef']}``, "
               f"one corner a session. Worst hold slack of each session: {worst}.", ""]
 
-    classed = [record for record in records if record["class"] != SPARE]
+    classed = [record for record in records if record["class"] not in APART]
     header = ["Class", "Cells", "Area (um2)", "Needed", "Surplus alone", "Surplus with chain",
               "Median FF slack (ps)"]
     rows = []
@@ -259,7 +270,7 @@ def write_summary(path, level, revision, records, sessions, def_count, sources, 
         counts = [sum(1 for record in group if record["needed"]), sum(1 for record in group if not record["needed"]),
                   sum(1 for record in group if not record["chain_needed"])]
         rows.append([kind, len(group), f"{sum(record['area'] for record in group):.2f}",
-                     *(counts if kind != SPARE else ["-"] * 3),
+                     *(counts if kind not in APART else ["-"] * 3),
                      f"{statistics.median(slacks):.1f}" if slacks else "-"])
     rows.append(["total", len(records), f"{total_area:.2f}", sum(1 for record in classed if record["needed"]),
                  sum(1 for record in classed if not record["needed"]),
@@ -278,7 +289,7 @@ def write_summary(path, level, revision, records, sessions, def_count, sources, 
     header = ["Class", "Cell", "Start point", "End point", "Launch (ps)", "Capture (ps)", "Slack (ps)"]
     rows = []
     for kind in order:
-        record = typical(by_class[kind]) if kind != SPARE else None
+        record = typical(by_class[kind]) if kind not in APART else None
         if record is None:
             continue
         rows.append([kind, record["cell"], record["startpoint"], record["endpoint"], number(record["launch"]),
@@ -292,7 +303,8 @@ def write_summary(path, level, revision, records, sessions, def_count, sources, 
         "(macro pin), an output port, or any other register data or enable pin, clock-gate enables among them "
         "(other register). A cell that serves several kinds of endpoint is classed by the one its worst path "
         "ends at. Delay cells of any name are counted, and buffers too where the flow named them hold cells; "
-        "unconnected spares are listed apart.",
+        "unconnected spares, and cells on logic that reaches no timed endpoint in any corner or mode (untimed "
+        "logic), are listed apart.",
         "",
         "A cell is needed in a corner and mode where the worst hold slack through its output, less its own delay "
         f"on that path, is below {margin:g} ps; 'none' marks a cell that no corner or mode needs. Such a cell can go only "
@@ -354,7 +366,7 @@ def main():
                   options.margin)
     counts = Counter(record["class"] for record in records)
     print(f"hold census {options.level} {options.revision}: {len(records)} cells, "
-          + ", ".join(f"{kind} {counts[kind]}" for kind in CLASSES + [SPARE] if counts[kind]))
+          + ", ".join(f"{kind} {counts[kind]}" for kind in CLASSES + APART if counts[kind]))
     return 0
 
 
