@@ -30,6 +30,59 @@ unset_dont_use [get_lib_cells $hold_cells]
 # Cells on paths short of setup go too: here they stand on the partitions'
 # outputs to the ports, where taking one out only shortens the path.
 trim_hold_cells $hold_trim_margin [lindex $hold_cells 0] $results/hold_trim.rpt $keep -1e9
+
+# ---- output port buffers ---------------------------------------------------------
+# The repair after the tree sizes output port buffers to delay cells on
+# placement estimates, which the routed paths do not need (the census found
+# none of 328 needed in any corner or mode, FF hold some 80 ps). Each is sized
+# back to a buffer for its 6 fF port load where its port keeps 40 ps of hold
+# at the fast corner, 30 ps above the port's difference between the cells.
+# The AXI4-Lite outputs keep the delay cells that placement gave them.
+set block [ord::get_db_block]
+set output_buffer BUFx2_ASAP7_75t_R
+set output_hold_guard 40.0
+global_route -start_incremental
+set resized_outputs {}
+set touched_nets {}
+foreach port [all_outputs] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set driver [driver_iterm $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match HB* $master] || [$inst isDoNotTouch]} continue
+  set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+  replace_cell [get_cells [$inst getName]] $output_buffer
+  if {[get_property $pin slack_min] < $output_hold_guard} {
+    replace_cell [get_cells [$inst getName]] $master
+    continue
+  }
+  lappend resized_outputs [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend touched_nets [[$iterm getNet] getName] }
+  }
+}
+if {[llength $resized_outputs]} {
+  # Only the resized buffers move; every other cell stays put
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $resized_outputs} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  foreach name [lsort -unique $touched_nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+global_route -end_incremental
+set report [open $results/hold_trim.rpt a]
+puts $report [format "%-28s %10d" "output buffers to $output_buffer" [llength $resized_outputs]]
+close $report
 detailed_route -output_drc $results/route.drc -verbose 1
 
 # The routed repair runs only where the trim left a path failing. Its own
