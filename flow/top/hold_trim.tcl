@@ -85,9 +85,14 @@ puts $report [format "%-28s %10d" "output buffers to $output_buffer" [llength $r
 close $report
 detailed_route -output_drc $results/route.drc -verbose 1
 
-# The routed repair runs only where the trim left a path failing. Its own
-# extraction reads some paths a few ps lower, and on a layout with 13.9 ps of
-# hold it put back 1,424 of the 3,073 cells that the trim had taken out.
+# The routed repair runs only where the trim left a path below the hold floor,
+# and then aims at that floor, not at the repair's margin. Its own extraction
+# reads some paths a few ps lower, and aimed at 15 ps on a layout with 13.9 ps
+# of hold it put back 1,424 of the 3,073 cells that the trim had taken out.
+# Aimed at 0 ps it left the link inputs of the layout at 888.888 ps with 3.4
+# ps here, +0.2 ps in sign-off at FF and -0.9 ps in shift mode
+# (lnk_data[326] to its ingress register).
+set hold_floor 8.0
 extract_parasitics -for_timing
 set trim_setup [sta::worst_slack -max]
 set trim_hold [sta::worst_slack -min]
@@ -95,9 +100,9 @@ set report [open $results/hold_trim.rpt a]
 puts $report [format "%-28s %10.1f ps" "setup after the trim" $trim_setup]
 puts $report [format "%-28s %10.1f ps" "hold after the trim" $trim_hold]
 close $report
-if {$trim_setup < 0.0 || $trim_hold < 0.0} {
+if {$trim_setup < 0.0 || $trim_hold < $hold_floor} {
   source $::env(PNR_HOOKS)
-  repair_routed 2 $setup_margin_routed $hold_margin {} -skip_pin_swap [list -output_drc $results/route.drc]
+  repair_routed 2 $setup_margin_routed $hold_floor {} -skip_pin_swap [list -output_drc $results/route.drc]
 }
 set_dont_use [get_lib_cells $hold_cells]
 connect_supplies
