@@ -5,10 +5,11 @@
 SHELL        := /bin/bash
 .DEFAULT_GOAL := help
 BUILD        ?= build
-# The clk period (ps) of the layouts that the flow builds: 941.176 for the
-# 1.0625 GHz grade, 888.888 for the high-speed grade. The constraints read it
-# from the environment.
-CLK_PERIOD   ?= 941.176
+# The clk period (ps) of the layouts that the flow builds. One set of layouts,
+# built at the high-speed grade's 888.888 ps, carries both grades; 941.176
+# builds them with release 1.3's settings at 1.0625 GHz. The constraints read
+# it from the environment.
+CLK_PERIOD   ?= 888.888
 export CLK_PERIOD
 
 include tools/tools.mk
