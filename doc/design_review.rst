@@ -7,8 +7,10 @@ the requirements and the plan. They worked concrete cases through it, and each
 fault they could show is listed below as R1 to R20. A second review of the
 revised plan, the late change included, found S1 to S5. A review of the plan
 for spare cells and a metal-only late change found M1 to M5, and a review of
-the plan for hold-cell recovery and a smaller outline found H1 to H5. The
-fixes are part of the Specification and the Interface Specification.
+the plan for hold-cell recovery and a smaller outline found H1 to H5, and a
+review of the plan for the high-speed grade found six faults, listed here as
+G1 to G6 (the review's S1 to S4 and M1 to M2). The fixes are part of the
+Specification and the Interface Specification.
 
 Testbench runs are started as rsq_tb +test=NAME, and make bench runs all twelve
 of them: workload, random (seeds 1 and 2), bursts, updates, backpressure,
@@ -404,3 +406,61 @@ cycles (B1b). They are part of the Specification, sections 4.6 and 5.
      - Sign-off setup at SS of rsq_probe and rsq_top; make flat-timing-final,
        which read -10.4 ps on the output data's gate enable from l2_wu_ready
        before the top's buffers were left alone and +28.6 ps after.
+   * - G1 (S1)
+     - The plan counted on the latency limit as room for added stages, but
+       the locked benches fix the cycles themselves: an isolated store four
+       cycles after the bank's pins, a WRITE or miss in cycle o decided on the
+       updates up to o-4, a tag update in exactly two probe cycles, and the
+       counters' delays.
+     - serious
+     - No stage is added or removed. Every class of the baseline closed by
+       placement, sizing, port buffers and hold padding, so no RTL change
+       was made (Specification, section 7.8).
+     - The RTL is that of release 1.3; the locked bank and top benches of
+       both revisions, coverage and mutants in the whole sign-off runs of
+       both grades; equivalence of each final netlist (sign-off equiv).
+   * - G2 (S2)
+     - Every design description gave clk 0.941176 ns, so the power workload
+       of a high-speed configuration would run 5.9% slow, its power check
+       fail, and the IR check never see the faster clock's power.
+     - serious
+     - Each _hs configuration names its own design description with clk at
+       0.888888 ns (designs/NAME_hs.json, scripts/gen_designs.py).
+     - Sign-off power and IR checks of every _hs configuration; make
+       check-ir-split-hs and check-ir-split-hs-eco.
+   * - G3 (S3)
+     - The partitions' period-derived port budgets were written into shared
+       files at 941 ps values, which a high-speed configuration could not
+       override, so its sdc check would fail.
+     - serious
+     - Modes and port budgets are written once per grade from the same
+       shares (signoff/LEVEL.grade.toml and LEVEL_hs.grade.toml, generated
+       by scripts/gen_grades.py and checked in CI), and each grade has its
+       own configuration names.
+     - Early sign-off of rsq_bank_hs, rsq_probe_hs and rsq_top_hs in CI;
+       whole sign-off runs of all ten configurations (sdc check).
+   * - G4 (S4)
+     - A high-speed miss in the one pending list would leave every make
+       signoff short of SIGNOFF PASS, and with new layouts neither grade
+       would be signed off.
+     - serious
+     - The clk period is a variable of the constraints and the flow
+       (CLK_PERIOD). make signoff built the 1.0625 GHz layouts until the
+       888.888 ps layouts passed both grades; only then did the default
+       change.
+     - The high-speed record, sections 3 and 4; clean-checkout make signoff
+       at release 1.4.
+   * - G5 (M1)
+     - The crossings between clk and clk_axi have one clk period, so they
+       lose 52.3 ps like any clk path, not twice as much with more room.
+     - minor
+     - The baseline classes them with the clk paths.
+     - Baseline of the high-speed record: the AXI read address to the
+       counter snapshot had +34.3 ps in rsq_top_hs on release 1.3's layouts.
+   * - G6 (M2)
+     - Repeating the function checks for five more configurations would
+       double the part of CI that gives the same result at either period.
+     - minor
+     - CI runs the lock and early sign-off of the three high-speed
+       configurations and the function checks once.
+     - .ci/run time in the release 1.4 record.

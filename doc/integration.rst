@@ -60,7 +60,11 @@ um).
 3.1 Clock Pins
 --------------
 
-clk is the link's flit clock at 1.0625 GHz (941.176 ps). clk must run during
+clk is the link's flit clock. The block is signed off in two grades on one
+set of layouts: 1.0625 GHz (941.176 ps) and the high-speed grade, 1.125 GHz
+(888.888 ps, for 225 Gb/s lanes); the layouts are built at 888.888 ps. Every
+other figure of these notes holds at both grades unless a table gives one for
+each. clk must run during
 both resets, because the resets are synchronized on it. scan_clk is a shift
 clock of at most 100 MHz, asynchronous to clk. In func mode scan_mode and
 scan_en must be held at 0. In shift mode both are 1 and scan_clk clocks every
@@ -84,26 +88,28 @@ clock_FF_shift.rpt). They are late arrivals without derates.
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 Clock     Mode  Sinks  Limit    SS max   SS min   SS skew  FF max   FF min   FF skew
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
-clk       func  21,826 595 ps   486.4 ps 414.8 ps 71.5 ps  270.3 ps 223.8 ps 46.5 ps
-clk_axi   func  333    714 ps   420.4 ps 417.1 ps 3.3 ps   221.9 ps 219.6 ps 2.3 ps
-scan_clk  shift 22,159 none     515.5 ps 444.0 ps 71.5 ps  281.7 ps 235.2 ps 46.5 ps
+clk       func  21,826 595 ps   515.9 ps 443.4 ps 72.5 ps  286.6 ps 238.6 ps 48.0 ps
+clk_axi   func  333    714 ps   524.5 ps 521.4 ps 3.1 ps   278.3 ps 275.9 ps 2.5 ps
+scan_clk  shift 22,159 none     579.3 ps 495.0 ps 84.3 ps  306.7 ps 258.8 ps 48.0 ps
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 
-The latest clk sinks at SS are in u_probe (486.4 ps) and the earliest are the
-top's own registers (414.8 ps). The clk_axi tree is balanced to the top's clk
-registers.
+The figures are those of the layouts at 888.888 ps (commit e43516c), which
+carry both grades; the tree does not depend on the grade. The latest clk
+sinks at SS are in u_probe (515.9 ps) and the earliest are the top's own
+registers (443.4 ps). The clk_axi tree stands about 80 ps after the top's
+clk registers at SS, within its own limit.
 
 The port budgets of section 6 count from the mean clock arrival at the block's
-registers. Sign-off measured that mean on the layouts of commit edeabb2
-(runs/, hold cells and outline record) at the values given in the following
-table.
+registers. Sign-off measured that mean on the layouts of commit e43516c
+(runs/, high-speed grade record) at the values given in the following table.
+It is the same at both grades, since the grades share the layouts.
 
 ========= ===== ======== ======== ========
 Clock     Mode  SS       TT       FF
 ========= ===== ======== ======== ========
-clk       func  441.6 ps 315.1 ps 243.5 ps
-clk_axi   func  422.9 ps 295.6 ps 224.3 ps
-scan_clk  shift 470.0 ps 330.1 ps 251.0 ps
+clk       func  484.2 ps 346.0 ps 266.9 ps
+clk_axi   func  531.1 ps 373.5 ps 284.0 ps
+scan_clk  shift 537.5 ps 376.5 ps 284.3 ps
 ========= ===== ======== ======== ========
 
 4 clk_axi_phase
@@ -187,16 +193,22 @@ Memory ready              east   mem_ready (in)                               cl
 Memory write              east   mem_valid, mem_line, mem_mask, mem_data      clk      500 ps
                                  (out)
 AXI4-Lite                 south  axi\_ (in and out)                           clk_axi  940 ps
-Phase                     south  clk_axi_phase (out)                          clk      470.6 ps
-Scan data in func mode    south  scan_in (in), scan_out (out)                 clk      470.6 ps
+Phase                     south  clk_axi_phase (out)                          clk      T/2
+Scan data in func mode    south  scan_in (in), scan_out (out)                 clk      T/2
 ========================= ====== ============================================ ======== ========
 
-The AXI4-Lite budgets count against the clk_axi period of 1882.353 ps.
-clk_axi_phase is read with clk by the AXI4-Lite master, and the scan ports
-carry no data in func mode, so both get half of the clk period. scan_mode and
-scan_en are constant in each mode. In shift mode every port other than the
-clock pins, scan_mode, scan_en and the resets gets half of the scan_clk period
-(5,000 ps) on scan_clk.
+The budgets in picoseconds are the same in both grades, except the two that are
+half of the clk period T (T/2 in the table): clk_axi_phase and the scan data in
+func mode get 470.6 ps at 1.0625 GHz and 444.4 ps at 1.125 GHz. The AXI4-Lite
+budgets count against the clk_axi period of 1,882.353 ps at 1.0625 GHz and
+1,777.776 ps at 1.125 GHz. clk_axi_phase is read with clk by the AXI4-Lite
+master, and the scan ports carry no data in func mode, so both get half of the
+clk period. The time left inside the block for each port path is given in the
+Specification, section 7.8, for both grades.
+
+scan_mode and scan_en are constant in each mode. In shift mode every port other
+than the clock pins, scan_mode, scan_en and the resets gets half of the
+scan_clk period (5,000 ps) on scan_clk.
 
 The budgets assume that every input is driven by a BUFx4_ASAP7_75t_R, clk and
 scan_clk by a BUFx8_ASAP7_75t_R, and that every output drives 6 fF. Timing is
@@ -337,9 +349,11 @@ Verilog   verilog/LEVEL.v                       The final netlist of each level,
 SPEF      spef/LEVEL_CORNER.spef                The level's one extraction, written under each
                                                 corner's name, because ASAP7 has one set of
                                                 extraction rules.
-SDC       sdc/LEVEL.MODE.CORNER.sdc             The level's constraints for func and shift at
+SDC       sdc/GRADE/LEVEL.MODE.CORNER.sdc       The level's constraints for func and shift at
                                                 each corner, read in a session with that
-                                                corner's routed level and written out.
+                                                corner's routed level and the grade's clk
+                                                period and written out: GRADE 1g0625 for
+                                                1.0625 GHz, hs for 1.125 GHz.
 Spares    spares/LEVEL.tsv                      Every spare cell of the level's final layout
                                                 (scripts/spare_map.py): name, kind, master,
                                                 centre, orientation, nearest unit and tie nets.

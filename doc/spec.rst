@@ -921,6 +921,54 @@ when the register's load was moved to the other phase of clk_axi, so a change
 that breaks the reason for the exception stops the testbench. The AXI reset
 register (axi_reset) loads at falling edges of clk_axi and needs no exception.
 
+7.8 The Two Grades
+------------------
+
+The same layouts are signed off in two grades: 1.0625 GHz (clk 941.176 ps,
+clk_axi 1,882.352 ps) and the high-speed grade, 1.125 GHz (clk 888.888 ps,
+clk_axi 1,777.776 ps). Corners, derates, uncertainties, port budgets in
+picoseconds, clock-tree limits and every other limit are the same in both.
+The constraints take the clk period as a variable (CLK_PERIOD), each grade's
+sign-off configurations set it, and the layouts are built at 888.888 ps.
+
+The shares of section 7.2 are the same in both grades, and the partitions'
+external delays follow from them and the period (period less 28 ps less the
+derated share). A partition's port paths therefore have the same slack in
+both grades, and the 52.3 ps of the shorter period comes out of the top's
+part of each path between partitions. The budgets of both grades are given
+in the following table.
+
+=================================================== ============ ============
+Budget                                              1.0625 GHz   1.125 GHz
+=================================================== ============ ============
+clk period less setup uncertainty                   913.2 ps     860.9 ps
+One-cycle path between partitions, before derate    820 ps       772 ps
+Ingress: top / bank                                 650 / 170 ps 602 / 170 ps
+Release bus: bank / top / probe                     200 / 420 /  200 / 372 /
+                                                    200 ps       200 ps
+Registered outputs to the top: partition / top      300 / 520 ps 300 / 472 ps
+Reset and configuration: top / partition            420 / 400 ps 372 / 400 ps
+Release loop: present / arbiter / grant             130 / 390 /  130 / 342 /
+                                                    260 ps       260 ps
+Bank input external delay (in_*, share 170 ps)      734.7 ps     682.4 ps
+Bank release output external delay (share 200 ps)   703.2 ps     650.9 ps
+Probe release input external delay (share 200 ps)   703.2 ps     650.9 ps
+Registered outputs' external delay (share 300 ps)   598.2 ps     545.9 ps
+Reset and configuration external delay (400 ps)     493.2 ps     440.9 ps
+Link port path inside the block (380 ps outside)    533.2 ps     480.9 ps
+L2 port path inside the block (420 ps outside)      493.2 ps     440.9 ps
+Memory port path inside the block (500 ps outside)  413.2 ps     360.9 ps
+AXI4-Lite port path inside, on clk_axi (940 ps)     914.4 ps     809.8 ps
+clk_axi_phase outside (half the clk period)         470.6 ps     444.4 ps
+Tag macro to P2 register (section 7.5)              890 ps       860.9 ps
+=================================================== ============ ============
+
+The probe's L2 and memory ports keep the top's budget plus the strip (462
+and 521 ps outside) in both grades. The generated files
+signoff/LEVEL.grade.toml and LEVEL_hs.grade.toml hold each grade's modes and
+port budgets, written by scripts/gen_grades.py from the shares in the
+constraints, so the two grades cannot drift apart.
+
 8 Clock Tree
 ============
 
@@ -994,6 +1042,8 @@ Width at the target                     53.39 um            112.75 um
 Outline                                 53.568 x 177.12 um  112.752 x 177.12 um
 Routed cell area of the final layout    2,297.2 um^2        4,746.2 um^2
 Utilization of the final layout         53.82%              51.90%
+Routed cell area at 888.888 ps (1.4)    2,341.4 um^2        4,761.6 um^2
+Utilization at 888.888 ps (1.4)         54.28%              51.97%
 ======================================= =================== ===================
 
 The probe's width was set by its first layout on the new outline. Turning its
@@ -1002,6 +1052,12 @@ scan chains to start at the end nearer their input pins (section 11) then took
 points and the probe's by 0.20, so the bank stands 0.32 points inside its
 window (53.5 to 54.5%), where the next step would leave 0.25, and the probe
 0.40.
+
+The outlines were kept for the layouts at 888.888 ps (section 7.8), which
+carry both grades. Their repairs added 44 um^2 of cells to each bank and 15
+um^2 to the probe, so the bank stands 0.22 points inside the upper edge of
+its window and the probe 0.47 inside its lower one; the locked die-area
+ceilings are the same in both grades.
 
 The probe's east macro column stands 50.544 um from its west edge, so
 that the 592 write-update pins keep 43 um of the north edge east of it.

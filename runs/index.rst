@@ -47,6 +47,13 @@ edeabb2 rsq_probe   route      26,145          +5.7      0          +5.0     0  
 edeabb2 probe eco   metal ECO  26,145          +5.6      0          +3.1     n/a       0     19,971      hold-cells-and-outline, section 5
 edeabb2 rsq_top     route      16,321 (own)    +29.8     0          +7.9     0         0     76,003      hold-cells-and-outline, section 4
 edeabb2 top eco     frozen     16,321 (own)    +29.8     0          +5.8     0         0     76,003      hold-cells-and-outline, section 4
+8865937 rsq_probe   route      n/a             -0.7      -0.7       n/a      0         0     19,971      high-speed-grade, section 3 (888.888 ps)
+84d8706 rsq_probe   route      n/a             +6.9      0          +2.8     0         0     19,971      high-speed-grade, section 3 (888.888 ps)
+84d8706 rsq_top     route      n/a             +31.2     0          +4.8     0         0     76,003      high-speed-grade, section 3 (888.888 ps)
+a654921 rsq_bank    route      16,054          +11.5     0          +7.7     0         0     9,488       high-speed-grade, section 4 (888.888 ps)
+a654921 rsq_probe   route      26,421          +6.9      0          +2.8     0         0     19,971      high-speed-grade, section 4 (888.888 ps)
+a654921 probe eco   metal ECO  26,421          +6.9      0          +2.8     n/a       0     19,971      high-speed-grade, section 4 (888.888 ps)
+e43516c rsq_top     route      16,736 (own)    +11.1     0          +8.7     0         0     76,003      high-speed-grade, section 4 (888.888 ps)
 ======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.
