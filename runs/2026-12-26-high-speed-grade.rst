@@ -302,7 +302,11 @@ streams differ in their time stamps only).
 passed in 884 s, the early sign-off of rsq_bank_hs, rsq_probe_hs and
 rsq_top_hs among them.
 
+make bench-four-state and make bench-eco passed in the working tree on the
+same RTL (bench-eco: 12 of 12 runs, 67 eco cases).
+
 Not run in this record: sign-off's release bars (``--release``) on the ten
-configurations, and one make signoff from a clean checkout of the release
-commit; bench-four-state and bench-eco ran in CI's function steps only as
-sign-off's bench, not as the project's own targets.
+configurations. One make signoff from a clean checkout of the release commit
+f91fc2b was started with the layouts that the same clone had built (at
+e43516c, equal to f91fc2b in every input of the layouts); its verdicts are
+not on record here.

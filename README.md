@@ -33,7 +33,7 @@ layouts of commit e43516c, and every project check of both hierarchies passed
 on them at both grades (make checks, checks-eco, check-ir-split-hs and its
 eco run, eco-check, scan-shift, scan-shift-eco, flat-clock,
 flat-timing-final-1g0625 and flat-timing-final-hs and their eco runs,
-hold-census, views-check, views-check-eco). Sign-off's release bars and a clean-checkout `make signoff` of the release commit had not been run when this was written; the release table says what has been run. Sign-off's DRC deck runs
+hold-census, views-check, views-check-eco). A clean checkout of commit f91fc2b was started on `make signoff` (layouts reused from the same clone's build of e43516c, which is bit for bit the judged one); its verdicts and sign-off's release bars (`signoff run --release`) on the ten configurations are not yet on record, so release 1.4 is **not yet signed off**. Release 1.3 (d334b13) stays signed off at 1.0625 GHz and buildable at its commit. Sign-off's DRC deck runs
 on a sample of each die's windows; the other windows were not checked.
 
 Releases are named by commit in the following table.
@@ -44,7 +44,7 @@ Releases are named by commit in the following table.
 | 1.1 | eb0c669 (documents in 155b886) | The probe's hold trim; the eco revision as a full-layer change | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.2 | b4ea11c | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.3 | d334b13 | Scan chains along the clock tree, routed hold trim at every level, bank macros clocked earlier, spare pools by rule, outlines derived again: banks 53.568 um, probe 112.752 um, die 389.88 x 194.94 um | yes: clean-checkout `make signoff` and release bars on all five configurations |
-| 1.4 | (this commit) | The high-speed grade (1.125 GHz): two grades on one set of layouts built at 888.888 ps, each grade's configurations, design descriptions and port budgets; port buffers restored after repair, AXI4-Lite outputs on delay cells, the top's other output buffers sized back to buffers | not yet: whole runs of all ten configurations passed on its layouts; clean-checkout `make signoff` and release bars not yet run |
+| 1.4 | f91fc2b | The high-speed grade (1.125 GHz): two grades on one set of layouts built at 888.888 ps, each grade's configurations, design descriptions and port budgets; port buffers restored after repair, AXI4-Lite outputs on delay cells, the top's other output buffers sized back to buffers | not yet: whole runs of all ten configurations passed on its layouts; clean-checkout `make signoff` and release bars not yet run |
 
 | Work item | State |
 |---|---|
