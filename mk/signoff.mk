@@ -41,20 +41,25 @@ layouts-eco: layouts
 	@$(MAKE) --no-print-directory eco-src eco-probe eco-top
 
 # ---- sign-off -----------------------------------------------------------------
-# The partitions run side by side, then the tops, whose levels check reads
-# the partitions' runs. Every step runs however the ones before it ended, and
-# any miss fails the target at the end.
-signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/$(1).log 2>&1
-signoff_partitions = $(filter rsq_bank% rsq_probe%,$(SIGNOFF_CONFIGS))
+# The partitions run side by side, at most SIGNOFF_PARALLEL at a time, then
+# the tops, whose levels check reads the partitions' runs. A probe's run takes
+# some 11 GB at its peak: six partitions at once ran out of a 47 GB machine,
+# which killed two of the runs. Every step runs however the ones before it
+# ended, and any miss fails the target at the end.
+SIGNOFF_PARALLEL ?= 3
+signoff_batch = printf '%s\n' $(1) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
+                    sh -c 'signoff run signoff/CONFIG.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG)/CONFIG.log 2>&1' || true
+# The longest runs first
+signoff_partitions = $(filter rsq_probe%,$(SIGNOFF_CONFIGS)) $(filter rsq_bank%,$(SIGNOFF_CONFIGS))
 signoff_tops       = $(filter rsq_top%,$(SIGNOFF_CONFIGS))
 
 .PHONY: signoff
 signoff: layouts views $(if $(filter eco,$(SIGNOFF_REVISIONS)),layouts-eco views-eco)
 	@mkdir -p $(SIGNOFF_LOG)
 	@echo "signoff     $(signoff_partitions)"
-	@for config in $(signoff_partitions); do $(call signoff_run,$$config) & done; wait
+	@$(call signoff_batch,$(signoff_partitions))
 	@echo "signoff     $(signoff_tops)"
-	@for config in $(signoff_tops); do $(call signoff_run,$$config) & done; wait
+	@$(call signoff_batch,$(signoff_tops))
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    printf '%-18s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.log)"; \
@@ -70,14 +75,17 @@ signoff: layouts views $(if $(filter eco,$(SIGNOFF_REVISIONS)),layouts-eco views
 	if [ -n "$$failed" ]; then echo "signoff: not met:$$failed"; exit 1; fi; \
 	echo "signoff: every level of every revision passed and every check met"
 
-# The release bars on every configuration, once make signoff has built all
+# The release bars on every configuration, once make signoff has built all;
+# at most SIGNOFF_PARALLEL at a time, the tops reading make signoff's
+# partition runs
 .PHONY: signoff-release
 signoff-release:
 	@mkdir -p $(SIGNOFF_LOG)
+	@printf '%s\n' $(signoff_partitions) $(signoff_tops) | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG \
+	    sh -c 'signoff run signoff/CONFIG.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/CONFIG \
+	        > $(SIGNOFF_LOG)/CONFIG.release.log 2>&1' || true
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/$$config \
-	        > $(SIGNOFF_LOG)/$$config.release.log 2>&1; \
 	    printf '%-18s %s\n' $$config "$$(tail -n 1 $(SIGNOFF_LOG)/$$config.release.log)"; \
 	    tail -n 1 $(SIGNOFF_LOG)/$$config.release.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
