@@ -305,8 +305,21 @@ rsq_top_hs among them.
 make bench-four-state and make bench-eco passed in the working tree on the
 same RTL (bench-eco: 12 of 12 runs, 67 eco cases).
 
-Not run in this record: sign-off's release bars (``--release``) on the ten
-configurations. One make signoff from a clean checkout of the release commit
-f91fc2b was started with the layouts that the same clone had built (at
-e43516c, equal to f91fc2b in every input of the layouts); its verdicts are
-not on record here.
+6 Clean Checkout
+================
+
+A clean clone of f91fc2b ran make signoff with an empty HOME, on the layouts
+that the same clone had built at e43516c (equal to f91fc2b in every input of
+the layouts, so no stage ran again). make signoff then started the six
+partition runs at once. rsq_bank, rsq_bank_hs, rsq_probe and rsq_probe_hs
+gave SIGNOFF PASS (29 passed each, their figures within the record), but the
+machine's 47 GB ran out: the kernel killed the runs of rsq_probe_eco and
+rsq_probe_eco_hs, and rsq_top_eco and rsq_top_eco_hs then stopped with
+errors in power and ir, which read the eco probe's reports. The run is a
+failure of make signoff's own scheduling, not of a design check. make signoff
+and make signoff-release now run at most three sign-off runs at a time
+(commit cfa6a84, SIGNOFF_PARALLEL).
+
+Not run in this record: make signoff from a clean checkout of cfa6a84, and
+sign-off's release bars (``--release``) on the ten configurations. Release
+1.4 is therefore not yet signed off.

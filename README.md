@@ -30,11 +30,20 @@ runs/2026-12-26-high-speed-grade.rst.
 
 All ten configurations gave SIGNOFF PASS in whole runs with --record on the
 layouts of commit e43516c, and every project check of both hierarchies passed
-on them at both grades (make checks, checks-eco, check-ir-split-hs and its
-eco run, eco-check, scan-shift, scan-shift-eco, flat-clock,
+on them at both grades (make checks, checks-eco, check-ir-split-hs and its eco
+run, eco-check, scan-shift, scan-shift-eco, flat-clock,
 flat-timing-final-1g0625 and flat-timing-final-hs and their eco runs,
-hold-census, views-check, views-check-eco). A clean checkout of commit f91fc2b was started on `make signoff` (layouts reused from the same clone's build of e43516c, which is bit for bit the judged one); its verdicts and sign-off's release bars (`signoff run --release`) on the ten configurations are not yet on record, so release 1.4 is **not yet signed off**. Release 1.3 (d334b13) stays signed off at 1.0625 GHz and buildable at its commit. Sign-off's DRC deck runs
-on a sample of each die's windows; the other windows were not checked.
+hold-census, views-check, views-check-eco). A clean checkout of commit f91fc2b
+ran `make signoff` (layouts reused from the same clone's build, bit for bit the
+judged ones): rsq_bank, rsq_bank_hs, rsq_probe and rsq_probe_hs gave SIGNOFF
+PASS, but six partition runs at once ran out of the machine's memory, the eco
+probe's runs of both grades were killed, and the eco tops failed on the missing
+reports. make signoff now runs at most three sign-off runs at a time (commit
+cfa6a84), and its clean-checkout run and sign-off's release bars (`signoff run
+--release`) on the ten configurations have not been run since, so release 1.4
+is **not yet signed off**. Release 1.3 (d334b13) stays signed off at 1.0625 GHz
+and buildable at its commit. Sign-off's DRC deck runs on a sample of each die's
+windows; the other windows were not checked.
 
 Releases are named by commit in the following table.
 
@@ -44,7 +53,7 @@ Releases are named by commit in the following table.
 | 1.1 | eb0c669 (documents in 155b886) | The probe's hold trim; the eco revision as a full-layer change | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.2 | b4ea11c | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.3 | d334b13 | Scan chains along the clock tree, routed hold trim at every level, bank macros clocked earlier, spare pools by rule, outlines derived again: banks 53.568 um, probe 112.752 um, die 389.88 x 194.94 um | yes: clean-checkout `make signoff` and release bars on all five configurations |
-| 1.4 | f91fc2b | The high-speed grade (1.125 GHz): two grades on one set of layouts built at 888.888 ps, each grade's configurations, design descriptions and port budgets; port buffers restored after repair, AXI4-Lite outputs on delay cells, the top's other output buffers sized back to buffers | not yet: whole runs of all ten configurations passed on its layouts; clean-checkout `make signoff` and release bars not yet run |
+| 1.4 | cfa6a84 (records in f91fc2b) | The high-speed grade (1.125 GHz): two grades on one set of layouts built at 888.888 ps, each grade's configurations, design descriptions and port budgets; port buffers restored after repair, AXI4-Lite outputs on delay cells, the top's other output buffers sized back to buffers | not yet: whole runs of all ten configurations passed on its layouts; the clean-checkout `make signoff` of f91fc2b lost two runs to the memory limit, and neither it (at cfa6a84) nor the release bars have been run again |
 
 | Work item | State |
 |---|---|
@@ -57,7 +66,7 @@ Releases are named by commit in the following table.
 | The flow's period a variable; default 888.888 ps once both grades passed | landed (`CLK_PERIOD`) |
 | Re-closure of both revisions at 888.888 ps | landed: all ten configurations SIGNOFF PASS with --record, every project check passed at both grades |
 | Figures before and after, documents, views of both grades | landed: record sections 4 and 5; specification 7.8; integration notes; SDC views under sdc/1g0625 and sdc/hs |
-| Release 1.4 | open: clean-checkout `make signoff` and `signoff run --release` on all ten configurations not yet run |
+| Release 1.4 | open: clean-checkout `make signoff` of cfa6a84 and `signoff run --release` on all ten configurations not yet run (the run of f91fc2b lost two partition runs to the memory limit) |
 
 Weaknesses that remain, each written down where it belongs:
 
