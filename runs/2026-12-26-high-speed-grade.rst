@@ -312,10 +312,12 @@ A clean clone of f91fc2b ran make signoff with an empty HOME, on the layouts
 that the same clone had built at e43516c (equal to f91fc2b in every input of
 the layouts, so no stage ran again). make signoff then started the six
 partition runs at once. rsq_bank, rsq_bank_hs, rsq_probe and rsq_probe_hs
-gave SIGNOFF PASS (29 passed each, their figures within the record), but the
-machine's 47 GB ran out: the kernel killed the runs of rsq_probe_eco and
-rsq_probe_eco_hs, and rsq_top_eco and rsq_top_eco_hs then stopped with
-errors in power and ir, which read the eco probe's reports. The run is a
+gave SIGNOFF PASS (29 passed each), and then rsq_top and rsq_top_hs (30
+passed each), every one with its record check within runs/signoff.csv. But
+the machine's 47 GB ran out during the partitions: the kernel killed the runs
+of rsq_probe_eco and rsq_probe_eco_hs, and rsq_top_eco and rsq_top_eco_hs
+then failed with errors in power, ir and levels only, each of which reads the
+eco probe's report (26 passed each). The run is a
 failure of make signoff's own scheduling, not of a design check. make signoff
 and make signoff-release now run at most three sign-off runs at a time
 (commit cfa6a84, SIGNOFF_PARALLEL).

@@ -35,15 +35,16 @@ run, eco-check, scan-shift, scan-shift-eco, flat-clock,
 flat-timing-final-1g0625 and flat-timing-final-hs and their eco runs,
 hold-census, views-check, views-check-eco). A clean checkout of commit f91fc2b
 ran `make signoff` (layouts reused from the same clone's build, bit for bit the
-judged ones): rsq_bank, rsq_bank_hs, rsq_probe and rsq_probe_hs gave SIGNOFF
-PASS, but six partition runs at once ran out of the machine's memory, the eco
-probe's runs of both grades were killed, and the eco tops failed on the missing
-reports. make signoff now runs at most three sign-off runs at a time (commit
-cfa6a84), and its clean-checkout run and sign-off's release bars (`signoff run
---release`) on the ten configurations have not been run since, so release 1.4
-is **not yet signed off**. Release 1.3 (d334b13) stays signed off at 1.0625 GHz
-and buildable at its commit. Sign-off's DRC deck runs on a sample of each die's
-windows; the other windows were not checked.
+judged ones): every configuration of the base revision gave SIGNOFF PASS at
+both grades (rsq_bank, rsq_probe and rsq_top, and their _hs), but six partition
+runs at once ran out of the machine's memory, the eco probe's runs of both
+grades were killed, and the eco tops failed only in power, ir and levels, which
+read the missing reports. make signoff now runs at most three sign-off runs at
+a time (commit cfa6a84), and its clean-checkout run and sign-off's release bars
+(`signoff run --release`) on the ten configurations have not been run since, so
+release 1.4 is **not yet signed off**. Release 1.3 (d334b13) stays signed off
+at 1.0625 GHz and buildable at its commit. Sign-off's DRC deck runs on a sample
+of each die's windows; the other windows were not checked.
 
 Releases are named by commit in the following table.
 
