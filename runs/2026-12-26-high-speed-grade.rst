@@ -316,8 +316,15 @@ gave SIGNOFF PASS (29 passed each), and then rsq_top and rsq_top_hs (30
 passed each), every one with its record check within runs/signoff.csv. But
 the machine's 47 GB ran out during the partitions: the kernel killed the runs
 of rsq_probe_eco and rsq_probe_eco_hs, and rsq_top_eco and rsq_top_eco_hs
-then failed with errors in power, ir and levels only, each of which reads the
-eco probe's report (26 passed each). The run is a
+then failed with errors in power, ir and levels, each of which reads the
+eco probe's report, and in record for the power figure that was therefore
+missing (26 passed each). Of the project checks that make signoff ran after
+the runs, every one passed at both grades (scan-shift, bench-four-state,
+flat-clock, flat-timing-final-1g0625, checks, views-check,
+flat-timing-final-hs, check-ir-split-hs, eco-check, bench-eco,
+scan-shift-eco, flat-clock-eco, flat-timing-final-1g0625-eco,
+views-check-eco, flat-timing-final-hs-eco) except checks-eco and
+check-ir-split-hs-eco, whose IR split read the missing eco reports. The run is a
 failure of make signoff's own scheduling, not of a design check. make signoff
 and make signoff-release now run at most three sign-off runs at a time
 (commit cfa6a84, SIGNOFF_PARALLEL).
