@@ -14,18 +14,18 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-**Release 1.4** (its commit is named in the release table) closes the same design at 1.125 GHz and signs
-it off in two grades on one set of layouts: 1.0625 GHz (clk 941.176 ps,
-configurations rsq_bank, rsq_probe, rsq_top, rsq_probe_eco, rsq_top_eco) and
-the high-speed grade, 1.125 GHz (clk 888.888 ps, the same names with _hs),
-under the locked limits of each. The layouts are built at 888.888 ps
-(`CLK_PERIOD`, the constraints' clk period, is a variable of the flow), and
-every other limit is the same at both grades. On release 1.3's layouts the
-high-speed grade failed in two classes of path (the probe's ready fan-out to
-its clock-gate enables, -17.9 ps, and the tag macro through SEC-DED and
-compare, -7.5 ps; -23.7 ps flat); the layouts at 888.888 ps close both, with
-the flow's repairs aiming at the new period, fixed port buffers and delay
-cells on the AXI4-Lite outputs, and no RTL change. The record is
+**Release 1.4** (its commit is named in the release table) closes the same
+design at 1.125 GHz and signs it off in two grades on one set of layouts:
+1.0625 GHz (clk 941.176 ps, configurations rsq_bank, rsq_probe, rsq_top,
+rsq_probe_eco, rsq_top_eco) and the high-speed grade, 1.125 GHz (clk 888.888
+ps, the same names with _hs), under the locked limits of each. The layouts are
+built at 888.888 ps (`CLK_PERIOD`, the constraints' clk period, is a variable
+of the flow), and every other limit is the same at both grades. On release
+1.3's layouts the high-speed grade failed in two classes of path (the probe's
+ready fan-out to its clock-gate enables, -17.9 ps, and the tag macro through
+SEC-DED and compare, -7.5 ps; -23.7 ps flat); the layouts at 888.888 ps close
+both, with the flow's repairs aiming at the new period, fixed port buffers and
+delay cells on the AXI4-Lite outputs, and no RTL change. The record is
 runs/2026-12-26-high-speed-grade.rst.
 
 All ten configurations gave SIGNOFF PASS in whole runs with --record on the
@@ -38,8 +38,8 @@ ran `make signoff` (layouts reused from the same clone's build, bit for bit the
 judged ones): every configuration of the base revision gave SIGNOFF PASS at
 both grades (rsq_bank, rsq_probe and rsq_top, and their _hs), but six partition
 runs at once ran out of the machine's memory, the eco probe's runs of both
-grades were killed, and the eco tops failed only in power, ir and levels, which
-read the missing reports. make signoff now runs at most three sign-off runs at
+grades were killed, and the eco tops failed only in power, ir, levels and
+record, which read the missing reports. make signoff now runs at most three sign-off runs at
 a time (commit cfa6a84), and its clean-checkout run and sign-off's release bars
 (`signoff run --release`) on the ten configurations have not been run since, so
 release 1.4 is **not yet signed off**. Release 1.3 (d334b13) stays signed off
