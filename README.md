@@ -15,7 +15,7 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 ## Status
 
 **Release 1.4** (its commit is named in the release table) closes the same
-design at 1.125 GHz and signs it off in two grades on one set of layouts:
+design at 1.125 GHz, to be signed off in two grades on one set of layouts:
 1.0625 GHz (clk 941.176 ps, configurations rsq_bank, rsq_probe, rsq_top,
 rsq_probe_eco, rsq_top_eco) and the high-speed grade, 1.125 GHz (clk 888.888
 ps, the same names with _hs), under the locked limits of each. The layouts are
