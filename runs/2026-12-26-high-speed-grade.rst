@@ -234,7 +234,7 @@ flat-timing-final-hs, flat-clock; the eco hierarchy in brackets):
 ================================ ================ ================ ================ ================
 Figure                           1.3, 1.0625 GHz  1.3, 888.888 ps  New, 1.0625 GHz  New, 888.888 ps
 ================================ ================ ================ ================ ================
-Setup at SS, func                +28.6 (+29.1)    -23.7 (-23.2)    +63.9 (+48.0)    +13.8 (+13.4)
+Setup at SS, func                +28.6 (+29.1)    -23.7 (-23.2)    +48.0 (+48.3)    +13.4 (+13.7)
 Hold at FF, func                 +8.3             +8.3             +7.4             +7.4
 Hold at FF, shift                +0.5 (+0.4)      +0.5 (+0.4)      +7.4             +7.4
 Release loop, least setup at SS  +149.6           +97.3            +162.7           +110.4
@@ -243,6 +243,12 @@ clk insertion at SS, max / skew  486.4 / 71.5                      515.9 / 72.5
 clk insertion at FF, max / skew  270.3 / 46.5                      286.6 / 48.0
 clk_axi insertion at SS, max     420.4                             524.5
 ================================ ================ ================ ================ ================
+
+The flat setup figures of the new layouts were first written here as +63.9
+(+48.0) and +13.8 (+13.4) ps, which are not those of e43516c's layouts: make
+flat-timing-final-1g0625 and flat-timing-final-hs on them gave +48.0 (+48.3)
+and +13.4 (+13.7) ps, in the working tree and again in the clean checkout of
+the release (the record of release 1.4's sign-off), and the table now gives those.
 
 SLVT share (make check-slvt): bank 13.2% -> 11.7%, probe 6.2% -> 8.8%, top 6.3% -> 7.4%, whole design 10.4% -> 10.3%
 (release 1.3 -> e43516c), at most 25%.
@@ -331,4 +337,5 @@ and make signoff-release now run at most three sign-off runs at a time
 
 Not run in this record: make signoff from a clean checkout of cfa6a84, and
 sign-off's release bars (``--release``) on the ten configurations. Release
-1.4 is therefore not yet signed off.
+1.4 is therefore not yet signed off. Both have since run and passed: see the record of
+release 1.4's sign-off.

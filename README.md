@@ -15,7 +15,7 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 ## Status
 
 **Release 1.4** (its commit is named in the release table) closes the same
-design at 1.125 GHz, to be signed off in two grades on one set of layouts:
+design at 1.125 GHz, signed off in two grades on one set of layouts:
 1.0625 GHz (clk 941.176 ps, configurations rsq_bank, rsq_probe, rsq_top,
 rsq_probe_eco, rsq_top_eco) and the high-speed grade, 1.125 GHz (clk 888.888
 ps, the same names with _hs), under the locked limits of each. The layouts are
@@ -28,23 +28,22 @@ both, with the flow's repairs aiming at the new period, fixed port buffers and
 delay cells on the AXI4-Lite outputs, and no RTL change. The record is
 runs/2026-12-26-high-speed-grade.rst.
 
-All ten configurations gave SIGNOFF PASS in whole runs with --record on the
-layouts of commit e43516c, and every project check of both hierarchies passed
-on them at both grades (make checks, checks-eco, check-ir-split-hs and its eco
-run, eco-check, scan-shift, scan-shift-eco, flat-clock,
-flat-timing-final-1g0625 and flat-timing-final-hs and their eco runs,
-hold-census, views-check, views-check-eco). A clean checkout of commit f91fc2b
-ran `make signoff` (layouts reused from the same clone's build, bit for bit the
-judged ones): every configuration of the base revision gave SIGNOFF PASS at
-both grades (rsq_bank, rsq_probe and rsq_top, and their _hs), but six partition
-runs at once ran out of the machine's memory, the eco probe's runs of both
-grades were killed, and the eco tops failed only in power, ir, levels and
-record, which read the missing reports. make signoff now runs at most three sign-off runs at
-a time (commit cfa6a84), and its clean-checkout run and sign-off's release bars
-(`signoff run --release`) on the ten configurations have not been run since, so
-release 1.4 is **not yet signed off**. Release 1.3 (d334b13) stays signed off
-at 1.0625 GHz and buildable at its commit. Sign-off's DRC deck runs on a sample
-of each die's windows; the other windows were not checked.
+Release 1.4 (cfa6a84) is **signed off** in both grades. A clean checkout of
+cfa6a84 ran `make signoff` with an empty HOME and an empty build/ (3 h 24
+min): it built every layout and view of both revisions, gave SIGNOFF PASS on
+all ten configurations and passed every project check of both hierarchies at
+both grades (scan-shift, bench-four-state, flat-clock,
+flat-timing-final-1g0625, flat-timing-final-hs, checks, check-ir-split-hs,
+views-check, eco-check, bench-eco and the eco runs of each). Its DEFs are
+byte for byte those of e43516c's layouts, on which the figures below and in
+runs/signoff.csv were recorded by whole runs with --record. `signoff run
+--release` gave SIGNOFF PASS on all ten configurations, on a second clean
+checkout of the release commit with the same build. The record is
+runs/2026-12-26-release-1.4.rst, which also says how the runs were scheduled
+within the machine's memory (`make signoff-release` itself was not run).
+Release 1.3 (d334b13) stays signed off at 1.0625 GHz and buildable at its
+commit. Sign-off's DRC deck runs on a sample of each die's windows; the other
+windows were not checked.
 
 Releases are named by commit in the following table.
 
@@ -54,7 +53,7 @@ Releases are named by commit in the following table.
 | 1.1 | eb0c669 (documents in 155b886) | The probe's hold trim; the eco revision as a full-layer change | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.2 | b4ea11c | Spare cells at every level, the kept logic of the late change, the eco revision as a metal-only change, release shares 200 / 420 ps | yes: clean-checkout `make signoff` and release bars on all five configurations |
 | 1.3 | d334b13 | Scan chains along the clock tree, routed hold trim at every level, bank macros clocked earlier, spare pools by rule, outlines derived again: banks 53.568 um, probe 112.752 um, die 389.88 x 194.94 um | yes: clean-checkout `make signoff` and release bars on all five configurations |
-| 1.4 | cfa6a84 (records in f91fc2b) | The high-speed grade (1.125 GHz): two grades on one set of layouts built at 888.888 ps, each grade's configurations, design descriptions and port budgets; port buffers restored after repair, AXI4-Lite outputs on delay cells, the top's other output buffers sized back to buffers | not yet: whole runs of all ten configurations passed on its layouts; the clean-checkout `make signoff` of f91fc2b lost two runs to the memory limit, and neither it (at cfa6a84) nor the release bars have been run again |
+| 1.4 | cfa6a84 (records in f91fc2b) | The high-speed grade (1.125 GHz): two grades on one set of layouts built at 888.888 ps, each grade's configurations, design descriptions and port budgets; port buffers restored after repair, AXI4-Lite outputs on delay cells, the top's other output buffers sized back to buffers | yes: clean-checkout `make signoff` of cfa6a84 and release bars on all ten configurations (runs/2026-12-26-release-1.4.rst) |
 
 | Work item | State |
 |---|---|
@@ -67,7 +66,7 @@ Releases are named by commit in the following table.
 | The flow's period a variable; default 888.888 ps once both grades passed | landed (`CLK_PERIOD`) |
 | Re-closure of both revisions at 888.888 ps | landed: all ten configurations SIGNOFF PASS with --record, every project check passed at both grades |
 | Figures before and after, documents, views of both grades | landed: record sections 4 and 5; specification 7.8; integration notes; SDC views under sdc/1g0625 and sdc/hs |
-| Release 1.4 | open: clean-checkout `make signoff` of cfa6a84 and `signoff run --release` on all ten configurations not yet run (the run of f91fc2b lost two partition runs to the memory limit) |
+| Release 1.4 | landed: clean-checkout `make signoff` of cfa6a84 passed (ten SIGNOFF PASS, every project check) and `signoff run --release` gave SIGNOFF PASS on all ten configurations |
 
 Weaknesses that remain, each written down where it belongs:
 
@@ -146,7 +145,7 @@ runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Specification | 1.0625 GHz (941.176 ps) | 1.125 GHz (888.888 ps) | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | slack >= 0 | rsq_bank +11.5 ps, rsq_probe +6.9 ps, rsq_top +75.4 ps (sign-off, partitions by their views); flat +63.9 ps | rsq_bank +11.5 ps, rsq_probe +6.9 ps, rsq_top +23.1 ps; flat +13.8 ps | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | slack >= 0 | rsq_bank +11.5 ps, rsq_probe +6.9 ps, rsq_top +75.4 ps (sign-off, partitions by their views); flat +48.0 ps | rsq_bank +11.5 ps, rsq_probe +6.9 ps, rsq_top +23.1 ps; flat +13.4 ps | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
 | Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +7.7 ps, rsq_probe +2.8 ps, rsq_top +11.8 ps (sign-off); flat +7.4 ps at FF in both modes | the same | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
 | Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 515.9 ps, clk_axi 524.5 ps, skew 72.5 ps at SS; 286.6 ps and 48.0 ps at FF | the same | make flat-clock |
 | Release loop | one cycle | at least +162.7 ps through the loop and +106.6 ps on the same-line compare, flat, at SS | at least +110.4 ps and +54.3 ps | make flat-timing-final-1g0625, flat-timing-final-hs |
