@@ -130,4 +130,5 @@ after make signoff).
 5 Continuous Integration
 ========================
 
-.ci/run had not yet run on a clean clone of this record's commit when it was written.
+.ci/run passed 15 of 15 steps on a clean clone of commit 4b57a95 (this record's
+first commit) with an empty HOME, in 17 min 11 s.

@@ -111,6 +111,12 @@ Weaknesses that remain, each written down where it belongs:
 - The constraints fall back to the 1.0625 GHz grade's period (941.176 ps)
   where neither a configuration nor make sets CLK_PERIOD; make always sets it
   (888.888 ps by default), and the hand-off SDC views name each grade's.
+- make signoff's three sign-off runs at a time took about 38 GB of the
+  machine's 47 GB while three probe runs timed their corners together (seen
+  in release 1.4's clean run): a machine with less memory needs a lower
+  `SIGNOFF_PARALLEL`. `make signoff-release` as a target was not run for
+  release 1.4; its release bars were run by hand (record of release 1.4's
+  sign-off, section 4).
 - The design has 107,373 placed cells, 6% under the requirements' "about
   114,000", mostly because delay cells were taken out in release 1.3.
 - The probe's own equivalence target (`make equiv-rsq_probe`) compares the
