@@ -67,8 +67,10 @@ module rsq_clock_reset (
   // Divider and phase
   // --------------------------------------------------------------------------
   // The divider stops low only while both resets are asserted. The phase
-  // flop follows the same equation, so it is 1 in the clk cycle that starts
-  // with a rising edge of clk_axi, and it is the only copy used as data.
+  // flop loads the divider's next value, so from the first clk edge on it
+  // equals div_q whatever the start state: it is 1 in the clk cycle that
+  // starts with a rising edge of clk_axi, and it is the only copy used as
+  // data.
   logic divider_stop;
 
   assign divider_stop = !rst_core_sync_n && !rst_axi_sync_n;
@@ -79,7 +81,7 @@ module rsq_clock_reset (
       axi_phase <= 1'b0;
     end else begin
       div_q     <= !div_q;
-      axi_phase <= !axi_phase;
+      axi_phase <= !div_q;
     end
   end
 
@@ -125,11 +127,13 @@ module rsq_clock_reset (
   end
 
   // The constraints give the output enable's paths into clk_axi two clk
-  // cycles; this holds that it changes only at rising edges of clk_axi
+  // cycles. At every clk edge from the second on at which div_q is high, a
+  // falling edge of clk_axi, the enable keeps its value.
   enable_on_axi_edge : assert property (@(posedge clk_core) disable iff (divider_stop !== 1'b0)
-    $changed(axi_outputs_enable) |-> !$past(axi_phase));
+    1'b1 |=> !div_q || axi_phase || axi_outputs_enable == !axi_reset_request);
 
-  phase_follows_divider : assert property (@(posedge clk_core) disable iff (divider_stop !== 1'b0)
-    $past(divider_stop) === 1'b0 && $past(div_q) == $past(axi_phase) |-> div_q == axi_phase);
+  // From the second clk edge on, whatever the start state and the resets
+  phase_is_divider : assert property (@(posedge clk_core)
+    1'b1 |=> axi_phase === div_q);
 
 endmodule

@@ -98,7 +98,9 @@ module rsq_probe_wait_queue
   assign enqueue = p3_valid && (p3_wait_way || p3_wait_behind);
   assign fresh   = enqueue && !p3_queued;
   assign target  = p3_queued ? p3_entry : free_index;
-  assign entered = fresh;
+  // Every decision that queues a store is an entry into the wait queue, a
+  // released store that waits again included
+  assign entered = enqueue;
 
   // The entry written at the end of this cycle holds the P3 line
   always_comb begin
