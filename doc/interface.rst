@@ -210,10 +210,15 @@ increments modulo 256.
 
 The block returns one credit for each store that leaves its window slot into a
 combining entry, and one for each store dropped as a sequence error. Each lane
-returns at most one credit per cycle. A credit for a released store goes first.
-Credits for dropped stores wait in a counter per source and go out, lowest local
-source first, in cycles in which the bank has no released store to judge. They
-are therefore delayed while the bank releases a store in every cycle.
+returns at most one credit per cycle. A credit for a released store goes first,
+at a fixed delay after the store leaves its slot, so credits for released
+stores go out in the bank's release order. Credits for dropped stores wait in a
+counter per source and go out, lowest local source first, in cycles in which
+the bank has no released store to judge. They are therefore delayed while the
+bank releases a store in every cycle. With no released store to judge, a
+dropped store's credit goes out 6 cycles after the store's link transfer. A
+sender that uses a credit from the cycle after its pulse sustains one store per
+cycle from one source.
 
 A store whose sequence number lies in the window is held until the stores
 before it have arrived, and then released in sequence order. The block has no
@@ -321,6 +326,7 @@ ALLOC    Every miss to the line offered on the memory port in cycle h+3 or
 FILL     Nothing beyond the ACKs before it
 EVICT    Every WRITE to the way offered in cycle h+3 or earlier has been accepted
          by l2_wu_ready (the channel is in order)
+Reserved Nothing beyond the ACKs before it (op 3)
 ======== ==========================================================================
 
 The guarantees that follow from these rules, and that the L2 relies on, are as
@@ -420,12 +426,13 @@ invalid. Stores, updates and commands in flight when the reset is asserted are
 lost.
 
 While the core is in reset, lnk_ready, l2_tu_ready, lnk_credit_valid,
-l2_wu_valid and mem_valid are 0, counters read 0, and STATUS.INIT_DONE reads 0.
+l2_wu_valid and mem_valid are 0, counters read 0, and STATUS.INIT_DONE reads 0,
+from the times given in section 8.5.
 The AXI4-Lite slave keeps working, and CTRL and ECC_INJECT keep their values.
 An armed ECC_INJECT mask stays armed and is used by the first ALLOC, FILL or
-EVICT after the clearing pass. A mask that an update used in the last cycles
-before the core reset may stay armed and be used again after the pass, because
-the probe's report of its use can be lost in the reset.
+EVICT after the clearing pass. A mask used by an update transferred in the 8
+cycles before rst_core_n falls may stay armed and be used again after the pass,
+because the probe's report of its use can be lost in the reset.
 
 After the reset, lnk_ready rises first and stores are taken into the windows at
 once. The clearing pass of 256 cycles follows. When it is done, l2_tu_ready
@@ -437,8 +444,9 @@ so the first command leaves after that.
 
 An AXI4-Lite reset (rst_axi_n low) clears the AXI4-Lite slave, CTRL and
 ECC_INJECT and the counters' high-word shadows. A transfer in progress is dropped
-without a response, so the AXI4-Lite master must be reset with rst_axi_n. The
-reset does not touch store traffic or the counters. clk_axi keeps running. While
+without a response, so the AXI4-Lite master must be reset with rst_axi_n. A
+counter clear whose write is in progress may or may not be applied. The reset
+does not touch store traffic or the counters. clk_axi keeps running. While
 the AXI4-Lite domain is in reset its ready and valid outputs are 0. CTRL returns
 to its reset value (COMBINE_EN and HOLD_EN at 1), which reaches the banks and the
 arbiter as a CTRL write would (section 9.2). An armed ECC_INJECT mask is
@@ -458,7 +466,8 @@ every clk_axi register sees its reset.
 -----------------
 
 clk_axi_phase is registered on clk and is 1 in the clk cycle that starts with
-a rising edge of clk_axi. A master that samples it with clk therefore sees 1 at
+a rising edge of clk_axi, after any sequence of resets and from any start
+state. A master that samples it with clk therefore sees 1 at
 the clk edges that are falling edges of clk_axi, and the clk edge after such an
 edge is a rising edge of clk_axi. The sequence is given in the following
 table, for a rising edge of clk_axi at clk edge k.
@@ -490,7 +499,9 @@ Event                                                         Bound
 rst_core_n low                                                at least 16 cycles
 rst_axi_n low                                                 at least 16 cycles
 rst_core_n falls to lnk_ready, l2_tu_ready, lnk_credit_valid, within 8 cycles
-l2_wu_valid and mem_valid at 0
+l2_wu_valid and mem_valid at 0, and to the counters and
+STATUS.INIT_DONE at 0 for a read whose AR transfer comes that
+late
 rst_axi_n falls to the AXI4-Lite ready and valid outputs at 0 within 8 cycles
 rst_core_n rises to lnk_ready at 1                            within 8 cycles
 rst_core_n rises to l2_tu_ready at 1 and STATUS.INIT_DONE     at least 256, at most
@@ -556,7 +567,9 @@ A write to ECC_INJECT loads the mask, and arms it if it is non-zero. The probe
 XORs the armed mask into the tag word that the next ALLOC, FILL or EVICT
 writes, in that update's own way, and then disarms it. A reserved update writes
 no word and leaves the mask armed. One set bit gives a correctable error
-and two set bits an uncorrectable one. ECC_INJECT reads the mask while armed and
+and two set bits an uncorrectable one. The mask changes only the stored word,
+so a store held in the pipeline across the update's read cycle takes the
+update's state without it (section 10.3). ECC_INJECT reads the mask while armed and
 0 otherwise. The timing is as follows.
 
 1. The mask is used by the first ALLOC, FILL or EVICT transferred 4 or more
@@ -669,8 +682,14 @@ word of its own way. The outcome is as follows.
    pending. It is ACKed like any FILL and writes the way as invalid and not
    pending with l2_tu_tag, XORed with an armed ECC_INJECT mask, which it uses
    up. Stores that wait on the way are looked up again, and they and every
-   later store to the line leave as misses on the memory port until the next
-   ALLOC of the way, although the L2 holds the line valid.
+   later store to the line that reads the set after the FILL's write cycle
+   leave as misses on the memory port until the next ALLOC of the way,
+   although the L2 holds the line valid. A store held in the pipeline across
+   the read cycle of an update takes that update's state from its fields,
+   without the mask, and a later FILL keeps that valid bit for it. Such a
+   store (for example one held behind l2_wu_ready across a masked ALLOC and
+   the FILL onto that word) may leave as a WRITE or MERGE to the way, which
+   the L2 holds valid with that tag.
 
 The copy is not scrubbed otherwise. A word with an error counts again at every
 lookup of its set until an update to its way rewrites it.
@@ -716,7 +735,9 @@ testbench must accept both.
        is free.
    * - A store arriving at a bank in the cycle in which its line's entry is
        granted
-     - It merges into the release register and leaves with the entry.
+     - If the granted entry is the bank's newest, the store merges into the
+       release register and leaves with the entry. Otherwise it opens a new
+       entry and leaves in its own command after the newer entries.
    * - A store and a tag update on one set
      - The update takes the tag macros. For an update transferred in cycle h,
        a store first offered in h+3 or earlier does not see the update, and a

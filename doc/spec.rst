@@ -79,9 +79,11 @@ generated from clk, divided by two, on the output of u_clk_axi_mux. Paths
 between clk and clk_axi are synchronous and are timed. The one exception among
 them is given in section 7.7.
 
-The output clk_axi_phase is a clk flip-flop that holds the same value as div_q.
-It is 1 during the clk cycle that starts with a rising edge of clk_axi and is 0
-while the divider is stopped. Its use by an AXI4-Lite master is given in the
+The output clk_axi_phase is a clk flip-flop (axi_phase) that loads the
+divider's next value, so from the first clk edge it holds the same value as
+div_q whatever the start state and the order of the resets. It is 1 during the
+clk cycle that starts with a rising edge of clk_axi and is 0 while the divider
+is stopped. Its use by an AXI4-Lite master is given in the
 Interface Specification, section 8.4.
 
 2.2 Resets
@@ -198,7 +200,9 @@ other store opens a new entry. With CTRL.COMBINE_EN at 0 every store opens a
 new entry. The oldest entry is presented to the arbiter (present_valid,
 present_line, both from flip-flops) as soon as it holds a store, and keeps
 merging until it is granted. On a grant the entry moves into the release
-register, merged with a same-line store that enters in the grant cycle. The
+register. If it is the bank's newest entry, a same-line store that enters in
+the grant cycle is merged with it there, and otherwise such a store opens a new
+entry and leaves after the newer ones. The
 release register drives the release outputs for exactly one cycle and drives
 zeros otherwise. The wide data registers of the entries and of the release
 register are clock-gated. A bank sustains one store per cycle at every
@@ -372,8 +376,9 @@ P3 in that cycle. An entry queued behind an older store to the same line that
 is released or back in the pipeline is released too, also when it joins after
 the FILL while that older store is still held. Released stores enter P1 ahead of
 P0, one per cycle and oldest first, and keep their entries until their new
-decision, which may queue them again. After a fill they become WRITEs, and after
-the FILL that ends an eviction they become misses.
+decision, which may queue them again. Every decision that queues a store counts
+in WAITS, a second one included. After a fill they become WRITEs, and after the
+FILL that ends an eviction they become misses.
 
 The base revision already computes alloc_ack_outstanding(set, way). It is 1
 while an ALLOC of that set and way is in its read cycle or write cycle, in the
@@ -479,6 +484,10 @@ table.
      - invalid, pending, tag kept
      - every earlier WRITE to the way has been accepted, which follows from
        the in-order l2_wu register
+   * - reserved (op 3)
+     - none (always a protocol error)
+     - unchanged
+     - nothing beyond the ACKs before it
 
 A FILL after an ALLOC makes the way valid, and a FILL after an EVICT leaves it
 invalid, which ends the eviction. The L2 reads a line from memory for an ALLOC
@@ -506,7 +515,12 @@ mask, which it uses up. Its ACK waits for nothing, as for any FILL.
 Stores that wait on the way are released at t as by any FILL, look up again,
 find the way invalid and leave as misses, and so does every later store to the
 line until the way is allocated again. The copy keeps the way invalid rather
-than guessing its valid bit, so no WRITE goes to a way whose state was lost.
+than guessing its valid bit, so no store that reads the set after the FILL's
+write cycle is sent as a WRITE to a way whose state was lost. A store held in
+P2 or P3 in the read cycle of an update takes the update's state from its
+fields without the mask (section 5.2), and a later FILL's forward keeps that
+valid bit. Such a store may leave as a WRITE or MERGE to the way, which the L2
+holds valid with that tag.
 
 5.2 Ordering Point and Forwarding
 ---------------------------------
@@ -646,8 +660,8 @@ sustained traffic to distinct lines without backpressure, with tag updates
 running. It prints the lines FIGURE stores_per_kcycle and FIGURE
 probes_per_kcycle. The second counts stores that leave the probe (WRITEs and
 memory writes) per 1000 cycles not taken by tag updates. Both must be at least
-1000. The run then repeats the measurement with traffic from the sources of one
-bank only and from one source only.
+1000. The run then repeats the measurement, without tag updates, with traffic
+from the sources of one bank only and from one source only.
 
 The measured figures are given in the following table. They come from the
 workload run at COMBINE_ENTRIES 2 (make bench) and at 1 and 3 (make
