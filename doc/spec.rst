@@ -1634,6 +1634,9 @@ also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
        held for 10 to 24 cycles around the store. Four updates unanswered
        behind a held l2_wu_ready. Long stalls of each port and of both, and
        random and bursty ready patterns, under full traffic and updates.
+       Five rounds of a store that waits on an evicted way, is released by
+       the FILL and waits again on the ALLOC two cycles later, behind a held
+       l2_wu_ready, with WAITS exact (two for each round).
    * - sequence_errors
      - Stores ahead of the window and behind the head from every source, a
        duplicate of a store held behind a missing one, errors beside full
@@ -1684,13 +1687,22 @@ also built at COMBINE_ENTRIES 1 and 3 by make bench-combine.
        at rising edges of scan_clk and each axi_rvalid of a held read stream
        must last one scan_clk period, followed by both resets with the first
        read offered as they end.
+   * - reset_alone
+     - Eight rounds of the two resets applied alone at the minimum length, 5
+       to 12 cycles apart, in both orders, never together, with CTRL and
+       ECC_INJECT changed before them and the registers, counters and traffic
+       checked after them.
 
 Every run checks the stores against the reference model (order per source and
 line, data, the final image of the L2 and memory, and the counters when the
 block is quiet), the handshake rules and reset bounds of the Interface
 Specification, and the RTL's concurrent assertions. The testbench fails an
 isolated store slower than 12 cycles and an L2 with more than four updates
-unanswered.
+unanswered. The project's own builds also check in every cycle after the
+first reset that clk_axi_phase is 1 exactly in the clk cycles that start with
+a rising edge of clk_axi. The sign-off bench does not reach inside the design,
+so it leaves this check out, and it runs every run of the table but
+reset_alone.
 
 The following cases are not yet covered by any run.
 
@@ -1716,8 +1728,9 @@ Top global route (make              Overflow in every band, channel and strip of
 check-groute-top)
 Four-state runs (make               reset_joint and axi in four-state simulation, failing
 bench-four-state)                   any control output that is unknown after reset, and
-                                    random and axi from six random start states (make
-                                    bench-random-start); make bench-four-state-selftest
+                                    random, axi and reset_alone from six random start
+                                    states (make bench-random-start), with the design's
+                                    assertions; make bench-four-state-selftest
                                     and make bench-random-start-selftest each remove one
                                     reset in a copy of the RTL and expect a failure
 Scan shift (make scan-shift)        A pseudo-random stream through each of the 16 chains
@@ -1761,17 +1774,19 @@ frozen check holds the pins, outline, clock tree and placement as well.
 The four-state runs start from all-unknown state and are judged from the
 eighth cycle of each reset on. They leave out lnk_credit_source, the data
 outputs, the AXI4-Lite read data and responses and scan_out, the resets of
-one domain alone, and the cycles after a scan shift. Simulation of RTL takes
+one domain alone (without a joint reset the divider stays unknown), and the
+cycles after a scan shift. Simulation of RTL takes
 the else branch of an if on an unknown reset, so a register whose reset is
 lost can pass these runs unseen when it drives no checked output.
 
 The random-start runs cover that case. Before the first reset, every flip-flop
 and memory bit of rsq_top takes a two-state value drawn from the start seed
-(1 to 6). The normal reset is then applied, and the runs check stores, credits
-and counters against the reference model as every run does. They leave out the
-design's concurrent assertions, because phase_follows_divider looks back
-across the first clock edge, before any reset, and fails there from about half
-of the start states. The four-state and compiled runs keep the assertions. The
+(1 to 6). The runs random and axi then apply the normal joint reset, and
+reset_alone applies the resets only ever alone, so that no joint reset clears
+the divider and its phase flop. The runs check stores, credits, counters and
+clk_axi_phase as every run does, with the design's concurrent assertions on.
+Starts 2 and 5 leave div_q and the phase flop apart with the divider running,
+one of each polarity, and the runs fail if no start does. The
 self-test removes the reset of the banks' error_found_q, which feeds the error
 credits. Both four-state runs pass that copy, and the random-start runs must
 fail on it with a credit that no store explains. A random start shows a lost

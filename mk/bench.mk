@@ -36,12 +36,15 @@ BENCH_RUNS    := test=workload \
                  test=axi \
                  test=reset_core \
                  test=reset_axi \
-                 test=reset_joint
+                 test=reset_joint \
+                 test=reset_alone
 
-# The sign-off check builds the bench with plain Verilator, so these runs do too
+# The sign-off check builds the bench with plain Verilator, so these runs do too.
+# Only these runs read clk_axi inside the design, which the sign-off bench may not.
 BENCH_VERILATOR ?= verilator
+BENCH_DEFINES   := +define+RSQ_TB_CLK_AXI
 BENCH_FLAGS     := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-                   --top-module $(BENCH_TOP) -j $(THREADS)
+                   --top-module $(BENCH_TOP) -j $(THREADS) $(BENCH_DEFINES)
 
 # ---- behavioural models of the three kit cells in the RTL -------------------
 # The sign-off tool brings its own; these stand in for runs outside it.
@@ -149,20 +152,26 @@ endef
 # A four-state run starts from all-unknown, and an if on an unknown takes its
 # else branch, so a lost reset can pass it unseen. These runs draw a two-state
 # value for every flip-flop and memory bit of rsq_top from each seed, apply the
-# normal reset and check the traffic and registers against the reference model.
-BENCH_RANDOM_START_RUNS  := test=random,seed=1 test=axi
+# resets together (random, axi) or only ever alone (reset_alone) and check the
+# traffic and registers against the reference model. The design's assertions
+# stay on.
+BENCH_RANDOM_START_RUNS  := test=random,seed=1 test=axi test=reset_alone
 BENCH_RANDOM_START_SEEDS := 1 2 3 4 5 6
 BENCH_RANDOM_START_DIR   := $(BENCH_DIR)/random_start
 BENCH_RANDOM_START_COUNT := $(words $(foreach seed,$(BENCH_RANDOM_START_SEEDS),$(BENCH_RANDOM_START_RUNS)))
 
-# The design's assertions are left out of these runs, because
-# phase_follows_divider looks back with $past across the first clock edge,
-# before any reset, and fails there from about half of the start states. The
-# four-state and compiled runs keep them.
+# Only a start with the divider and its phase flop apart, and with the divider
+# running through the first clk edges, tests that the phase flop follows the
+# divider when no joint reset comes. Starts 2 and 5 are such starts (one of
+# each polarity). The seeds' draw can move when registers are added, so the
+# runs count these starts and fail without one.
+BENCH_PHASE_APART := start state: div_q \(0 axi_phase 1\|1 axi_phase 0\), divider running
+
 # Runs every random-start test from every seed on the file list in folder $(1)
-# and counts the passes in the shell variable passed
+# and counts the passes in the shell variable passed, and the starts with the
+# phase apart in apart
 define bench_random_start_runs
-	passed=0; \
+	passed=0; apart=0; \
 	for seed in $(BENCH_RANDOM_START_SEEDS); do \
 	    for run in $(BENCH_RANDOM_START_RUNS); do \
 	        log=$(1)/$$run.start$$seed.log; \
@@ -171,6 +180,7 @@ define bench_random_start_runs
 	            $$args $(BENCH_PERIOD) > $$log 2>&1; \
 	        status=$$?; \
 	        if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then passed=$$((passed + 1)); verdict=pass; else verdict=FAIL; fi; \
+	        if grep -q '$(BENCH_PHASE_APART)' $$log; then apart=$$((apart + 1)); fi; \
 	        printf '%-28s start %-4s %s\n' "$$run" $$seed $$verdict; \
 	    done; \
 	done
@@ -179,23 +189,25 @@ endef
 .PHONY: bench-random-start
 bench-random-start: $(BENCH_CELLS)
 	@mkdir -p $(BENCH_RANDOM_START_DIR)
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_RANDOM_START_DIR)/files.f
+	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_RANDOM_START_DIR)/files.f
 	@$(call bench_random_start_runs,$(BENCH_RANDOM_START_DIR)); \
-	printf 'bench-random-start: %d of %d runs passed\n' $$passed $(BENCH_RANDOM_START_COUNT); \
-	test $$passed -eq $(BENCH_RANDOM_START_COUNT)
+	printf 'bench-random-start: %d of %d runs passed, %d starts with the phase apart\n' \
+	    $$passed $(BENCH_RANDOM_START_COUNT) $$apart; \
+	test $$passed -eq $(BENCH_RANDOM_START_COUNT) && test $$apart -gt 0
 
 # The four-state check includes the random-start runs, which take seconds
 .PHONY: bench-four-state
 bench-four-state: $(BENCH_CELLS)
 	@mkdir -p $(BENCH_FOUR_STATE_DIR) $(BENCH_RANDOM_START_DIR)
-	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_FOUR_STATE_DIR)/files.f
+	@printf '%s\n' $(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_FOUR_STATE_DIR)/files.f
 	@cp $(BENCH_FOUR_STATE_DIR)/files.f $(BENCH_RANDOM_START_DIR)/files.f
 	@$(call bench_four_state_runs,$(BENCH_FOUR_STATE_DIR)); \
 	four_state=$$passed; \
 	$(call bench_random_start_runs,$(BENCH_RANDOM_START_DIR)); \
-	printf 'bench-four-state: %d of %d four-state runs and %d of %d random-start runs passed\n' \
-	    $$four_state $(words $(BENCH_FOUR_STATE_RUNS)) $$passed $(BENCH_RANDOM_START_COUNT); \
-	test $$four_state -eq $(words $(BENCH_FOUR_STATE_RUNS)) && test $$passed -eq $(BENCH_RANDOM_START_COUNT)
+	printf 'bench-four-state: %d of %d four-state runs and %d of %d random-start runs passed, %d starts with the phase apart\n' \
+	    $$four_state $(words $(BENCH_FOUR_STATE_RUNS)) $$passed $(BENCH_RANDOM_START_COUNT) $$apart; \
+	test $$four_state -eq $(words $(BENCH_FOUR_STATE_RUNS)) && test $$passed -eq $(BENCH_RANDOM_START_COUNT) \
+	    && test $$apart -gt 0
 
 # ---- four-state self-test ------------------------------------------------------
 # Each bad input is a copy of the RTL with the reset of one register that
@@ -225,7 +237,7 @@ define bench_bad_input
 	cp $(BENCH_RTL) $$folder/rtl/; \
 	sed -i "0,/$(bad_line_$(1))/{//d}" $$folder/rtl/$(bad_file_$(1)); \
 	removed=$$(diff rtl/$(bad_file_$(1)) $$folder/rtl/$(bad_file_$(1)) | grep -c '^<'); \
-	printf '%s\n' $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
 	if [ "$$removed" -ne 1 ]; then \
 	    echo "$(1): the copy of $(bad_file_$(1)) lost $$removed lines, not one"; \
 	else \
@@ -255,7 +267,7 @@ bench-random-start-selftest: $(BENCH_CELLS)
 	cp $(BENCH_RTL) $$folder/rtl/; \
 	sed -i "0,/$(bad_line_error_found)/{//d}" $$folder/rtl/$(bad_file_error_found); \
 	removed=$$(diff rtl/$(bad_file_error_found) $$folder/rtl/$(bad_file_error_found) | grep -c '^<'); \
-	printf '%s\n' $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
+	printf '%s\n' $(BENCH_DEFINES) $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
 	if [ "$$removed" -ne 1 ]; then \
 	    echo "error_found: the copy of $(bad_file_error_found) lost $$removed lines, not one"; exit 1; \
 	fi; \

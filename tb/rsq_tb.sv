@@ -147,6 +147,43 @@ module rsq_tb;
   end
 
   // ==========================================================================
+  // clk_axi inside the design
+  // ==========================================================================
+  // The project's own builds define RSQ_TB_CLK_AXI, so that clk_axi_phase is
+  // checked against clk_axi in every cycle. The sign-off bench must not reach
+  // inside the design, so there the check is off.
+  logic clk_axi;
+  bit   clk_axi_read;
+
+`ifdef RSQ_TB_CLK_AXI
+  assign clk_axi      = dut.clk_axi;
+  assign clk_axi_read = 1'b1;
+
+  // The start state of the divider and its phase flop, and whether the
+  // synchronizers' own start stops the divider in the first three clk edges,
+  // which clears both. The random-start runs count the starts that leave the
+  // two apart with the divider running.
+  initial begin
+    logic divider_start;
+    logic phase_start;
+    bit   stopped;
+    #0.1;
+    divider_start = dut.u_clock_reset.div_q;
+    phase_start   = dut.u_clock_reset.axi_phase;
+    stopped       = dut.u_clock_reset.divider_stop === 1'b1;
+    repeat (2) begin
+      @(negedge clk);
+      stopped |= dut.u_clock_reset.divider_stop === 1'b1;
+    end
+    $display("start state: div_q %b axi_phase %b, divider %s in the first clk cycles", divider_start, phase_start,
+             stopped ? "stopped" : "running");
+  end
+`else
+  assign clk_axi      = 1'b0;
+  assign clk_axi_read = 1'b0;
+`endif
+
+  // ==========================================================================
   // Pins to and from the testbench classes
   // ==========================================================================
   rsq_tb_env env;
@@ -175,6 +212,8 @@ module rsq_tb;
     env.pins.axi_rdata         = axi_rdata;
     env.pins.axi_rresp         = axi_rresp;
     env.pins.clk_axi_phase     = clk_axi_phase;
+    env.clk_axi                = clk_axi;
+    env.clk_axi_read           = clk_axi_read;
   endfunction
 
   function automatic void apply();
@@ -256,6 +295,7 @@ module rsq_tb;
       "reset_core":      control.reset_core();
       "reset_axi":       control.reset_axi();
       "reset_joint":     control.reset_joint();
+      "reset_alone":     control.reset_alone();
       "way_states":      control.way_states();
       "test_mode":       control.test_mode();
       default: begin
@@ -276,6 +316,15 @@ module rsq_tb;
     end
     env = new(seed, test);
     env.verbose = $test$plusargs("verbose");
+
+    // Every other test applies both resets from time 0. Here the core reset
+    // starts alone, because both pins low at the first clk edges would stop
+    // the divider and clear the start state of its phase flop.
+    if (test == "reset_alone") begin
+      env.axi_reset_request = 1'b1;
+      env.pins.rst_axi_n    = 1'b1;
+    end
+
     scan_mode = 1'b0;
     scan_en   = 1'b0;
     scan_in   = '0;

@@ -425,6 +425,89 @@ class rsq_tb_control_tests;
   endtask
 
   // ==========================================================================
+  // Resets alone, never both at once
+  // ==========================================================================
+
+  // rsq_tb holds rst_axi_n high from time 0, so the core reset of round 0 is
+  // alone from the start. Each reset lasts the minimum 16 cycles, the second
+  // starting 5 to 12 cycles after the first ends, and the order alternates.
+  // The divider never stops, so clk_axi_phase keeps whatever phase the start
+  // state gave it. CTRL and ECC_INJECT are changed before the resets and must
+  // be back at their reset values after them.
+  task automatic reset_alone();
+    int hit_latency;
+    int miss_latency;
+    int gap;
+    int first;
+    int release_cycle;
+    bit axi_first;
+
+    for (int round = 0; round < 8; round++) begin
+      axi_first = round % 2 == 1;
+      gap       = 5 + round;
+      if (round > 0) begin
+        env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'h2);
+        env.write_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0000_0100);
+        env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h3);
+      end
+
+      if (axi_first) begin
+        axi_alone(first, release_cycle);
+        env.cycles(gap);
+        env.reset_core();
+      end else begin
+        env.reset_core();
+        env.cycles(gap);
+        axi_alone(first, release_cycle);
+      end
+      env.axi_wait(first, "the first read after an AXI reset alone");
+      check_first_access(first, release_cycle, "an AXI reset alone");
+      if (axi.requests[first].read_data !== 32'h3) begin
+        model.fail($sformatf("CTRL reads %08h after an AXI reset alone", axi.requests[first].read_data));
+      end
+
+      // registers after both resets
+      env.wait_init();
+      env.check_register(rsq_tb_env::STATUS_ADDRESS, 32'h1);
+      env.check_no_waits($sformatf("after the resets alone of round %0d", round));
+      env.check_register(rsq_tb_env::ID_ADDRESS, rsq_tb_env::ID_VALUE);
+      env.check_register(rsq_tb_env::ECC_INJECT_ADDRESS, 32'h0);
+      env.check_register(rsq_tb_env::CTRL_ADDRESS, 32'h3);
+      env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'h0, 4'b1110);
+      env.check_register(rsq_tb_env::CTRL_ADDRESS, 32'h3);
+      env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'(round % 4));
+      env.check_register(rsq_tb_env::CTRL_ADDRESS, 32'(round % 4));
+      env.write_register(rsq_tb_env::CTRL_ADDRESS, 32'h3);
+      env.check_counters($sformatf("after the resets alone of round %0d", round));
+
+      // traffic, then the counters
+      if (round == 0) begin
+        env.latency_check(hit_latency, miss_latency);
+      end
+      background_traffic(1'b1);
+      env.cycles(200);
+      background_traffic(1'b0);
+      env.wait_quiet(3000, $sformatf("traffic after the resets alone of round %0d", round));
+      env.check_counters($sformatf("after traffic in round %0d", round));
+    end
+    if (env.divider_cycles != env.cycle) begin
+      model.fail($sformatf("both resets were low together in cycle %0d", env.cycle - env.divider_cycles));
+    end
+    env.finish();
+  endtask
+
+  // The AXI reset alone, with a read of CTRL offered as it ends
+  task automatic axi_alone(output int first, output int release_cycle);
+    env.axi_reset_request = 1'b0;
+    env.cycles(rsq_tb_env::RESET_CYCLES - 1);
+    first = axi.read(rsq_tb_env::CTRL_ADDRESS);
+    env.cycles(1);
+    env.axi_reset_request = 1'b1;
+    env.resets_applied++;
+    release_cycle = env.cycle;
+  endtask
+
+  // ==========================================================================
   // Updates into a store held in P3
   // ==========================================================================
   task automatic way_states();

@@ -53,6 +53,10 @@ class rsq_tb_env;
   int            recovery_rises;
   logic          phase_before;
   int            resets_applied;
+  logic          clk_axi;
+  logic          clk_axi_before;
+  bit            clk_axi_read;
+  bit            phase_wrong;
 
   // ---- previous cycle -------------------------------------------------------------
   bit            previous_update_handshake;
@@ -105,6 +109,10 @@ class rsq_tb_env;
     recovery_rises     = 0;
     phase_before       = 1'b0;
     resets_applied     = 0;
+    clk_axi            = 1'bx;
+    clk_axi_before     = 1'bx;
+    clk_axi_read       = 1'b0;
+    phase_wrong        = 1'b0;
     previous_update_handshake = 1'b0;
     write_waiting      = 1'b0;
     memory_waiting     = 1'b0;
@@ -215,6 +223,26 @@ class rsq_tb_env;
       recovery_rises++;
     end
     phase_before = pins.clk_axi_phase;
+    check_phase();
+  endfunction
+
+  // clk_axi_phase against clk_axi itself, where the bench can read it. A
+  // wrong stretch is reported once, at its start.
+  function void check_phase();
+    logic rise;
+    rise = clk_axi === 1'b1 && clk_axi_before === 1'b0;
+    if (clk_axi_read && (core_reset_seen || axi_reset_seen) && !$isunknown({clk_axi, clk_axi_before})) begin
+      if (pins.clk_axi_phase !== rise) begin
+        if (!phase_wrong) begin
+          model.fail($sformatf("clk_axi_phase is %b in a clk cycle that starts with %s",
+                               pins.clk_axi_phase, rise ? "a rising edge of clk_axi" : "no rising edge of clk_axi"));
+        end
+        phase_wrong = 1'b1;
+      end else begin
+        phase_wrong = 1'b0;
+      end
+    end
+    clk_axi_before = clk_axi;
   endfunction
 
   // ---- core ports ---------------------------------------------------------------

@@ -241,6 +241,94 @@ class rsq_tb_update_tests;
   endtask
 
   // ==========================================================================
+  // A released store that waits a second time
+  // ==========================================================================
+
+  // The FILL that ends an eviction releases the store, and an ALLOC of the
+  // same line in the same way two cycles later catches it at its second
+  // lookup, so it is queued again and leaves as a WRITE after that ALLOC's
+  // FILL. l2_wu_ready is held low across both decisions, because in the eco
+  // revision an accepted ALLOC ACK would make the second one a MERGE.
+  task automatic wait_twice(int rounds);
+    localparam logic [31:0] LINE   = 32'h88cd_78f7;
+    localparam int          WAY    = 4;
+    localparam int          SOURCE = 51;
+    rsq_tb_store store;
+    longint waits_start;
+    longint waits_before;
+    longint waits_after;
+    longint waits_end;
+    longint writes_before;
+    int way;
+
+    env.wait_quiet(2000, "wait-twice set-up");
+    if (model.way_state[LINE[7:0]][WAY] != rsq_ref_model::WAY_INVALID) begin
+      env.make_absent({model.way_tag[LINE[7:0]][WAY], LINE[7:0]});
+    end
+    if (model.way_of_line(LINE) >= 0) begin
+      env.make_absent(LINE);
+    end
+    env.make_resident(LINE, way, WAY);
+    env.read_counter(rsq_ref_model::WAITS, waits_start);
+
+    for (int round = 0; round < rounds; round++) begin
+      // eviction held before its FILL, the store waits on the way
+      l2.hold_fills = 1'b1;
+      void'(l2.evict(LINE));
+      hold_next_fill();
+      env.read_counter(rsq_ref_model::WAITS, waits_before);
+      env.wait_credit(SOURCE);
+      store = link.make_random(SOURCE, LINE);
+      link.send(store);
+      env.cycles(30);
+      env.read_counter(rsq_ref_model::WAITS, waits_after);
+      if (waits_after - waits_before != 1) begin
+        model.fail($sformatf("WAITS grew by %0d for %s waiting on an evicted way, expected 1",
+                             waits_after - waits_before, store.describe()));
+      end
+
+      // FILL, then ALLOC of the same line, no ACK accepted
+      env.write_ready.set_mode(rsq_tb_ready::READY_NEVER);
+      l2.release_fills();
+      l2.send(rsq_ref_model::TU_ALLOC, LINE[7:0], WAY, LINE[31:8]);
+      env.cycles(40);
+      if (store.consumed) begin
+        model.fail($sformatf("%s left before the FILL of the ALLOC that followed its release", store.describe()));
+      end
+      env.read_counter(rsq_ref_model::WAITS, waits_after);
+      if (waits_after - waits_before != 2) begin
+        model.fail($sformatf("WAITS grew by %0d for %s released by a FILL and caught by an ALLOC, expected 2",
+                             waits_after - waits_before, store.describe()));
+      end
+
+      // the ACKs leave, the ALLOC's FILL is held, then sent
+      env.write_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
+      hold_next_fill();
+      env.cycles(8);
+      if (store.consumed) begin
+        model.fail($sformatf("%s left while its ALLOC's FILL was held", store.describe()));
+      end
+      writes_before = model.events[rsq_ref_model::L2_WRITES];
+      l2.hold_fills = 1'b0;
+      l2.release_fills();
+      env.wait_quiet(2000, "a store that waited twice");
+      if (!store.consumed || store.to_memory || model.events[rsq_ref_model::L2_WRITES] != writes_before + 1) begin
+        model.fail($sformatf("%s that waited twice did not leave as one WRITE to way %0d", store.describe(), WAY));
+      end
+      env.read_counter(rsq_ref_model::WAITS, waits_after);
+      if (waits_after - waits_before != 2) begin
+        model.fail($sformatf("WAITS grew by %0d over a store that waited twice, expected 2", waits_after - waits_before));
+      end
+    end
+
+    env.read_counter(rsq_ref_model::WAITS, waits_end);
+    if (waits_end - waits_start != 2 * rounds) begin
+      model.fail($sformatf("WAITS grew by %0d over %0d stores that each waited twice, expected %0d",
+                           waits_end - waits_start, rounds, 2 * rounds));
+    end
+  endtask
+
+  // ==========================================================================
   // A hot fill-pending line fills the wait queue, then its FILL arrives
   // ==========================================================================
   task automatic hot_pending_line(int lines);
@@ -548,6 +636,7 @@ class rsq_tb_update_tests;
     end
     env.write_ready.set_mode(rsq_tb_ready::READY_ALWAYS);
     env.wait_quiet(2000, "the ACK limit");
+    wait_twice(5);
 
     // long stalls of each port under full traffic and updates
     l2.pool.delete();
