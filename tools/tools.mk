@@ -22,8 +22,8 @@ SIM_RUN      = $(SIM_TOOL) sim
 # The same on a fixed thread count: $(call SIM_FOUR_STATE,list,top,threads)
 SIM_FOUR_STATE   = $(SIM_RUN) -f $(1) --top $(2) --seed 1 --threads $(3) --timescale 1ns/1ps
 # Two-state from start values drawn from seed $(4) in module $(5), with the
-# design's assertions off: $(call SIM_RANDOM_START,list,top,threads,seed,module)
-SIM_RANDOM_START = $(call SIM_FOUR_STATE,$(1),$(2),$(3)) --two-state=random:$(4) --two-state-module $(5) --two-state-no-assert
+# design's assertions on: $(call SIM_RANDOM_START,list,top,threads,seed,module)
+SIM_RANDOM_START = $(call SIM_FOUR_STATE,$(1),$(2),$(3)) --two-state=random:$(4) --two-state-module $(5)
 # Two-state compiled simulation with Verilator options
 SIM_VERILATE = $(SIM_TOOL) verilate
 EQUIV        = $(EQUIV_TOOL)
