@@ -49,6 +49,13 @@ read_rtl {*}$options {*}$packages rtl/$top_module.sv
 
 read_sdc -read_dir /opt/signoff constraints/$top_module.func.sdc
 
+# Clock gates sit high in the clock tree, ahead of the registers behind them.
+# Where a level gives that lead, their enables are timed with it.
+if {[info exists clock_gate_lead]} {
+    set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+    set_clock_latency [expr {-$clock_gate_lead}] [get_pins -of_objects $gates -filter {name == CLK}]
+}
+
 # ---- build -----------------------------------------------------------------
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
