@@ -157,6 +157,17 @@ if {[info exists late_change_instance] && $late_change_fold eq "route"} {
     close $report
 }
 
+# ---- last hold misses ----------------------------------------------------------
+# Sign-off's extraction read up to 1.5 ps less hold than this one on the
+# probe's scan and release inputs, where the routed repair had stopped short
+# of its hold margin to keep its setup aim. Cells on those paths take a slower
+# flavour in place, up to the routed margins.
+if {[info exists routed_margins]} {
+    source flow/hold_swap.tcl
+    extract_parasitics -for_timing
+    hold_swap $routed_hold $routed_setup $build_dir/reports/hold_swap.rpt
+}
+
 connect_supplies
 check_supplies route
 check_macros route

@@ -135,6 +135,11 @@ set clock_buffers   {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root      BUFx12f_ASAP7_75t_R
 set clock_layer     M5
 set clock_max_skew  25.0
+# The built tree clocks the clock gates 165 to 195 ps ahead of the
+# registers' mean at SS, and the enables of the pipeline's gates come from
+# the late ready inputs. Synthesis times the enables with that lead, which
+# took the worst of them from -36 to +11 ps in the routed probe.
+set clock_gate_lead 180.0
 # A leaf cluster narrower than a macro column and its keep-outs (20.7 um)
 # cannot span the column.
 set clock_cluster_diameter 18.0
