@@ -1802,7 +1802,7 @@ in the revisions base and eco. The design is signed off when one run from a
 clean checkout gives SIGNOFF PASS at every level and the project's scripts
 pass. The eco netlist must be proved equivalent to its RTL.
 
-The mutant checks of rsq_probe and rsq_top leave three mutants that survive
+The mutant checks of rsq_probe and rsq_top leave four mutants that survive
 every run of the testbench. They stay listed as survivors, for the following
 reasons. The two other survivors of the last whole sign-off run, a P3
 way-state slot that loses an update's valid bits while its store is held and
@@ -1834,3 +1834,11 @@ end reset_core and reset_joint.
    take 280 to 350 seconds, against 40 seconds for all twelve runs. No run
    carries any counter out of its low 16 bits, so no run checks the middle
    and high parts or the carries between the parts.
+4. The term !occupied[e] of the wait queue's free_entries, stuck at 0, drawn
+   in the eco top's run only. The count of free entries then leaves out an
+   entry that is free, so the issue rule can hold a store in the input
+   buffer while the wait queue is nearly full. Order, data and counters are
+   unchanged, and the store only waits longer. A run that times a store behind three waiting
+   stores, with each entry in turn the free one, would catch it. No such
+   run has been added, because the testbench is locked but for the cases of
+   section 13.3 that test WAITS and the resets applied alone.

@@ -54,6 +54,11 @@ a654921 rsq_bank    route      16,054          +11.5     0          +7.7     0  
 a654921 rsq_probe   route      26,421          +6.9      0          +2.8     0         0     19,971      high-speed-grade, section 4 (888.888 ps)
 a654921 probe eco   metal ECO  26,421          +6.9      0          +2.8     n/a       0     19,971      high-speed-grade, section 4 (888.888 ps)
 e43516c rsq_top     route      16,736 (own)    +11.1     0          +8.7     0         0     76,003      high-speed-grade, section 4 (888.888 ps)
+c0a2593 rsq_probe   route      29,697          -36.1     -355.3     +2.1     n/a       0     19,971      waits-and-phase, section 3 (flow's figures)
+a05f7d9 rsq_bank    route      16,054          +11.5     0          +7.7     0         0     9,488       waits-and-phase, section 4 (888.888 ps)
+a05f7d9 rsq_probe   route      26,653          +8.0      0          +1.8     0         0     19,971      waits-and-phase, section 4 (888.888 ps)
+a05f7d9 probe eco   metal ECO  26,653          +9.0      0          +2.8     n/a       0     19,971      waits-and-phase, section 4 (888.888 ps)
+a05f7d9 rsq_top     route      16,809 (own)    +10.4     0          +7.6     0         0     76,003      waits-and-phase, section 4 (888.888 ps)
 ======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.

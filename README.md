@@ -14,36 +14,36 @@ rsq_probe partition (four 256x128 SRAMs) and the top, rsq_top.
 
 ## Status
 
-**Release 1.4** (its commit is named in the release table) closes the same
-design at 1.125 GHz, signed off in two grades on one set of layouts:
-1.0625 GHz (clk 941.176 ps, configurations rsq_bank, rsq_probe, rsq_top,
-rsq_probe_eco, rsq_top_eco) and the high-speed grade, 1.125 GHz (clk 888.888
-ps, the same names with _hs), under the locked limits of each. The layouts are
-built at 888.888 ps (`CLK_PERIOD`, the constraints' clk period, is a variable
-of the flow), and every other limit is the same at both grades. On release
-1.3's layouts the high-speed grade failed in two classes of path (the probe's
-ready fan-out to its clock-gate enables, -17.9 ps, and the tag macro through
-SEC-DED and compare, -7.5 ps; -23.7 ps flat); the layouts at 888.888 ps close
-both, with the flow's repairs aiming at the new period, fixed port buffers and
-delay cells on the AXI4-Lite outputs, and no RTL change. The record is
-runs/2026-12-26-high-speed-grade.rst.
+The design is signed off in two grades on one set of layouts: 1.0625 GHz
+(clk 941.176 ps, configurations rsq_bank, rsq_probe, rsq_top, rsq_probe_eco,
+rsq_top_eco) and the high-speed grade, 1.125 GHz (clk 888.888 ps, the same
+names with _hs), under the locked limits of each. The layouts are built at
+888.888 ps (`CLK_PERIOD`, the constraints' clk period, is a variable of the
+flow), and every other limit is the same at both grades.
 
-Release 1.4 (cfa6a84) is **signed off** in both grades. A clean checkout of
-cfa6a84 ran `make signoff` with an empty HOME and an empty build/ (3 h 24
-min): it built every layout and view of both revisions, gave SIGNOFF PASS on
-all ten configurations and passed every project check of both hierarchies at
-both grades (scan-shift, bench-four-state, flat-clock,
-flat-timing-final-1g0625, flat-timing-final-hs, checks, check-ir-split-hs,
-views-check, eco-check, bench-eco and the eco runs of each). Its DEFs are
-byte for byte those of e43516c's layouts, on which the figures below and in
-runs/signoff.csv were recorded by whole runs with --record. `signoff run
---release` gave SIGNOFF PASS on all ten configurations, on a second clean
-checkout of the release commit with the same build. The record is
-runs/2026-12-26-release-1.4.rst, which also says how the runs were scheduled
-within the machine's memory (`make signoff-release` itself was not run).
-Release 1.3 (d334b13) stays signed off at 1.0625 GHz and buildable at its
-commit. Sign-off's DRC deck runs on a sample of each die's windows; the other
-windows were not checked.
+**Main** carries two RTL mends made after release 1.4 (commit c0a2593).
+WAITS counts every decision that queues a store, a released store that waits
+again included. The flop behind clk_axi_phase loads the divider's next
+value, so that clk_axi_phase marks the rising edges of clk_axi after resets
+applied alone from any start state. Both revisions were laid out again with
+the mended RTL. The probe's synthesis now times its clock-gate enables with
+the lead that the clock tree gives the gates (the first layout of the mended
+RTL missed setup there by 36.1 ps), and a last routed step mends paths left
+below the routed hold margin with slower cell flavours in place. The bank's
+layout is unchanged. On the layouts of commit a05f7d9, whole sign-off runs
+with --record gave **SIGNOFF PASS on all ten configurations**, and every
+project check of both hierarchies passed at both grades. The figures below
+and in runs/signoff.csv come from those runs. The record is
+runs/2026-12-27-waits-and-phase.rst. This state is not a release: no clean
+checkout ran make signoff on it, and no release bars ran on it.
+
+Release 1.4 (cfa6a84) is signed off in both grades and holds the RTL before
+the two mends: a clean checkout of it passed `make signoff` (ten SIGNOFF PASS
+and every project check), and `signoff run --release` passed on all ten
+configurations (runs/2026-12-26-release-1.4.rst). Release 1.3 (d334b13)
+stays signed off at 1.0625 GHz and buildable at its commit. Sign-off's DRC
+deck runs on a sample of each die's windows; the other windows were not
+checked.
 
 Releases are named by commit in the following table.
 
@@ -59,24 +59,33 @@ Releases are named by commit in the following table.
 |---|---|
 | Trial netlist, first full pass, closure of the base revision, late change, hand-off views, spares, metal-only late change | landed in releases 1.0 to 1.2 |
 | Hold-cell recovery and a smaller outline | landed in release 1.3 |
-| The high-speed grade's configurations: locked _hs limits copied, five _hs configurations with their own names and design descriptions (clk 0.888888 ns), the clk period a variable of the constraints, port budgets written once per grade from the same shares, CI with the lock and early sign-off of the _hs configurations | landed |
-| Baseline of release 1.3 at 888.888 ps, failing endpoints classed by path | landed: probe ready fan-out 9 endpoints (-17.9 ps), tag macro through SEC-DED and compare 5 (-7.5 ps); top 1 (-3.9 ps) and the probe view's minimum period (-10.0 ps); flat -23.7 ps; no other class failed (record, section 2) |
-| Fixes by cause, physical first | landed: both classes closed by the flow aiming at 888.888 ps; a port's lost buffer restored at its pin; AXI4-Lite outputs on delay cells (flat shift-mode hold -1.7 -> +7.4 ps); the top's output buffers that the repair had left as delay cells sized back to BUFx2 after the trim (333), of which the last hold repair made 197 delay cells again, so 238 of 763 output ports stay on delay cells (41 of them the AXI4-Lite outputs, by design); the top's hold repair after the trim aims at an 8 ps floor |
-| RTL changes within the existing cycles | none needed: every class closed in the layout, and the RTL is release 1.3's |
-| The flow's period a variable; default 888.888 ps once both grades passed | landed (`CLK_PERIOD`) |
-| Re-closure of both revisions at 888.888 ps | landed: all ten configurations SIGNOFF PASS with --record, every project check passed at both grades |
-| Figures before and after, documents, views of both grades | landed: record sections 4 and 5; specification 7.8; integration notes; SDC views under sdc/1g0625 and sdc/hs |
-| Release 1.4 | landed: clean-checkout `make signoff` of cfa6a84 passed (ten SIGNOFF PASS, every project check) and `signoff run --release` gave SIGNOFF PASS on all ten configurations |
+| The high-speed grade: its configurations, the baseline of release 1.3 at 888.888 ps classed by path, fixes by cause in the layout (no RTL change), the flow's period a variable, re-closure of both revisions, figures, documents and views of both grades | landed in release 1.4 (runs/2026-12-26-high-speed-grade.rst) |
+| RTL: WAITS counts every decision that queues a store; the clk_axi_phase flop loads the divider's next value; phase_is_divider asserts it against div_q | landed in c0a2593 |
+| Bench: WAITS exact for a store that waits twice (backpressure); reset_alone (the resets only ever alone, clk_axi_phase checked against clk_axi in every cycle); random-start runs with the design's assertions, the resets alone as well as together, and starts with div_q and the phase flop apart | landed; each new check fails on the RTL before c0a2593 (record, section 2) |
+| Layout of both revisions with the mended RTL: clock-gate lead in the probe's synthesis, hold swap after the routed repair | landed in a05f7d9: probe +11.0 ps flow setup (first layout -36.1 ps), sign-off probe hold +1.8 ps (-1.2 ps before the swap) |
+| Whole sign-off of the ten configurations and every project check at both grades | landed: ten SIGNOFF PASS with --record on a05f7d9's layouts; every own check passed |
+| Interface Specification and Specification: ten places that a reader had to guess, or that were false | landed |
+| Release of the mended RTL (clean-checkout `make signoff`, release bars) | not done |
 
 Weaknesses that remain, each written down where it belongs:
 
-- Three mutants survive within sign-off's bars, each argued in the
-  specification's verification section: an event counter's middle bit 5
-  (reached only after 2,097,152 grants), the clock gates' test enable stuck
-  at 1 (no observable effect) and the probe's pipe_busy clearing term (no
-  input sequence reaches it).
+- Four mutants survive within sign-off's bars, each argued in the
+  specification's sign-off section: an event counter's middle bit 5 (reached
+  only after 2,097,152 grants), the clock gates' test enable stuck at 1 (no
+  observable effect), the probe's pipe_busy clearing term (no input sequence
+  reaches it) and, drawn in the eco top's run only, a term of the wait
+  queue's free-entry count stuck at 0, which only holds a store longer while
+  the queue is nearly full. The last needs a run that times a store behind
+  three waiting stores; none was added, since the testbench is locked but
+  for the cases that test WAITS and the resets applied alone.
 - The random-start runs are a sample of start states, so they do not prove
-  that every register is reset.
+  that every register is reset. Two of the six starts (2 and 5) leave div_q
+  and the phase flop apart with the divider running, and the runs fail if a
+  change of the draw leaves none. The four-state runs do not run
+  reset_alone, since without a joint reset the divider stays unknown there.
+- The check of clk_axi_phase against clk_axi in every cycle runs only in the
+  project's own builds: sign-off's bench does not reach inside the design,
+  and it runs the twelve runs of the design descriptions, not reset_alone.
 - The top's drop analysis draws a block's current at the middle of each of
   its supply pin shapes, so the partitions' abstracts carry their supply
   straps as pieces of 5.4 um.
@@ -87,27 +96,22 @@ Weaknesses that remain, each written down where it belongs:
   when it folded the change into spares. A different later change has no
   such record: it must be mapped onto the pools, and mapping the late change
   onto the nearest spares of each function, without the record, missed setup
-  by 17.5 ps (run record, section 3).
+  by 17.5 ps (record of spares and the metal-only change, section 3).
 - Hold delay cells remain where the constraints put them: input registers
   behind the partitions' 20 ps input budget and the top's 0 ps one (bank 759,
-  probe 1,151, top 1,830 cells), and the register files' 55 ps of hold (229
-  cells a bank). The whole design holds 7,929 delay cells (make hold-census
-  on the layouts of e43516c; 9,342 in release 1.3).
-- The top's scan-input class fell by 79.8%, one cell short of the 80% aim:
-  50 cells stay on links between clock nets whose arrivals differ by 30 to
-  36 ps at FF.
-- 238 of the top's 763 output ports are still driven by delay cells: the 41
-  AXI4-Lite outputs by design (their shift-mode hold at FF), and 197 that the
-  top's last hold repair, aimed at an 8 ps floor, sized back to delay cells
-  after they had been made buffers. With 111 hold and repair cells on output
-  paths, the census counts 349 cells in the output-port class and finds none
-  of them needed in any corner or mode.
-- The probe's hold is +2.8 ps in sign-off (+5.0 ps in release 1.3): the
-  repair after the trim now pads hold only where setup keeps what the trim
-  left, and the probe's shortest paths are its port registers.
-- The bank fills 54.28% of its core (the target 54% to the whole percent):
-  the layouts at 888.888 ps have 44 um2 more cells in each bank than release
-  1.3.
+  probe 1,548, top 1,502 cells), and the register files' 55 ps of hold (229
+  cells a bank). The whole design holds 8,053 delay cells (make hold-census
+  on the layouts of a05f7d9; 7,929 in release 1.4). 41 of the top's output
+  ports are driven by delay cells, the AXI4-Lite outputs, by design (their
+  shift-mode hold at FF); the census counts 363 hold cells in the top's
+  output-port class and finds one of them needed.
+- The probe's hold is +1.8 ps in sign-off (+2.8 ps in release 1.4). The
+  routed repair pads hold only where setup keeps its aim, and the hold swap
+  leaves a path whose only cell is driven by a port as it is
+  (release_data[390], +3.6 ps in the flow).
+- The probe's clock-gate lead is one figure (180 ps) for every gate, where
+  the tree gives them 165 to 195 ps.
+- The bank fills 54.28% of its core (the target 54% to the whole percent).
 - The constraints fall back to the 1.0625 GHz grade's period (941.176 ps)
   where neither a configuration nor make sets CLK_PERIOD; make always sets it
   (888.888 ps by default), and the hand-off SDC views name each grade's.
@@ -117,61 +121,66 @@ Weaknesses that remain, each written down where it belongs:
   `SIGNOFF_PARALLEL`. `make signoff-release` as a target was not run for
   release 1.4; its release bars were run by hand (record of release 1.4's
   sign-off, section 4).
-- The design has 107,373 placed cells, 6% under the requirements' "about
+- The design has 107,678 placed cells, 6% under the requirements' "about
   114,000", mostly because delay cells were taken out in release 1.3.
 - The probe's own equivalence target (`make equiv-rsq_probe`) compares the
   stitched netlist, which carries the late change during layout, so the
   base probe's equivalence rests on sign-off's equiv and rtl checks of the
   final netlist.
+- make eco-trial and make eco-probe-nearest last ran on the layouts of
+  f3183d3, and make eco-probe-cells (the full-layer change) on those of
+  release 1.1 (71ab256). None of them ran on the present layouts, and none
+  is part of the build or CI.
 
 ## RTL freeze
 
-The RTL is frozen at commit 909a5e2 (the last RTL change: assertions arm only
-after a reset of the specified length); the high-speed grade needed no RTL
-change. The late change is a patch in eco/ applied to a copy. The die-area
-goals locked at release 1.2's outlines are ceilings at both grades, which the
-outlines of release 1.3 pass. The figures of the base revision's layouts at
-888.888 ps (commit e43516c, sign-off's placed-cell counts without fill, tap
-and decap cells, spares included) are given in the following table.
+The RTL is frozen at commit c0a2593 (the last RTL change: WAITS counts every
+decision that queues a store, and the clk_axi phase flop loads the divider's
+next value); release 1.4's RTL is that of 909a5e2. The late change is a patch
+in eco/ applied to a copy. The die-area goals locked at release 1.2's
+outlines are ceilings at both grades, which the outlines of release 1.3 pass.
+The figures of the base revision's layouts at 888.888 ps (commit a05f7d9,
+sign-off's placed-cell counts without fill, tap and decap cells, spares
+included) are given in the following table.
 
 | Level | Outline | Cells | Macros |
 |---|---|---|---|
 | rsq_bank (x4) | 53.568 x 177.12 um (9,488.0 um2) | 16,054 each | 10 fakeregfile_128x64 each |
-| rsq_probe | 112.752 x 177.12 um (19,970.6 um2) | 26,421 | 4 fakeram_256x128 |
-| rsq_top, own cells | die 389.88 x 194.94 um (76,003.2 um2), channels 11.664 um | 16,736 | |
-| Whole design | 2:1 die, 76,003.2 um2 | 107,373 | 44 |
+| rsq_probe | 112.752 x 177.12 um (19,970.6 um2) | 26,653 | 4 fakeram_256x128 |
+| rsq_top, own cells | die 389.88 x 194.94 um (76,003.2 um2), channels 11.664 um | 16,809 | |
+| Whole design | 2:1 die, 76,003.2 um2 | 107,678 | 44 |
 
 ## Targets and results
 
 The specification's targets are compared with the measured figures of the
 base revision at both grades in the following table, on the layouts of commit
-e43516c (built at 888.888 ps). A figure given once holds at both grades. Each
+a05f7d9 (built at 888.888 ps). A figure given once holds at both grades. Each
 figure names the run that made it; runs/ holds the records, and
 runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Specification | 1.0625 GHz (941.176 ps) | 1.125 GHz (888.888 ps) | Run |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | slack >= 0 | rsq_bank +11.5 ps, rsq_probe +6.9 ps, rsq_top +75.4 ps (sign-off, partitions by their views); flat +48.0 ps | rsq_bank +11.5 ps, rsq_probe +6.9 ps, rsq_top +23.1 ps; flat +13.4 ps | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
-| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +7.7 ps, rsq_probe +2.8 ps, rsq_top +11.8 ps (sign-off); flat +7.4 ps at FF in both modes | the same | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
-| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 515.9 ps, clk_axi 524.5 ps, skew 72.5 ps at SS; 286.6 ps and 48.0 ps at FF | the same | make flat-clock |
-| Release loop | one cycle | at least +162.7 ps through the loop and +106.6 ps on the same-line compare, flat, at SS | at least +110.4 ps and +54.3 ps | make flat-timing-final-1g0625, flat-timing-final-hs |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | slack >= 0 | rsq_bank +11.5 ps, rsq_probe +8.0 ps, rsq_top +83.4 ps (sign-off, partitions by their views); flat +58.4 ps | rsq_bank +11.5 ps, rsq_probe +8.0 ps, rsq_top +31.1 ps; flat +16.7 ps | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
+| Hold, 10 ps uncertainty | slack >= 0 at every corner and mode | rsq_bank +7.7 ps, rsq_probe +1.8 ps, rsq_top +7.6 ps (sign-off); flat +7.8 ps at FF in both modes | the same | whole sign-off runs; make flat-timing-final-1g0625, flat-timing-final-hs |
+| Insertion delay, skew | <= 595 ps (714 on clk_axi), <= 100 ps, flat | clk 549.8 ps, clk_axi 481.3 ps, skew 89.0 ps at SS; 296.8 ps and 44.8 ps at FF | the same | make flat-clock |
+| Release loop | one cycle | at least +175.7 ps through the loop and +95.6 ps on the same-line compare, flat, at SS | at least +123.4 ps and +43.3 ps | make flat-timing-final-1g0625, flat-timing-final-hs |
 | Port budgets | 380 / 420 / 500 / 940 ps | in the constraints; sign-off's sdc and port checks pass at every level | the same in picoseconds; clk_axi_phase 444.4 ps | whole sign-off runs |
 | Outline | 2:1, locked die areas | 389.88 x 194.94 um (76,003.2 um2); bank 9,488.0, probe 19,970.6 um2 | the same | sign-off goals; make check-channels |
-| Utilization | banks 54%, probe 52% | bank 54.28%, probe 51.97% (eco the same cells) | the same | make check-utilization |
+| Utilization | banks 54%, probe 52% | bank 54.28%, probe 52.07% (eco the same cells) | the same | make check-utilization |
 | Channels | <= 12 um | 11.664 um | the same | make check-channels |
 | Layers | partitions M1-M5, top M1-M7 | as set; sign-off's routing check passes at every level | the same | whole sign-off runs |
-| SLVT share | <= 25% of cells | bank 11.7%, probe 8.8%, top 7.4%, whole design 10.3% | the same | make check-slvt |
-| Power at TT, workload | (reported) | 366.0 mW for the block (each bank 78.6, the probe 37.1 mW); leakage 1.33 mW a bank, 0.55 mW the probe | 383.6 mW for the block (each bank 82.4, the probe 38.6 mW); leakage the same | whole sign-off runs |
-| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.56% (VDD) and 0.72% (VSS), rsq_probe 0.34% and 0.34%, rsq_top 0.84% and 0.78%; at most 1.50% per rail | rsq_bank 0.60% and 0.77%, rsq_probe 0.36% and 0.37%, rsq_top 0.88% and 0.81%; at most 1.58% per rail | whole sign-off runs; make check-ir-split, check-ir-split-hs |
+| SLVT share | <= 25% of cells | bank 11.7%, probe 9.2%, top 15.9%, whole design 11.8% | the same | make check-slvt |
+| Power at TT, workload | (reported) | 366.6 mW for the block (each bank 78.6, the probe 37.2 mW); leakage 1.32 mW a bank, 0.55 mW the probe | 384.1 mW for the block (each bank 82.4, the probe 38.7 mW); leakage the same | whole sign-off runs |
+| Static IR drop | <= 2% per rail, 1% a level | rsq_bank 0.56% (VDD) and 0.72% (VSS), rsq_probe 0.43% and 0.37%, rsq_top 0.84% and 0.78%; at most 1.50% per rail | rsq_bank 0.60% and 0.77%, rsq_probe 0.45% and 0.40%, rsq_top 0.88% and 0.81%; at most 1.58% per rail | whole sign-off runs; make check-ir-split, check-ir-split-hs |
 | Global-route overflow in macro channels | 0 | 0 in every channel of the partitions and the top, both bands and every strip | the same | make check-overflow |
 | DRC, LVS | clean | 0 violations on the sampled windows; LVS passes at every level | the same | whole sign-off runs |
 | Scan | 16 chains of at most about 1,700 | 1,574 to 1,575 (banks), 1,291 to 1,292 (probe), 1,399 and 333 (top), all shifted through, spare flip-flops included | the same | make scan-shift |
 | Throughput | 1000 stores and 1000 probes per kcycle | 1000 and 1000 (both revisions) | the same | bench, test=workload |
 | Latency, release to L2 port | <= 9 cycles | 7 (10 from the link handshake) | the same | bench, bench_store_latency_cycles |
-| Coverage, mutants | sign-off's bars | lines and branches 100% at every level; mutants 29 of 30 and 19 of 20 at the top, 30 and 19 of 20 in the probe, all in the bank | the same | whole sign-off runs |
-| Size | about 114,000 cells, 44 macros | 107,373 placed cells (spares included), 44 macros | the same | whole sign-off runs |
-| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen; metal only | 0 base, spare or fill cells added, removed, resized or moved, 84 spare gates wired in (the requirements estimated 60 to 120 gates and three flip-flops; no spare flip-flop used), pins equal to the base abstract, base layers, pins, outline and clock tree held by sign-off's frozen check; eco probe +6.9 / +2.8 ps, eco top +75.4 / +11.8 ps (sign-off), flat +48.0 ps setup | eco probe +6.9 / +2.8 ps, eco top +23.2 / +11.8 ps; flat +13.4 ps | make eco-check; whole runs of rsq_probe_eco, rsq_top_eco and their _hs |
-| ECO netlist equivalent to its RTL | proved | the eco probe's final netlist proved against the patched RTL's synthesis, and against the patched RTL; the edited netlist proved equal to the eco netlist endpoint by endpoint before routing | the same | rsq_probe_eco equiv and rtl; make eco-probe |
+| Coverage, mutants | sign-off's bars | lines and branches 100% at every level; mutants 29 of 30 and 19 of 20 at the top (28 of 30 at the eco top), 30 and 19 of 20 in the probe, all in the bank | the same | whole sign-off runs |
+| Size | about 114,000 cells, 44 macros | 107,678 placed cells (spares included), 44 macros | the same | whole sign-off runs; make check-slvt |
+| Late change | at most 400 existing cells moved; top, probe pins and clock tree frozen; metal only | 0 base, spare or fill cells added, removed, resized or moved, 88 spare gates wired in (the requirements estimated 60 to 120 gates and three flip-flops; no spare flip-flop used), pins equal to the base abstract, base layers, pins, outline and clock tree held by sign-off's frozen check; eco probe +9.0 / +2.8 ps, eco top +82.7 / +7.6 ps (sign-off), flat +58.4 ps setup | eco probe +9.0 / +2.8 ps, eco top +30.4 / +7.6 ps; flat +16.6 ps | make eco-check; whole runs of rsq_probe_eco, rsq_top_eco and their _hs |
+| ECO netlist equivalent to its RTL | proved | sign-off's equiv and rtl checks of the eco probe's final netlist pass (every output, register and macro input proved equal to the patched RTL's synthesis); the edited netlist proved equal to the eco netlist endpoint by endpoint before routing | the same | rsq_probe_eco equiv and rtl; make eco-probe |
 
 ## Use
 
@@ -187,7 +196,7 @@ runs/signoff.csv the figures that sign-off recorded.
 | `make bench` | Every bench run of the top-level bench in the simulator |
 | `make bench-eco` | The bench of the eco revision, with the late change's cases |
 | `make bench-bank` | The bench of the bank alone, which is also the bank's extra sign-off bench |
-| `make bench-four-state` | Four-state runs in which no control output may be unknown after reset, and runs from random two-state start states checked against the reference model |
+| `make bench-four-state` | Four-state runs in which no control output may be unknown after reset, and runs from random two-state start states (`make bench-random-start`), with the resets together and alone and the design's assertions on, checked against the reference model |
 | `make scan-shift` | A scan shift through every chain of the final netlists, with each chain's length |
 | `make flat-clock` | Clock insertion delay and skew over every level's final netlist and parasitics, flat |
 | `make flat-timing-final` | Setup, hold and the release loop over every level's final netlist and parasitics, flat, at the layouts' period; `flat-timing-final-1g0625` and `flat-timing-final-hs` at each grade's; each lists every endpoint within 60 ps of failing |
