@@ -88,28 +88,29 @@ clock_FF_shift.rpt). They are late arrivals without derates.
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 Clock     Mode  Sinks  Limit    SS max   SS min   SS skew  FF max   FF min   FF skew
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
-clk       func  21,826 595 ps   515.9 ps 443.4 ps 72.5 ps  286.6 ps 238.6 ps 48.0 ps
-clk_axi   func  333    714 ps   524.5 ps 521.4 ps 3.1 ps   278.3 ps 275.9 ps 2.5 ps
-scan_clk  shift 22,159 none     579.3 ps 495.0 ps 84.3 ps  306.7 ps 258.8 ps 48.0 ps
+clk       func  21,826 595 ps   549.8 ps 460.8 ps 89.0 ps  296.8 ps 252.0 ps 44.8 ps
+clk_axi   func  333    714 ps   481.3 ps 478.0 ps 3.4 ps   255.2 ps 252.7 ps 2.5 ps
+scan_clk  shift 22,159 none     575.0 ps 486.0 ps 89.0 ps  309.4 ps 264.6 ps 44.8 ps
 ========= ===== ====== ======== ======== ======== ======== ======== ======== ========
 
-The figures are those of the layouts at 888.888 ps (commit e43516c), which
+The figures are those of the layouts at 888.888 ps (commit a05f7d9), which
 carry both grades; the tree does not depend on the grade. The latest clk
-sinks at SS are in u_probe (515.9 ps) and the earliest are the top's own
-registers (443.4 ps). The clk_axi tree stands about 80 ps after the top's
-clk registers at SS, within its own limit.
+sinks at SS are in u_probe (549.8 ps) and the earliest are the top's own
+registers (460.8 ps). The clk_axi registers stand within the span of the
+top's own clk registers at SS (460.8 to 495.2 ps).
 
 The port budgets of section 6 count from the mean clock arrival at the block's
-registers. Sign-off measured that mean on the layouts of commit e43516c
-(runs/, high-speed grade record) at the values given in the following table.
+registers. Sign-off measured that mean on the layouts of commit a05f7d9
+(runs/, record of the WAITS and clk_axi_phase mends) at the values given in
+the following table.
 It is the same at both grades, since the grades share the layouts.
 
 ========= ===== ======== ======== ========
 Clock     Mode  SS       TT       FF
 ========= ===== ======== ======== ========
-clk       func  484.2 ps 346.0 ps 266.9 ps
-clk_axi   func  531.1 ps 373.5 ps 284.0 ps
-scan_clk  shift 537.5 ps 376.5 ps 284.3 ps
+clk       func  496.7 ps 355.7 ps 275.8 ps
+clk_axi   func  477.6 ps 334.2 ps 253.6 ps
+scan_clk  shift 518.8 ps 368.6 ps 283.5 ps
 ========= ===== ======== ======== ========
 
 4 clk_axi_phase
@@ -157,7 +158,8 @@ a transfer in progress without a response.
 Either reset may be asserted alone. A core reset leaves the AXI4-Lite slave
 working, with the counters reading 0. An AXI4-Lite reset leaves the store
 traffic running and returns CTRL to its reset value. After a scan shift both
-resets must be applied before functional use.
+resets must be applied before functional use, alone or together, and
+clk_axi_phase marks the rising edges of clk_axi after either order.
 
 After rst_core_n rises, lnk_ready rises within 8 cycles. The sender may then
 send up to 8 stores for each source, which the banks hold in their windows.
