@@ -1058,6 +1058,8 @@ Routed cell area of the final layout    2,297.2 um^2        4,746.2 um^2
 Utilization of the final layout         53.82%              51.90%
 Routed cell area at 888.888 ps (1.4)    2,341.4 um^2        4,761.6 um^2
 Utilization at 888.888 ps (1.4)         54.28%              51.97%
+Routed cell area, mended RTL            2,341.4 um^2        4,781.0 um^2
+Utilization, mended RTL                 54.28%              52.07%
 ======================================= =================== ===================
 
 The probe's width was set by its first layout on the new outline. Turning its
@@ -1071,7 +1073,9 @@ The outlines were kept for the layouts at 888.888 ps (section 7.8), which
 carry both grades. Their repairs added 44 um^2 of cells to each bank and 15
 um^2 to the probe, so the bank stands 0.22 points inside the upper edge of
 its window and the probe 0.47 inside its lower one; the locked die-area
-ceilings are the same in both grades.
+ceilings are the same in both grades. The layouts of the mended RTL (commit
+a05f7d9) keep the outlines, and the probe's 19.4 um^2 more of cells leave it
+0.43 points inside the upper edge of its window.
 
 The probe's east macro column stands 50.544 um from its west edge, so
 that the 592 write-update pins keep 43 um of the north edge east of it.
