@@ -204,15 +204,58 @@ locked but for the two new cases.
 6 Not Run
 =========
 
-No clean checkout ran make signoff on these layouts for this record, and
-no release bars ran on them. make signoff-release, make eco-trial, make
-eco-probe-nearest and make eco-probe-cells were not run. The four-state
-runs do not run reset_alone. The sign-off bench runs the twelve runs of its
-design description and not reset_alone, and it does not check clk_axi_phase
-against clk_axi, which the project's builds do.
+No release bars ran on these layouts, so no release is named for them. make
+signoff-release, make eco-trial, make eco-probe-nearest and make
+eco-probe-cells were not run. The four-state runs do not run reset_alone.
+The sign-off bench runs the twelve runs of its design description and not
+reset_alone, and it does not check clk_axi_phase against clk_axi, which the
+project's builds do.
 
 7 Continuous Integration
 ========================
 
 .ci/run passed 15 of 15 steps on a clean clone of a05f7d9 with an empty HOME
 (beside the four top runs, so slower than alone).
+
+8 Clean Checkout
+================
+
+A clean clone of commit 8909bca (this record's first commit, whose layout
+inputs are those of a05f7d9) ran ``make signoff`` with an empty HOME and an
+empty build/ folder, from 10:00 to 11:52 UTC (1 h 52 min), three sign-off
+runs at a time. Its DEFs, final and synthesized netlists and SPEF files (21
+files) are byte for byte those of the working tree's build judged above.
+Every run's record check compared its figures with runs/signoff.csv and
+passed. The run ended as follows.
+
+::
+
+    rsq_bank           SIGNOFF PASS rsq_bank-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    rsq_probe          SIGNOFF PASS rsq_probe-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    rsq_top            SIGNOFF PASS rsq_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    rsq_probe_eco      SIGNOFF PASS rsq_probe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    rsq_top_eco        SIGNOFF PASS rsq_top-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    rsq_bank_hs        SIGNOFF PASS rsq_bank_hs-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    rsq_probe_hs       SIGNOFF PASS rsq_probe_hs-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    rsq_top_hs         SIGNOFF PASS rsq_top_hs-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    rsq_probe_eco_hs   SIGNOFF PASS rsq_probe_hs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    rsq_top_eco_hs     SIGNOFF PASS rsq_top_hs-eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    scan-shift              pass
+    bench-four-state        pass
+    flat-clock              pass
+    flat-timing-final-1g0625 pass
+    checks                  pass
+    views-check             pass
+    flat-timing-final-hs    pass
+    check-ir-split-hs       pass
+    eco-check               pass
+    bench-eco               pass
+    scan-shift-eco          pass
+    flat-clock-eco          pass
+    flat-timing-final-1g0625-eco pass
+    checks-eco              pass
+    views-check-eco         pass
+    flat-timing-final-hs-eco pass
+    check-ir-split-hs-eco   pass
+    signoff: every level of every revision passed and every check met
+    rc=0

@@ -34,8 +34,13 @@ layout is unchanged. On the layouts of commit a05f7d9, whole sign-off runs
 with --record gave **SIGNOFF PASS on all ten configurations**, and every
 project check of both hierarchies passed at both grades. The figures below
 and in runs/signoff.csv come from those runs. The record is
-runs/2026-12-27-waits-and-phase.rst. This state is not a release: no clean
-checkout ran make signoff on it, and no release bars ran on it.
+runs/2026-12-27-waits-and-phase.rst. A clean checkout of 8909bca (the same
+layout inputs) then ran `make signoff` with an empty HOME and an empty build/
+in 1 h 52 min: it built layouts byte for byte equal to those judged, gave
+SIGNOFF PASS on all ten configurations, each with its record check, and
+passed every project check at both grades. No release bars ran on these
+layouts, so main is signed off but is not a named release; the commits after
+8909bca change only documents.
 
 Release 1.4 (cfa6a84) is signed off in both grades and holds the RTL before
 the two mends: a clean checkout of it passed `make signoff` (ten SIGNOFF PASS
@@ -65,7 +70,8 @@ Releases are named by commit in the following table.
 | Layout of both revisions with the mended RTL: clock-gate lead in the probe's synthesis, hold swap after the routed repair | landed in a05f7d9: probe +11.0 ps flow setup (first layout -36.1 ps), sign-off probe hold +1.8 ps (-1.2 ps before the swap) |
 | Whole sign-off of the ten configurations and every project check at both grades | landed: ten SIGNOFF PASS with --record on a05f7d9's layouts; every own check passed |
 | Interface Specification and Specification: ten places that a reader had to guess, or that were false | landed |
-| Release of the mended RTL (clean-checkout `make signoff`, release bars) | not done |
+| Clean-checkout `make signoff` of the mended RTL | landed: 8909bca, ten SIGNOFF PASS with their record checks and every project check (record, section 8) |
+| Release bars on the mended RTL's layouts, and a named release | not done |
 
 Weaknesses that remain, each written down where it belongs:
 
