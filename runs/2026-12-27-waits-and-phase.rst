@@ -215,7 +215,8 @@ project's builds do.
 ========================
 
 .ci/run passed 15 of 15 steps on a clean clone of a05f7d9 with an empty HOME
-(beside the four top runs, so slower than alone).
+(beside the four top runs, so slower than alone), and again on a clean clone
+of 82ebac5, alone, in 11 min 37 s.
 
 8 Clean Checkout
 ================
