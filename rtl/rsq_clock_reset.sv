@@ -126,11 +126,22 @@ module rsq_clock_reset (
     end
   end
 
+  // ---- assertions ------------------------------------------------------------
+  // At the first clk edge the phase flop can still disagree with the divider
+  // after power-up, and the enable can then change at a falling edge of
+  // clk_axi. enable_on_axi_edge judges the edges from the second on. Nothing
+  // else reads edges_seen, so synthesis removes it.
+  bit [1:0] edges_seen = 2'b00;
+
+  always_ff @(posedge clk_core) begin
+    edges_seen <= {edges_seen[0], 1'b1};
+  end
+
   // The constraints give the output enable's paths into clk_axi two clk
-  // cycles. At every clk edge from the second on at which div_q is high, a
-  // falling edge of clk_axi, the enable keeps its value.
+  // cycles, so the enable must keep its value at every falling edge of
+  // clk_axi (div_q high before the clk edge).
   enable_on_axi_edge : assert property (@(posedge clk_core) disable iff (divider_stop !== 1'b0)
-    1'b1 |=> !div_q || axi_phase || axi_outputs_enable == !axi_reset_request);
+    edges_seen[1] && $changed(axi_outputs_enable) |-> !$past(div_q));
 
   // From the second clk edge on, whatever the start state and the resets
   phase_is_divider : assert property (@(posedge clk_core)

@@ -561,8 +561,9 @@ module rsq_probe
   // ==========================================================================
   // Events
   // ==========================================================================
-  // A store counts as waiting once, when it takes a wait queue entry. Errors
-  // count once per read: the sixteen words of a probe or the word of an update.
+  // Every P3 decision that queues a store counts as a wait, a released store
+  // that waits again included. Errors count once per read: the sixteen words
+  // of a probe or the word of an update.
   always_ff @(posedge clk) begin
     if (reset) begin
       event_l2_write          <= 1'b0;
