@@ -280,3 +280,80 @@ bench-random-start-selftest: $(BENCH_CELLS)
 	else \
 	    echo "bench-random-start-selftest: the bad input was NOT caught"; exit 1; \
 	fi
+
+# ---- exception self-test -------------------------------------------------------
+# The multicycle path from axi_outputs_enable rests on enable_on_axi_edge. Each
+# bad input is a copy of the RTL with one line changed so that the output
+# enable also loads at falling edges of clk_axi: at every edge that sees an AXI
+# reset request, or only at the other phase. Every run must stop on that
+# assertion, since a run that ends another way could pass the fault unseen:
+# the bench's reset runs from a start of zeros, and reset_alone from each
+# random start, in which a failed assertion is reported with its name.
+BENCH_EXCEPTION_DIR  := $(BENCH_DIR)/exception_selftest
+BENCH_EXCEPTION_RUNS := test=reset_axi test=reset_alone
+BENCH_EXCEPTION_RANDOM_RUN := test=reset_alone
+BENCH_EXCEPTION_BAD  := load_on_request load_on_other_phase
+BENCH_EXCEPTION_FILE := rsq_clock_reset.sv
+BENCH_EXCEPTION_LINE := if (!axi_phase) begin
+BENCH_EXCEPTION_STOP := Assertion failed in .*enable_on_axi_edge
+
+bad_new_load_on_request     := if (!axi_phase || axi_reset_request) begin
+bad_new_load_on_other_phase := if (axi_phase) begin
+
+.PHONY: bench-exception-selftest
+bench-exception-selftest: $(BENCH_CELLS)
+	@caught=0; \
+	$(foreach bad,$(BENCH_EXCEPTION_BAD),$(call bench_exception_input,$(bad)); ) \
+	printf 'bench-exception-selftest: %d of %d bad inputs stopped on enable_on_axi_edge in every run\n' \
+	    $$caught $(words $(BENCH_EXCEPTION_BAD)); \
+	test $$caught -eq $(words $(BENCH_EXCEPTION_BAD))
+
+# $(1) bad input: copy, change the enable's load condition, build, run and judge
+define bench_exception_input
+	folder=$(BENCH_EXCEPTION_DIR)/$(1); \
+	rm -rf $$folder; mkdir -p $$folder/rtl; \
+	cp $(BENCH_RTL) $$folder/rtl/; \
+	sed -i '0,/$(BENCH_EXCEPTION_LINE)/s//$(bad_new_$(1))/' $$folder/rtl/$(BENCH_EXCEPTION_FILE); \
+	changed=$$(diff rtl/$(BENCH_EXCEPTION_FILE) $$folder/rtl/$(BENCH_EXCEPTION_FILE) | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then \
+	    echo "$(1): the copy of $(BENCH_EXCEPTION_FILE) changed in $$changed lines, not one"; \
+	elif ! $(BENCH_VERILATOR) $(BENCH_FLAGS) -Mdir $$folder/obj -o ../$(BENCH_TOP) \
+	        $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) \
+	        > $$folder/build.log 2>&1; then \
+	    echo "$(1): the bench did not build, see $$folder/build.log"; \
+	else \
+	    echo "$(1): '$(BENCH_EXCEPTION_LINE)' became '$(bad_new_$(1))'"; \
+	    stopped=0; \
+	    for run in $(BENCH_EXCEPTION_RUNS); do \
+	        log=$$folder/$$run.log; \
+	        args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	        timeout 120 $$folder/$(BENCH_TOP) $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	        if ! { $(call BENCH_JUDGE,$$log); } && grep -q '$(BENCH_EXCEPTION_STOP)' $$log; then \
+	            stopped=$$((stopped + 1)); \
+	            echo "  $$run: $$(grep -m 1 '$(BENCH_EXCEPTION_STOP)' $$log)"; \
+	        else \
+	            echo "  $$run: did not stop on enable_on_axi_edge"; \
+	        fi; \
+	    done; \
+	    printf '%s\n' $(BENCH_DEFINES) $(BENCH_RTL:rtl/%=$$folder/rtl/%) $(BENCH_MODELS) $(BENCH_CELLS) $(BENCH_TB) > $$folder/files.f; \
+	    random_stopped=0; \
+	    for seed in $(BENCH_RANDOM_START_SEEDS); do \
+	        log=$$folder/$(BENCH_EXCEPTION_RANDOM_RUN).start$$seed.log; \
+	        args=$$(echo $(BENCH_EXCEPTION_RANDOM_RUN) | sed 's/^/+/; s/,/ +/g'); \
+	        timeout 600 $(call SIM_RANDOM_START,$$folder/files.f,$(BENCH_TOP),$(BENCH_SIM_THREADS),$$seed,rsq_top) \
+	            $$args $(BENCH_PERIOD) > $$log 2>&1; \
+	        status=$$?; \
+	        if [ $$status -ne 0 ] && grep -q 'enable_on_axi_edge' $$log; then \
+	            random_stopped=$$((random_stopped + 1)); \
+	        else \
+	            echo "  $(BENCH_EXCEPTION_RANDOM_RUN) start $$seed: did not stop on enable_on_axi_edge"; \
+	        fi; \
+	    done; \
+	    echo "  $(BENCH_EXCEPTION_RANDOM_RUN) from $(words $(BENCH_RANDOM_START_SEEDS)) random starts: $$random_stopped stopped on enable_on_axi_edge"; \
+	    if [ $$stopped -eq $(words $(BENCH_EXCEPTION_RUNS)) ] && [ $$random_stopped -eq $(words $(BENCH_RANDOM_START_SEEDS)) ]; then \
+	        caught=$$((caught + 1)); echo "$(1): stopped on enable_on_axi_edge, as expected"; \
+	    else \
+	        echo "$(1): NOT caught"; \
+	    fi; \
+	fi
+endef
