@@ -1737,6 +1737,11 @@ bench-four-state)                   any control output that is unknown after res
                                     assertions; make bench-four-state-selftest
                                     and make bench-random-start-selftest each remove one
                                     reset in a copy of the RTL and expect a failure
+Exception guard (make               Two copies of the RTL with one line changed, so that
+bench-exception-selftest)           the output enable also loads at falling edges of
+                                    clk_axi: reset_axi and reset_alone from zeros and
+                                    reset_alone from six random start states must each
+                                    stop on enable_on_axi_edge
 Scan shift (make scan-shift)        A pseudo-random stream through each of the 16 chains
                                     of the final netlists with the kit's cell models; the
                                     delay at scan_out must equal the stitched length and

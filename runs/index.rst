@@ -59,6 +59,7 @@ a05f7d9 rsq_bank    route      16,054          +11.5     0          +7.7     0  
 a05f7d9 rsq_probe   route      26,653          +8.0      0          +1.8     0         0     19,971      waits-and-phase, section 4 (888.888 ps)
 a05f7d9 probe eco   metal ECO  26,653          +9.0      0          +2.8     n/a       0     19,971      waits-and-phase, section 4 (888.888 ps)
 a05f7d9 rsq_top     route      16,809 (own)    +10.4     0          +7.6     0         0     76,003      waits-and-phase, section 4 (888.888 ps)
+589d2e0 rsq_top     route      16,809 (own)    +10.4     0          +7.6     0         0     76,003      enable-guard, section 4 (a05f7d9's layouts, unchanged)
 ======= ==========  =========  ==============  ========  =========  =======  ========  ====  ==========  ===================================
 
 Areas are the partition's core (width x 177.12 um) and, for the top, the die.

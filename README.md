@@ -21,26 +21,31 @@ names with _hs), under the locked limits of each. The layouts are built at
 888.888 ps (`CLK_PERIOD`, the constraints' clk period, is a variable of the
 flow), and every other limit is the same at both grades.
 
-**Main** carries two RTL mends made after release 1.4 (commit c0a2593).
-WAITS counts every decision that queues a store, a released store that waits
-again included. The flop behind clk_axi_phase loads the divider's next
-value, so that clk_axi_phase marks the rising edges of clk_axi after resets
-applied alone from any start state. Both revisions were laid out again with
-the mended RTL. The probe's synthesis now times its clock-gate enables with
-the lead that the clock tree gives the gates (the first layout of the mended
-RTL missed setup there by 36.1 ps), and a last routed step mends paths left
-below the routed hold margin with slower cell flavours in place. The bank's
-layout is unchanged. On the layouts of commit a05f7d9, whole sign-off runs
-with --record gave **SIGNOFF PASS on all ten configurations**, and every
-project check of both hierarchies passed at both grades. The figures below
-and in runs/signoff.csv come from those runs. The record is
-runs/2026-12-27-waits-and-phase.rst. A clean checkout of 8909bca (the same
-layout inputs) then ran `make signoff` with an empty HOME and an empty build/
-in 1 h 52 min: it built layouts byte for byte equal to those judged, gave
-SIGNOFF PASS on all ten configurations, each with its record check, and
-passed every project check at both grades. No release bars ran on these
-layouts, so main is signed off but is not a named release; the commits after
-8909bca change only documents.
+**Main** carries two RTL mends made after release 1.4 (commit c0a2593) and
+a mended assertion (commit 82762d5). WAITS counts every decision that queues
+a store, a released store that waits again included. The flop behind
+clk_axi_phase loads the divider's next value, so that clk_axi_phase marks the
+rising edges of clk_axi after resets applied alone from any start state. The
+assertion enable_on_axi_edge, on which the constraints' multicycle path from
+the output enable rests, fails on any change of that enable at a falling
+edge of clk_axi, and `make bench-exception-selftest` shows it stopping the
+bench on two bad copies of the RTL. Both revisions were laid out again with
+the mended RTL of c0a2593. The probe's synthesis now times its clock-gate
+enables with the lead that the clock tree gives the gates (the first layout
+of the mended RTL missed setup there by 36.1 ps), and a last routed step
+mends paths left below the routed hold margin with slower cell flavours in
+place. Synthesis leaves assertions out, so 82762d5 changed no netlist and the
+layouts are those of commit a05f7d9: their DEF, netlists and databases byte
+for byte, their GDS apart from time stamps.
+
+A clean checkout of 589d2e0 ran `make signoff` with an empty HOME and an
+empty build/ in 1 h 41 min: **SIGNOFF PASS on all ten configurations**, each
+with its record check, and every project check of both hierarchies passed at
+both grades. The figures below and in runs/signoff.csv were recorded by the
+whole runs of a05f7d9's layouts and were the same in that run. The records
+are runs/2026-12-27-waits-and-phase.rst and runs/2026-12-27-enable-guard.rst.
+No release bars ran on these layouts, so main is signed off but is not a
+named release; the commits after 589d2e0 change only documents.
 
 Release 1.4 (cfa6a84) is signed off in both grades and holds the RTL before
 the two mends: a clean checkout of it passed `make signoff` (ten SIGNOFF PASS
@@ -71,6 +76,10 @@ Releases are named by commit in the following table.
 | Whole sign-off of the ten configurations and every project check at both grades | landed: ten SIGNOFF PASS with --record on a05f7d9's layouts; every own check passed |
 | Interface Specification and Specification: ten places that a reader had to guess, or that were false | landed |
 | Clean-checkout `make signoff` of the mended RTL | landed: 8909bca, ten SIGNOFF PASS with their record checks and every project check (record, section 8) |
+| RTL: enable_on_axi_edge fails on any change of the output enable at a falling edge of clk_axi from the second clk edge on; the comment on WAITS corrected | landed in 82762d5 |
+| Bench: `make bench-exception-selftest`, two copies of the RTL whose output enable also loads at falling edges of clk_axi, each stopping on enable_on_axi_edge | landed in 589d2e0: 2 of 2 stop with the mended property, 0 of 2 with that of c0a2593 (record of the enable guard, section 2) |
+| The other assertions checked for the same fault | none has it; the weak ones are listed in the record of the enable guard, section 3, and left as they are |
+| Whole sign-off and every project check after 82762d5 | landed: clean checkout of 589d2e0, ten SIGNOFF PASS with their record checks and every project check at both grades |
 | Release bars on the mended RTL's layouts, and a named release | not done |
 
 Weaknesses that remain, each written down where it belongs:
@@ -92,6 +101,16 @@ Weaknesses that remain, each written down where it belongs:
 - The check of clk_axi_phase against clk_axi in every cycle runs only in the
   project's own builds: sign-off's bench does not reach inside the design,
   and it runs the twelve runs of the design descriptions, not reset_alone.
+- The design's module assertions are armed by a register that never leaves
+  the unknown state in four-state simulation, so they are checked in the
+  two-state runs (the bench, the random starts, sign-off's bench) and not
+  in the four-state ones. 23 of the 46 assertions other than
+  enable_on_axi_edge are weak: implied by another, comparing two copies of
+  one expression, or holding for any input (record of the enable guard,
+  section 3).
+- enable_on_axi_edge does not judge the first clk edge after power-up, at
+  which a start state with the phase flop apart from the divider lets the
+  enable change at a falling edge of clk_axi.
 - The top's drop analysis draws a block's current at the middle of each of
   its supply pin shapes, so the partitions' abstracts carry their supply
   straps as pieces of 5.4 um.
@@ -140,9 +159,11 @@ Weaknesses that remain, each written down where it belongs:
 
 ## RTL freeze
 
-The RTL is frozen at commit c0a2593 (the last RTL change: WAITS counts every
-decision that queues a store, and the clk_axi phase flop loads the divider's
-next value); release 1.4's RTL is that of 909a5e2. The late change is a patch
+The RTL is frozen at commit 82762d5, whose change (the assertion
+enable_on_axi_edge and a comment) leaves the netlists as they were. The
+logic last changed in c0a2593: WAITS counts every decision that queues a
+store, and the clk_axi phase flop loads the divider's next value. Release
+1.4's RTL is that of 909a5e2. The late change is a patch
 in eco/ applied to a copy. The die-area goals locked at release 1.2's
 outlines are ceilings at both grades, which the outlines of release 1.3 pass.
 The figures of the base revision's layouts at 888.888 ps (commit a05f7d9,
@@ -212,6 +233,7 @@ runs/signoff.csv the figures that sign-off recorded.
 | `make eco-check` | The late change's limits: no base, spare or fill cell added, removed, moved or resized; spares wired in by kind and spare flip-flops used, against the requirements' estimate; used flip-flops on their clock leaves and chains; pins against the base abstract; chain lengths (`make eco-check-cells` for the full-layer change) |
 | `make scan-shift-eco flat-clock-eco flat-timing-final-eco checks-eco` | The same checks on the eco hierarchy (and `flat-timing-final-1g0625-eco`, `flat-timing-final-hs-eco`, `check-ir-split-hs-eco`) |
 | `make checks-selftest scan-shift-selftest flat-selftest bench-four-state-selftest bench-random-start-selftest bench-eco-selftest eco-check-selftest` | Each of the project's own checks on a bad input, which must fail |
+| `make bench-exception-selftest` | Two copies of the RTL whose output enable also loads at falling edges of clk_axi; every run of each must stop on the assertion behind the multicycle path |
 | `make bench-combine` | The workload at COMBINE_ENTRIES 1, 2 and 3 |
 | `make model` | The two protocol models (outside CI, about three minutes) |
 
