@@ -185,6 +185,9 @@ hs-eco, views-check-eco
 make bench-exception-selftest passed on the working tree (2 of 2 bad inputs);
 it is not among make signoff's checks.
 
+.ci/run passed 15 of 15 steps on a clean clone of f80f777 with an empty HOME,
+in 8 min 38 s.
+
 7 Not Checked
 =============
 
